@@ -32,14 +32,14 @@ The design has two clocks and two resets. They are asynchronous to each other.
 
 .. table:: Clocks and resets
 
-   =============  ==========  =========================================================
-   Port           Kind        Use
-   =============  ==========  =========================================================
-   ``clk``        1.000 GHz   core clock: planes, crossbar, arbiter, heads, registers
-   ``ring_clk``   200 MHz     ring shift path and the ring side of each node
-   ``rst_n``      active low  core reset
-   ``ring_rst_n`` active low  ring reset
-   =============  ==========  =========================================================
+   ==============  ==========  =======================================================
+   Port            Kind        Use
+   ==============  ==========  =======================================================
+   ``clk``         1.000 GHz   core clock: planes, crossbar, arbiter, heads, registers
+   ``ring_clk``    200 MHz     ring shift path and the ring side of each node
+   ``rst_n``       active low  core reset
+   ``ring_rst_n``  active low  ring reset
+   ==============  ==========  =======================================================
 
 Both resets are asserted and released synchronously. Each level passes each
 reset through a two-stage synchronizer in every domain that uses it, so the
@@ -60,28 +60,28 @@ The ports of ``amalfi_dcx`` are listed below. ``p`` is a plane from 0 to 7 and
 
 .. table:: Ports of amalfi_dcx
 
-   ===================================  =====  =========  ================================================
-   Port                                 Dir    Clock      Meaning
-   ===================================  =====  =========  ================================================
-   ``pl<p>_valid``                      in     clk        beat valid on plane link p
-   ``pl<p>_data[63:0]``                 in     clk        two pixels, the first in bits 31:0
-   ``pl<p>_sof``                        in     clk        first beat of a frame
-   ``pl<p>_eol``                        in     clk        last beat of a line
-   ``pl<p>_ready``                      out    clk        the beat is taken when valid and ready are high
-   ``px<h>_data[29:0]``                 out    clk        pixel of head h (R 29:20, G 19:10, B 9:0)
-   ``px<h>_de``                         out    clk        active video
-   ``px<h>_hsync``, ``px<h>_vsync``     out    clk        synchronization pulses, active high
-   ``fc_valid``                         out    clk        one fetch credit this cycle
-   ``fc_plane[2:0]``                    out    clk        plane of the credit
-   ``fc_sof``                           out    clk        the credit is the first of a frame
-   ``fe_ready[7:0]``                    in     clk        fetch engine takes credits for plane p
-   ``ring_in_valid``, ``ring_in_data``  in     ring_clk   ring byte stream in
-   ``ring_out_valid``, ``ring_out_data`` out   ring_clk   ring byte stream out
-   ``scan_en``, ``test_mode``           in     both       scan controls, 0 in functional mode
-   ``scan_in[7:0]``, ``scan_out[7:0]``  in/out both       scan chains (chain 7 on ring_clk)
-   ``clk``, ``rst_n``                   in                core clock and reset
-   ``ring_clk``, ``ring_rst_n``         in                ring clock and reset
-   ===================================  =====  =========  ================================================
+   ==========================================  =======  ========  ===============================================
+   Port                                        Dir      Clock     Meaning
+   ==========================================  =======  ========  ===============================================
+   ``pl<p>_valid``                             in       clk       beat valid on plane link p
+   ``pl<p>_data[63:0]``                        in       clk       two pixels, the first in bits 31:0
+   ``pl<p>_sof``                               in       clk       first beat of a frame
+   ``pl<p>_eol``                               in       clk       last beat of a line
+   ``pl<p>_ready``                             out      clk       the beat is taken when valid and ready are high
+   ``px<h>_data[29:0]``                        out      clk       pixel of head h (R 29:20, G 19:10, B 9:0)
+   ``px<h>_de``                                out      clk       active video
+   ``px<h>_hsync``, ``px<h>_vsync``            out      clk       synchronization pulses, active high
+   ``fc_valid``                                out      clk       one fetch credit this cycle
+   ``fc_plane[2:0]``                           out      clk       plane of the credit
+   ``fc_sof``                                  out      clk       the credit is the first of a frame
+   ``fe_ready[7:0]``                           in       clk       fetch engine takes credits for plane p
+   ``ring_in_valid``, ``ring_in_data[7:0]``    in       ring_clk  ring byte stream in
+   ``ring_out_valid``, ``ring_out_data[7:0]``  out      ring_clk  ring byte stream out
+   ``scan_en``, ``test_mode``                  in       both      scan controls, 0 in functional mode
+   ``scan_in[7:0]``, ``scan_out[7:0]``         in, out  both      scan chains (chain 7 on ring_clk)
+   ``clk``, ``rst_n``                          in                 core clock and reset
+   ``ring_clk``, ``ring_rst_n``                in                 ring clock and reset
+   ==========================================  =======  ========  ===============================================
 
 4. Plane links and fetch credits
 ================================
@@ -333,13 +333,15 @@ The write rules of the top are listed below. A refused write changes nothing.
    ===============  ================================================================
    ``HEAD_CTRL``    it turns off a head that has a live or reserved slot, or
                     changes a head whose BIST is running
-   ``BIST_CTRL``    top: any plane is owned or pending, or the top's BIST runs;
+   ``BIST_CTRL``    top: any plane is owned or pending, the top's BIST runs, or
+                    the reset drain window is open;
                     head h: head h is off, has a live or reserved slot, or its
                     BIST runs
    ``PL_OWNER``     a request of this plane is pending; the head is off or its
-                    BIST runs; the slot is S or more, or is owned or reserved by
-                    any plane; the top's BIST runs; the request names the current
-                    owner; a release of a plane without owner
+                    BIST runs; the slot is S or more, is owned or reserved by
+                    any plane, or is still live; the top's BIST runs; the
+                    request names the current owner; a release of a plane
+                    without owner
    RO registers     always
    ===============  ================================================================
 
@@ -353,25 +355,24 @@ others.
 
 .. table:: Head registers
 
-   ===========  ===========  ====  ============  =====  =============================================
-   Address      Name         Type  Reset         When   Fields
-   ===========  ===========  ====  ============  =====  =============================================
-   0x00         ID           RO    0x44435848           constant
-   0x01         H_TIMING     RW    0x00180010    frame  [11:0] h_active, [27:16] h_total
-   0x02         V_TIMING     RW    0x00060004    frame  [11:0] v_active, [27:16] v_total
-   0x03         H_SYNC       RW    0             frame  [11:0] hsync_first, [27:16] hsync_last
-   0x04         V_SYNC       RW    0             frame  [11:0] vsync_first, [27:16] vsync_last
-   0x05         BANK_MAP     RW    see below     at once  bank b in [3b+2:3b]: [2] given, [1:0] slot
-   0x06         STATUS       RO    0                    [3:0] live, [7:4] active, [8] on, [9] BIST busy
-   0x07         BG_COLOR     RW    0             frame  [29:0] background pixel
-   0x08+s       SLOT_POS     RW    0             frame  [11:0] x0, [27:16] y0
-   0x0C+s       SLOT_SIZE    RW    0             frame  [11:0] w, [27:16] h
-   0x10+s       SLOT_ALPHA   RW    0xFF          frame  [7:0] plane alpha
-   0x14         CRC          RO    0                    CRC of the last complete frame
-   0x15         FRAMES       RO    0                    [15:0] frame boundaries since switch-on,
-                                                        [31:16] underrun pixels, up to 0xFFFF
-   0x16         BIST_FAIL    RO    0                    [3:0] failing banks of the last BIST run
-   ===========  ===========  ====  ============  =====  =============================================
+   =======  ==========  ====  ==========  =======  =============================================================================
+   Address  Name        Type  Reset       When     Fields
+   =======  ==========  ====  ==========  =======  =============================================================================
+   0x00     ID          RO    0x44435848           constant
+   0x01     H_TIMING    RW    0x00180010  frame    [11:0] h_active, [27:16] h_total
+   0x02     V_TIMING    RW    0x00060004  frame    [11:0] v_active, [27:16] v_total
+   0x03     H_SYNC      RW    0           frame    [11:0] hsync_first, [27:16] hsync_last
+   0x04     V_SYNC      RW    0           frame    [11:0] vsync_first, [27:16] vsync_last
+   0x05     BANK_MAP    RW    see below   at once  bank b in [3b+2:3b]: [2] given, [1:0] slot
+   0x06     STATUS      RO    0                    [3:0] live, [7:4] active, [8] on, [9] BIST busy
+   0x07     BG_COLOR    RW    0           frame    [29:0] background pixel
+   0x08+s   SLOT_POS    RW    0           frame    [11:0] x0, [27:16] y0
+   0x0C+s   SLOT_SIZE   RW    0           frame    [11:0] w, [27:16] h
+   0x10+s   SLOT_ALPHA  RW    0xFF        frame    [7:0] plane alpha
+   0x14     CRC         RO    0                    CRC of the last complete frame
+   0x15     FRAMES      RO    0                    [15:0] frame boundaries since switch-on, [31:16] underrun pixels up to 0xFFFF
+   0x16     BIST_FAIL   RO    0                    [3:0] failing banks of the last BIST run
+   =======  ==========  ====  ==========  =======  =============================================================================
 
 After reset bank b is given to slot ``b mod S``. A slot's banks form one
 circular buffer in bank order, so its capacity is 1,024 pixels per bank. A
@@ -407,28 +408,33 @@ request (a ``PL_OWNER`` write) that is taken runs as follows.
 
 Assign a plane without owner to slot (h, s):
 
-1. Slot (h, s) is reserved at once.
+1. Slot (h, s) is reserved and requested at once (``sl_active``).
 2. It goes live at head h's next frame boundary.
 3. The plane then runs, and its first credit carries ``fc_sof``.
 
 Move a running plane from (h0, s0) to (h1, s1):
 
-1. Slot (h1, s1) is reserved at once.
+1. Slot (h1, s1) is reserved at once. The reservation is held in the top, so
+   the slot cannot be given to another plane and head h1 cannot be switched off
+   or tested.
 2. Credits for the plane continue until the last burst of the current frame
    has been credited, then stop.
 3. Once every credited beat has been delivered to head h0, slot (h0, s0) is no
    longer requested. Head h0 releases it at its first frame boundary at which
    the slot's buffer is empty, so a frame still held is shown first.
-4. Slot (h1, s1) goes live at head h1's first frame boundary after its
-   reservation. Once it is live and step 3 is done, the plane's beats go to
-   (h1, s1) and the next credit carries ``fc_sof``.
+4. In the same cycle slot (h1, s1) is requested. It goes live at head h1's next
+   frame boundary, the plane's beats then go to (h1, s1), and the next credit
+   carries ``fc_sof``.
 
 Release: steps 2 and 3 of a move, after which the plane has no owner.
 
 A moved plane is therefore shown as whole frames, each complete on one head and
 in order, with no line torn or repeated. The frame being fetched when the move
 is requested is the last one shown on the old head, and the next frame is the
-first one shown on the new head.
+first one shown on the new head. The first frame after a slot goes live is
+shown whole when the head's vertical blanking lasts longer than the fetch
+latency plus 32 cycles. Otherwise its first pixels arrive late and are shown as
+underrun (section 6).
 
 13. Requests that meet on one resource
 ======================================
@@ -481,30 +487,29 @@ and test ports, clocks and resets aside.
 
 .. table:: Ports of dcx_head
 
-   ===========================================  =====  =================================================
-   Port                                         Dir    Meaning
-   ===========================================  =====  =================================================
-   ``xb_valid[L-1:0]``                          in     a beat on lane l
-   ``xb_slot[2L-1:0]``                          in     slot of the beat on lane l
-   ``xb_data[64L-1:0]``, ``xb_sof``, ``xb_eol``  in     the beat
-   ``xb_ready[S-1:0]``                          out    the slot has room for at least 4 more beats
-   ``fl_level[13S-1:0]``                        out    pixels held for the slot, not yet read
-   ``fl_wait[12S-1:0]``                         out    cycles until the slot's next read, up to 4,095
-   ``fl_size[3S-1:0]``                          out    banks given to the slot
-   ``sl_active[S-1:0]``                         in     the slot is requested (reserved or owned)
-   ``sl_live[S-1:0]``                           out    the slot is live
-   ``sl_frame``                                 out    one-cycle pulse at the frame boundary
-   ``hd_on``                                    in     the head is switched on
-   ``hd_bist_start``                            in     one-cycle pulse: run the BIST
-   ``hd_bist_busy``, ``hd_bist_fail``           out    BIST running, result of the last run
-   ``px_data[29:0]``, ``px_de``, ``px_hsync``,  out    pixel output
-   ``px_vsync``
-   ``ring_in_*``, ``ring_out_*``                         ring, as at the top
-   ``scan_en``, ``test_mode``, ``scan_in[7:0]``,         scan, as at the top
-   ``scan_out[7:0]``
-   ``clk``, ``rst_n``, ``ring_clk``,             in     clocks and resets
-   ``ring_rst_n``
-   ===========================================  =====  =================================================
+   ==========================================================  ===  ==============================================
+   Port                                                        Dir  Meaning
+   ==========================================================  ===  ==============================================
+   ``xb_valid[L-1:0]``                                         in   a beat on lane l
+   ``xb_slot[2L-1:0]``                                         in   slot of the beat on lane l
+   ``xb_data[64L-1:0]``, ``xb_sof[L-1:0]``, ``xb_eol[L-1:0]``  in   the beat
+   ``xb_ready[S-1:0]``                                         out  the slot has room for at least 4 more beats
+   ``fl_level[13S-1:0]``                                       out  pixels held for the slot, not yet read
+   ``fl_wait[12S-1:0]``                                        out  cycles until the slot's next read, up to 4,095
+   ``fl_size[3S-1:0]``                                         out  banks given to the slot
+   ``sl_active[S-1:0]``                                        in   the slot is requested
+   ``sl_live[S-1:0]``                                          out  the slot is live
+   ``sl_frame``                                                out  one-cycle pulse at the frame boundary
+   ``hd_on``                                                   in   the head is switched on
+   ``hd_bist_start``                                           in   one-cycle pulse: run the BIST
+   ``hd_bist_busy``, ``hd_bist_fail``                          out  BIST running, result of the last run
+   ``px_data[29:0]``, ``px_de``, ``px_hsync``, ``px_vsync``    out  pixel output
+   ``ring_in_valid``, ``ring_in_data[7:0]``                    in   ring, as at the top
+   ``ring_out_valid``, ``ring_out_data[7:0]``                  out  ring, as at the top
+   ``scan_en``, ``test_mode``, ``scan_in[7:0]``                in   scan, as at the top
+   ``scan_out[7:0]``                                           out  scan, as at the top
+   ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``            in   clocks and resets
+   ==========================================================  ===  ==============================================
 
 ``fl_wait`` of a slot is 0 while the slot is live and the raster lies between
 the plane's first and last pixel of the frame, both included. Otherwise it is
