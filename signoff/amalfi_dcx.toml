@@ -1,0 +1,112 @@
+# ============================================================================
+# amalfi_dcx.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/amalfi_dcx.limits.toml"
+design  = "designs/amalfi_dcx.json"
+
+# Timing views of the head; an early run can point at views of another stage
+[vars]
+head_views = "build/dcx_head/views"
+
+# ----------------------------------------------------------------------------
+# Flow outputs
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/amalfi_dcx/1_synth.v"
+odb   = "build/amalfi_dcx/final.odb"
+gds   = "build/amalfi_dcx/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/amalfi_dcx.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/amalfi_dcx.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and hardened blocks
+# ----------------------------------------------------------------------------
+
+# The kit's Liberty and LEF of the register file are right. Its shipped model
+# has other ports, so the project's own model replaces it.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macro/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "dcx_head"
+lef  = "$head_views/dcx_head.lef"
+gds  = "build/dcx_head/final.gds"
+lib  = { slow = "$head_views/dcx_head_WC.lib", typical = "$head_views/dcx_head_TC.lib", fast = "$head_views/dcx_head_BC.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Scan ports have no figure in functional mode, so they take half the period
+# of their chain's clock, as the head's scan ports do.
+[[timing.port]]
+name      = ["scan_in[7]", "scan_out[7]"]
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "both reset pins are asynchronous and enter through two-stage synchronizers in each domain that uses them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, and the tester holds both resets high"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_ring_node.req_reg", "*u_ring_node.answer_ack_reg"]
+reason = "four-phase request and acknowledge of the ring node, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_ring_node.access_*", "*u_ring_node.answer_tag_reg", "*u_ring_node.answer_rdata*",
+          "*u_ring_node.answer_refused_reg", "*u_ring_node.answer_badaddr_reg"]
+reason = "access and answer words are held while the request or acknowledge is up, and are taken only on its synchronized level"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=full_load"

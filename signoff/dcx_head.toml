@@ -1,0 +1,135 @@
+# ============================================================================
+# dcx_head.toml : sign-off configuration of the head partition
+# ============================================================================
+
+include = "signoff/dcx_head.limits.toml"
+design  = "designs/dcx_head.json"
+
+# ----------------------------------------------------------------------------
+# Flow outputs
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/dcx_head/1_synth.v"
+odb   = "build/dcx_head/final.odb"
+gds   = "build/dcx_head/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dcx_head.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dcx_head.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Half the core period on each side of every registered head port
+[[timing.port]]
+name      = ["xb_valid*", "xb_slot*", "xb_data*", "xb_sof*", "xb_eol*", "sl_active*", "hd_on", "hd_bist_start"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["xb_ready*", "fl_level*", "fl_wait*", "fl_size*", "sl_live*", "sl_frame", "hd_bist_busy", "hd_bist_fail"]
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# 0.400 ns outside the top's north pins plus 0.100 ns of the top's route
+[[timing.port]]
+name      = "px_*"
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["ring_in_*", "ring_out_*", "scan_in[7]", "scan_out[7]"]
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["clk", "rst_n", "ring_clk", "ring_rst_n", "scan_en", "test_mode"]
+modes     = ["func"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "both reset pins are asynchronous and enter through two-stage synchronizers in each domain that uses them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, and the tester holds both resets high"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_ring_node.req_reg", "*u_ring_node.answer_ack_reg"]
+reason = "four-phase request and acknowledge of the ring node, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_ring_node.access_*", "*u_ring_node.answer_tag_reg", "*u_ring_node.answer_rdata*",
+          "*u_ring_node.answer_refused_reg", "*u_ring_node.answer_badaddr_reg"]
+reason = "access and answer words are held while the request or acknowledge is up, and are taken only on its synchronized level"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=full_load"
