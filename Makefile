@@ -1,0 +1,159 @@
+# ============================================================================
+# Makefile : Amalfi-DCX implementation flow
+# ============================================================================
+
+LEVEL     ?= dcx_head
+THREADS   ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD_DIR    := build/$(LEVEL)
+STAMPS       := $(BUILD_DIR)/stamps
+LOGS         := $(BUILD_DIR)/logs
+LIB_DIR      := build/flow/lib
+SDC          ?= constraints/$(LEVEL).func.sdc
+RTL_FILES    := $(sort $(filter-out rtl/macro/%,$(wildcard rtl/*.sv rtl/*/*.sv)))
+
+export LEVEL THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR LIB_DIR SDC RTL_FILES
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+STAMP    := flow/stamp.sh
+
+# Stages are redone when the content of their inputs changes, never on file
+# dates: each stage depends on a stamp of its inputs, which is rewritten only
+# when a hash or a setting in it differs.
+TOOLS := "yosys=$(shell yosys -V)" "openroad=$(shell openroad -version 2>/dev/null)" \
+         THREADS=$(THREADS) SDC=$(SDC)
+
+.PHONY: all synth floorplan gplace place views picture ci-flow ci-check head-views FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Kit libraries
+# ----------------------------------------------------------------------------
+
+# Unpacked slow-corner copies for Yosys and ABC, named GROUP_VT_SS.lib
+kit_lib = $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(1)_$(2)VT_SS_nldm_2*.lib*))
+SYNTH_LIBS :=
+
+define unpack_rule
+SYNTH_LIBS += $(LIB_DIR)/$(1)_$(2)_SS.lib
+$(LIB_DIR)/$(1)_$(2)_SS.lib:
+	@mkdir -p $(LIB_DIR)
+	zcat -f $(call kit_lib,$(1),$(2)) > $$@.tmp && mv $$@.tmp $$@
+endef
+$(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(eval $(call unpack_rule,$(group),$(vt)))))
+
+KIT_FILES := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+               $(call kit_lib,$(group),$(vt)) \
+               $(subst _SS_,_FF_,$(call kit_lib,$(group),$(vt)))))
+
+# ----------------------------------------------------------------------------
+# Level inputs
+# ----------------------------------------------------------------------------
+
+FLOW_COMMON := flow/common.tcl flow/checks.tcl flow/$(LEVEL)/setup.tcl $(SDC) $(KIT_FILES)
+HEAD_VIEWS  := build/dcx_head/views/dcx_head.lef \
+               build/dcx_head/views/dcx_head_WC.lib build/dcx_head/views/dcx_head_BC.lib
+
+ifeq ($(LEVEL),amalfi_dcx)
+FLOW_COMMON += $(HEAD_VIEWS)
+$(HEAD_VIEWS): head-views
+head-views:
+	$(MAKE) LEVEL=dcx_head views
+endif
+
+$(STAMPS) $(LOGS):
+	@mkdir -p $@
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(BUILD_DIR)/1_synth.v
+
+$(STAMPS)/1_synth: FORCE $(SYNTH_LIBS) | $(STAMPS)
+	@$(STAMP) $@ $(TOOLS) -- flow/synth.tcl flow/$(LEVEL)/setup.tcl $(RTL_FILES) $(SYNTH_LIBS)
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/1_synth | $(LOGS)
+	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+	@grep -A40 "=== $(LEVEL) ===" $(BUILD_DIR)/reports/1_synth_stat.txt | grep -E "cells|area" | head -4
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and scan swap
+# ----------------------------------------------------------------------------
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+$(STAMPS)/2_floorplan: $(BUILD_DIR)/1_synth.v FORCE | $(STAMPS)
+	@$(STAMP) $@ $(TOOLS) -- $< flow/floorplan.tcl flow/scan.tcl flow/pins.tcl \
+	  flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl $(FLOW_COMMON)
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/2_floorplan | $(LOGS)
+	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl > /dev/null
+	@grep "^summary:" $(LOGS)/2_floorplan.log
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+gplace: $(BUILD_DIR)/3_1_place_gp.odb
+place: $(BUILD_DIR)/3_place.odb
+
+$(STAMPS)/3_1_place_gp: $(BUILD_DIR)/2_floorplan.odb FORCE | $(STAMPS)
+	@$(STAMP) $@ $(TOOLS) -- $< flow/global_place.tcl $(FLOW_COMMON)
+
+$(BUILD_DIR)/3_1_place_gp.odb: $(STAMPS)/3_1_place_gp | $(LOGS)
+	$(OPENROAD) -log $(LOGS)/3_1_place_gp.log flow/global_place.tcl > /dev/null
+	@grep "^summary:" $(LOGS)/3_1_place_gp.log
+
+$(STAMPS)/3_2_place_resized: $(BUILD_DIR)/3_1_place_gp.odb FORCE | $(STAMPS)
+	@$(STAMP) $@ $(TOOLS) -- $< flow/resize.tcl $(FLOW_COMMON)
+
+$(BUILD_DIR)/3_2_place_resized.odb: $(STAMPS)/3_2_place_resized | $(LOGS)
+	$(OPENROAD) -log $(LOGS)/3_2_place_resized.log flow/resize.tcl > /dev/null
+	@grep "^summary:" $(LOGS)/3_2_place_resized.log
+
+$(STAMPS)/3_place: $(BUILD_DIR)/3_2_place_resized.odb FORCE | $(STAMPS)
+	@$(STAMP) $@ $(TOOLS) -- $< flow/repair_timing.tcl $(FLOW_COMMON)
+
+$(BUILD_DIR)/3_place.odb: $(STAMPS)/3_place | $(LOGS)
+	$(OPENROAD) -log $(LOGS)/3_place.log flow/repair_timing.tcl > /dev/null
+	@grep "^summary:" $(LOGS)/3_place.log
+
+# ----------------------------------------------------------------------------
+# Views of the placed block and layout picture
+# ----------------------------------------------------------------------------
+
+views: $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_WC.lib \
+       $(BUILD_DIR)/views/$(LEVEL)_BC.lib
+
+$(STAMPS)/views: $(BUILD_DIR)/3_place.odb FORCE | $(STAMPS)
+	@$(STAMP) $@ $(TOOLS) -- $< flow/views.tcl $(FLOW_COMMON)
+
+$(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_WC.lib: $(STAMPS)/views | $(LOGS)
+	CORNER=WC $(OPENROAD) -log $(LOGS)/views_WC.log flow/views.tcl > /dev/null
+
+$(BUILD_DIR)/views/$(LEVEL)_BC.lib: $(STAMPS)/views | $(LOGS)
+	CORNER=BC $(OPENROAD) -log $(LOGS)/views_BC.log flow/views.tcl > /dev/null
+
+picture: $(BUILD_DIR)/$(LEVEL).place.png
+
+$(STAMPS)/picture: $(BUILD_DIR)/3_place.odb FORCE | $(STAMPS)
+	@$(STAMP) $@ $(TOOLS) -- $< flow/picture.tcl flow/picture.py
+
+$(BUILD_DIR)/$(LEVEL).place.png: $(STAMPS)/picture | $(LOGS)
+	$(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
+
+# ----------------------------------------------------------------------------
+# CI: the head through global placement
+# ----------------------------------------------------------------------------
+
+ci-flow:
+	$(MAKE) LEVEL=dcx_head ci-check
+
+ci-check: $(BUILD_DIR)/3_1_place_gp.odb | $(LOGS)
+	$(OPENROAD) -log $(LOGS)/ci_check.log flow/ci_check.tcl > /dev/null
+	@grep "^ci-flow:" $(LOGS)/ci_check.log

@@ -1,0 +1,30 @@
+# ============================================================================
+# picture.tcl : layout picture of a placed level
+# ============================================================================
+
+source flow/common.tcl
+
+load_design 3_place
+
+set def $build_dir/3_place.def
+write_def $def
+
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt $vt_flavours {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lefs {*}$macro_lefs
+
+# Six pixels a micron, kept to the die's aspect
+set die     [[ord::get_db_block] getDieArea]
+set width   [expr {int(6 * [ord::dbu_to_microns [$die dx]])}]
+set height  [expr {int(6 * [ord::dbu_to_microns [$die dy]])}]
+set picture $build_dir/$design.place.png
+file delete $picture
+
+exec klayout -b -r flow/picture.py -rd def_file=$def -rd lefs=[join $lefs " "] \
+  -rd picture=$picture -rd width=$width -rd height=$height
+if {![file exists $picture]} {
+  error "picture: $picture was not written"
+}
+puts "picture: $picture"
