@@ -1,0 +1,360 @@
+// ============================================================================
+// dcx_arbiter.sv : deadline arbiter for fetch credits
+// ============================================================================
+
+module dcx_arbiter
+  import dcx_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    test_en,
+  input  logic                                    active,
+
+  input  logic [HEADS*PLANES_PER_HEAD*LEVEL_W-1:0] fl_level,
+  input  logic [HEADS*PLANES_PER_HEAD*WAIT_W-1:0]  fl_wait,
+  input  logic [HEADS*PLANES_PER_HEAD*SIZE_W-1:0]  fl_size,
+
+  input  logic [PLANES-1:0]                       owned,
+  input  logic [PLANES-1:0]                       stop,
+  input  logic [2*PLANES-1:0]                     source_head,
+  input  logic [2*PLANES-1:0]                     source_slot,
+  input  logic                                    drain,
+  input  logic                                    bist_busy,
+  input  logic [11*PLANES-1:0]                    line_width,
+  input  logic [12*PLANES-1:0]                    frame_height,
+  input  logic [PLANES-1:0]                       delivered,
+  input  logic [PLANES-1:0]                       fe_ready,
+
+  output logic [PLANES-1:0]                       quiet,
+  output logic [16*PLANES-1:0]                    frames,
+
+  output logic                                    fc_valid,
+  output logic [2:0]                              fc_plane,
+  output logic                                    fc_sof
+);
+
+  localparam int S     = PLANES_PER_HEAD;
+  localparam int SLOTS = HEADS * S;
+  localparam int SUM_W = LEVEL_W + 1;
+
+  logic arbiter_clk;
+
+  dcx_clock_gate u_arbiter_gate (
+    .clk     (clk),
+    .en      (active),
+    .rst     (~rst_n),
+    .test_en (test_en),
+    .gclk    (arbiter_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Credit state per plane
+  // --------------------------------------------------------------------------
+
+  logic [PLANES-1:0] grant;
+  logic [PLANES-1:0] delivered_q;
+  logic [PLANES-1:0] frame_start;
+  logic [PLANES-1:0] size_ok;
+  logic [10:0]       outstanding [PLANES];
+
+  for (genvar p = 0; p < PLANES; p++) begin : g_credit
+    dcx_credit u_credit (
+      .clk         (arbiter_clk),
+      .rst_n       (rst_n),
+      .grant       (grant[p]),
+      .delivered   (delivered_q[p]),
+      .line_width  (line_width[11*p +: 11]),
+      .height      (frame_height[12*p +: 12]),
+      .frame_start (frame_start[p]),
+      .size_ok     (size_ok[p]),
+      .outstanding (outstanding[p])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 1: capture beside the arbiter
+  // --------------------------------------------------------------------------
+
+  // Half of the planes are captured in each cycle, so four slot multiplexers
+  // serve eight planes. A plane's status is then at most one cycle older,
+  // which keeps the loop within six cycles.
+  localparam int HALF = PLANES / 2;
+
+  logic [LEVEL_W-1:0] level_q [PLANES];
+  logic [WAIT_W-1:0]  wait_q  [PLANES];
+  logic [SIZE_W-1:0]  size_q  [PLANES];
+  logic [PLANES-1:0]  fe_ready_q;
+  logic               upper;
+  logic [1:0]         channel_head [HALF];
+  logic [1:0]         channel_slot [HALF];
+  logic [LEVEL_W-1:0] level [HALF];
+  logic [WAIT_W-1:0]  wait_cycles [HALF];
+  logic [SIZE_W-1:0]  size [HALF];
+  logic               source;
+
+  always_comb begin
+    for (int c = 0; c < HALF; c++) begin
+      channel_head[c] = upper ? source_head[2*(c+HALF) +: 2] : source_head[2*c +: 2];
+      channel_slot[c] = upper ? source_slot[2*(c+HALF) +: 2] : source_slot[2*c +: 2];
+      level[c]        = '0;
+      wait_cycles[c]  = '0;
+      size[c]         = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        source         = (channel_head[c] == 2'(i / S)) & (channel_slot[c] == 2'(i % S));
+        level[c]       = level[c] | ({LEVEL_W{source}} & fl_level[LEVEL_W*i +: LEVEL_W]);
+        wait_cycles[c] = wait_cycles[c] | ({WAIT_W{source}} & fl_wait[WAIT_W*i +: WAIT_W]);
+        size[c]        = size[c] | ({SIZE_W{source}} & fl_size[SIZE_W*i +: SIZE_W]);
+      end
+    end
+  end
+
+  always_ff @(posedge arbiter_clk) begin
+    upper       <= rst_n & ~upper;
+    fe_ready_q  <= fe_ready;
+    delivered_q <= rst_n ? delivered : '0;
+    for (int c = 0; c < HALF; c++) begin
+      if (upper) begin
+        level_q[c+HALF] <= level[c];
+        wait_q[c+HALF]  <= wait_cycles[c];
+        size_q[c+HALF]  <= size[c];
+      end else begin
+        level_q[c] <= level[c];
+        wait_q[c]  <= wait_cycles[c];
+        size_q[c]  <= size[c];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: slack and eligibility
+  // --------------------------------------------------------------------------
+
+  logic [SUM_W-1:0]  slack_q [PLANES];
+  logic [PLANES-1:0] eligible_q;
+  logic [PLANES-1:0] eligible;
+  logic [SUM_W-1:0]  held [PLANES];
+
+  // A plane needs room for one more full burst and a margin of 32 pixels.
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      held[p]     = SUM_W'(level_q[p]) + SUM_W'({outstanding[p], 1'b0});
+      eligible[p] = owned[p]
+                  & ~(stop[p] & frame_start[p])
+                  & (size_ok[p] | ~frame_start[p])
+                  & fe_ready_q[p]
+                  & ~drain
+                  & ~bist_busy
+                  & (held[p] + SUM_W'(48) <= {1'b0, size_q[p], 10'd0});
+    end
+  end
+
+  always_ff @(posedge arbiter_clk) begin
+    for (int p = 0; p < PLANES; p++) begin
+      slack_q[p] <= held[p] + SUM_W'(wait_q[p]);
+    end
+    eligible_q <= rst_n ? eligible : '0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: two compare levels, best two of each group of four
+  // --------------------------------------------------------------------------
+
+  // The key adds a round-robin bit below the slack, clear for planes behind
+  // the last grant, so equal slack goes to the next plane in turn. In every
+  // compare the side with the lower plane numbers wins a tie.
+  localparam int KEY_W  = SUM_W + 1;
+  localparam int GROUPS = PLANES / 4;
+
+  function automatic logic first_wins(logic first_ready, logic [KEY_W-1:0] first_key,
+                                       logic second_ready, logic [KEY_W-1:0] second_key);
+    return first_ready & (~second_ready | (first_key <= second_key));
+  endfunction
+
+  typedef struct packed {
+    logic             ready;
+    logic [KEY_W-1:0] key;
+    logic [2:0]       index;
+  } entry_t;
+
+  logic [PLANES-1:0] after;
+  logic [PLANES-1:0] winner_q;
+  entry_t            entry [PLANES];
+  entry_t            best [GROUPS];
+  entry_t            runner [GROUPS];
+  entry_t            best_q [GROUPS];
+  entry_t            runner_q [GROUPS];
+
+  // The plane granted two cycles ago is left out, because its slack here
+  // does not hold that grant yet.
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      entry[p].ready = eligible_q[p] & ~winner_q[p];
+      entry[p].key   = {slack_q[p], ~after[p]};
+      entry[p].index = 3'(p);
+    end
+  end
+
+  // The runner-up is the better of the other pair's winner and the loser of
+  // the best plane's own pair. Both candidates are compared in parallel.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    entry_t low_win;
+    entry_t low_lose;
+    entry_t high_win;
+    entry_t high_lose;
+    logic   low_pair;
+
+    always_comb begin
+      if (first_wins(entry[4*g].ready, entry[4*g].key, entry[4*g+1].ready, entry[4*g+1].key)) begin
+        low_win  = entry[4*g];
+        low_lose = entry[4*g+1];
+      end else begin
+        low_win  = entry[4*g+1];
+        low_lose = entry[4*g];
+      end
+      if (first_wins(entry[4*g+2].ready, entry[4*g+2].key, entry[4*g+3].ready, entry[4*g+3].key)) begin
+        high_win  = entry[4*g+2];
+        high_lose = entry[4*g+3];
+      end else begin
+        high_win  = entry[4*g+3];
+        high_lose = entry[4*g+2];
+      end
+
+      low_pair = first_wins(low_win.ready, low_win.key, high_win.ready, high_win.key);
+      if (low_pair) begin
+        best[g] = low_win;
+        if (first_wins(low_lose.ready, low_lose.key, high_win.ready, high_win.key)) begin
+          runner[g] = low_lose;
+        end else begin
+          runner[g] = high_win;
+        end
+      end else begin
+        best[g] = high_win;
+        if (first_wins(low_win.ready, low_win.key, high_lose.ready, high_lose.key)) begin
+          runner[g] = low_win;
+        end else begin
+          runner[g] = high_lose;
+        end
+      end
+    end
+
+    always_ff @(posedge arbiter_clk) begin
+      best_q[g]   <= best[g];
+      runner_q[g] <= runner[g];
+      if (!rst_n) begin
+        best_q[g].ready   <= 1'b0;
+        runner_q[g].ready <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 4: last compare, grant and credit update
+  // --------------------------------------------------------------------------
+
+  // The plane granted in the previous cycle is stale as well. Where it is the
+  // best of its group, the runner-up stands in for it.
+  entry_t contender [GROUPS];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      contender[g] = winner_q[best_q[g].index] ? runner_q[g] : best_q[g];
+    end
+    grant = '0;
+    if (first_wins(contender[0].ready, contender[0].key, contender[1].ready, contender[1].key)) begin
+      grant[contender[0].index] = contender[0].ready;
+    end else begin
+      grant[contender[1].index] = contender[1].ready;
+    end
+  end
+
+  logic start_q;
+
+  always_ff @(posedge arbiter_clk) begin
+    if (!rst_n) begin
+      winner_q <= '0;
+      start_q  <= 1'b0;
+      after    <= '0;
+    end else begin
+      winner_q <= grant;
+      start_q  <= |(grant & frame_start);
+      if (|grant) begin
+        for (int x = 0; x < PLANES; x++) begin
+          after[x] <= |(grant & ((PLANES'(1) << x) - PLANES'(1)));
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frames started
+  // --------------------------------------------------------------------------
+
+  // One incrementer serves all planes, as at most one credit is given a cycle.
+  logic [15:0] frames_q [PLANES];
+  logic [15:0] frames_next;
+
+  always_comb begin
+    frames_next = '0;
+    for (int p = 0; p < PLANES; p++) begin
+      if (winner_q[p]) begin
+        frames_next = frames_next | frames_q[p];
+      end
+    end
+    frames_next = frames_next + 16'd1;
+  end
+
+  always_ff @(posedge arbiter_clk) begin
+    for (int p = 0; p < PLANES; p++) begin
+      if (!rst_n) begin
+        frames_q[p] <= '0;
+      end else if (winner_q[p] && start_q) begin
+        frames_q[p] <= frames_next;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      frames[16*p +: 16] = frames_q[p];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 5: fetch credit port
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge arbiter_clk) begin
+    if (!rst_n) begin
+      fc_valid <= 1'b0;
+      fc_plane <= 3'd0;
+      fc_sof   <= 1'b0;
+    end else begin
+      fc_valid <= |winner_q;
+      fc_plane <= 3'd0;
+      fc_sof   <= start_q;
+      for (int p = 0; p < PLANES; p++) begin
+        if (winner_q[p]) begin
+          fc_plane <= 3'(p);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Quiet planes
+  // --------------------------------------------------------------------------
+
+  // Nothing of the plane is in stages 3 and 4, its frame is complete and
+  // every credited beat has been delivered.
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      quiet[p] = frame_start[p] & ~eligible_q[p] & (outstanding[p] == 11'd0);
+      for (int g = 0; g < GROUPS; g++) begin
+        if ((best_q[g].ready && best_q[g].index == 3'(p)) || (runner_q[g].ready && runner_q[g].index == 3'(p))) begin
+          quiet[p] = 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
