@@ -1,0 +1,205 @@
+// ============================================================================
+// dcx_ingress.sv : plane ingress buffer with drop filter
+// ============================================================================
+
+module dcx_ingress (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rst_n_early,
+  input  logic        test_en,
+
+  input  logic        pl_valid,
+  input  logic [63:0] pl_data,
+  input  logic        pl_sof,
+  input  logic        pl_eol,
+  output logic        pl_ready,
+
+  input  logic        accept,
+  input  logic        drain,
+  input  logic        bist_busy,
+
+  input  logic        pop,
+  output logic [63:0] bus_data,
+  output logic        bus_sof,
+  output logic        bus_eol,
+  output logic [1:0]  stock,
+  output logic        empty,
+  output logic [15:0] dropped,
+
+  input  logic        bist_sel,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [5:0]  bist_waddr,
+  input  logic [5:0]  bist_raddr,
+  input  logic [63:0] bist_wdata,
+  output logic [63:0] rdata
+);
+
+  // --------------------------------------------------------------------------
+  // Drop filter
+  // --------------------------------------------------------------------------
+
+  logic accept_q;
+  logic drain_q;
+  logic wait_sof;
+  logic drop;
+  logic write;
+  logic drop_beat;
+
+  assign drop      = drain_q | ~accept_q | (wait_sof & ~pl_sof);
+  assign write     = pl_valid & pl_ready & ~drop;
+  assign drop_beat = pl_valid & pl_ready & drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_q <= 1'b0;
+      drain_q  <= 1'b1;
+      wait_sof <= 1'b1;
+    end else begin
+      accept_q <= accept;
+      drain_q  <= drain;
+      if (!accept_q) begin
+        wait_sof <= 1'b1;
+      end else if (write) begin
+        wait_sof <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ready
+  // --------------------------------------------------------------------------
+
+  logic [6:0] count;
+
+  // Two beats can still land after the flop is computed, so stop at 62.
+  always_ff @(posedge clk) begin
+    pl_ready <= rst_n_early & ~bist_busy & (count <= 7'd62);
+  end
+
+  // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+
+  logic buffer_clk;
+  logic drop_clk;
+
+  dcx_clock_gate u_buffer_gate (
+    .clk     (clk),
+    .en      (accept_q | ~empty | bist_busy),
+    .rst     (~rst_n),
+    .test_en (test_en),
+    .gclk    (buffer_clk)
+  );
+
+  dcx_clock_gate u_drop_gate (
+    .clk     (clk),
+    .en      (drop_beat),
+    .rst     (~rst_n),
+    .test_en (test_en),
+    .gclk    (drop_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Buffer pointers
+  // --------------------------------------------------------------------------
+
+  // The macro holds its read data until the next read, so its output is the
+  // second place of the output queue. The first place is the plane bus
+  // register, which always holds the oldest beat, so a pop needs no read in
+  // its own cycle.
+  logic [5:0] write_addr;
+  logic [5:0] read_addr;
+  logic       held;
+  logic       waiting;
+  logic       advance;
+  logic       read;
+
+  assign advance = waiting & (pop | ~held);
+  assign read    = (count != 7'd0) & (~waiting | ~held | pop);
+
+  always_ff @(posedge buffer_clk) begin
+    if (!rst_n) begin
+      write_addr <= '0;
+      read_addr  <= '0;
+      count      <= '0;
+      held       <= 1'b0;
+      waiting    <= 1'b0;
+    end else begin
+      if (write) begin
+        write_addr <= write_addr + 6'd1;
+      end
+      if (read) begin
+        read_addr <= read_addr + 6'd1;
+      end
+      count   <= count + {6'd0, write} - {6'd0, read};
+      held    <= advance | (held & ~pop);
+      waiting <= read | (waiting & ~advance);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Macro and side store
+  // --------------------------------------------------------------------------
+
+  logic [1:0] side [64];
+  logic [1:0] side_q;
+
+  dcx_ram_tp64x64 u_ram (
+    .clk        (buffer_clk),
+    .wen        (write),
+    .waddr      (write_addr),
+    .wdata      (pl_data),
+    .ren        (read),
+    .raddr      (read_addr),
+    .rdata      (rdata),
+    .bist_sel   (bist_sel),
+    .bist_wen   (bist_wen),
+    .bist_ren   (bist_ren),
+    .bist_waddr (bist_waddr),
+    .bist_raddr (bist_raddr),
+    .bist_wdata (bist_wdata)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    if (write) begin
+      side[write_addr] <= {pl_sof, pl_eol};
+    end
+    if (read) begin
+      side_q <= side[read_addr];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Plane bus register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge buffer_clk) begin
+    if (advance) begin
+      {bus_sof, bus_eol, bus_data} <= {side_q, rdata};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stock seen by the slices
+  // --------------------------------------------------------------------------
+
+  logic [6:0] total;
+
+  assign total = count + {6'd0, held} + {6'd0, waiting};
+  assign stock = (total >= 7'd3) ? 2'd3 : total[1:0];
+  assign empty = (total == 7'd0);
+
+  // --------------------------------------------------------------------------
+  // Dropped beats
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge drop_clk) begin
+    if (!rst_n) begin
+      dropped <= '0;
+    end else begin
+      dropped <= dropped + {15'd0, ~&dropped};
+    end
+  end
+
+endmodule
