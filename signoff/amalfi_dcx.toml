@@ -5,8 +5,9 @@
 include = "signoff/amalfi_dcx.limits.toml"
 design  = "designs/amalfi_dcx.json"
 
-# Timing views of the head; an early run can point at views of another stage
+# Build folders of the flow; a check of another stage's files can point elsewhere
 [vars]
+build      = "build/amalfi_dcx"
 head_views = "build/dcx_head/views"
 
 # ----------------------------------------------------------------------------
@@ -14,9 +15,9 @@ head_views = "build/dcx_head/views"
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/amalfi_dcx/1_synth.v"
-odb   = "build/amalfi_dcx/final.odb"
-gds   = "build/amalfi_dcx/final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -70,6 +71,12 @@ output_ns = [0.0, 0.5]
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_head*.rst_n", "u_head*.ring_rst_n"]
+reason = "each head takes both reset pins into its own synchronizers, which the head's own run checks"
 
 [[crossing]]
 scheme = "reset"

@@ -5,14 +5,18 @@
 include = "signoff/dcx_head.limits.toml"
 design  = "designs/dcx_head.json"
 
+# Build folder of the flow; a check of another stage's files can point elsewhere
+[vars]
+build = "build/dcx_head"
+
 # ----------------------------------------------------------------------------
 # Flow outputs
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/dcx_head/1_synth.v"
-odb   = "build/dcx_head/final.odb"
-gds   = "build/dcx_head/final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -116,6 +120,15 @@ scheme = "qualified"
 from   = ["*u_ring_node.access_*", "*u_ring_node.answer_tag_reg", "*u_ring_node.answer_rdata*",
           "*u_ring_node.answer_refused_reg", "*u_ring_node.answer_badaddr_reg"]
 reason = "access and answer words are held while the request or acknowledge is up, and are taken only on its synchronized level"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["fl_level[0]", "fl_level[13]", "fl_level[26]", "fl_level[39]"]
+reason = "a slot's fill counts pixels and moves in beats and words of two and four pixels, so bit 0 of every slot's level is always 0"
 
 # ----------------------------------------------------------------------------
 # Scan
