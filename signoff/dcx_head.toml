@@ -37,6 +37,12 @@ sdc  = ["constraints/dcx_head.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The ingress buffers stand only in the top's RTL, which the bench runs around
+# the head. The shipped model of the register file has other ports.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macro/fakeregfile_64x64.sv"]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
