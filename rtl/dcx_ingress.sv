@@ -115,7 +115,14 @@ module dcx_ingress (
   logic       advance;
   logic       read;
 
-  assign advance = waiting & (pop | ~held);
+  // write comes late from the pins and read late from the slices, so both
+  // only select between precomputed counts.
+  logic [6:0] count_up;
+  logic [6:0] count_down;
+
+  assign count_up   = count + 7'd1;
+  assign count_down = count - 7'd1;
+  assign advance    = waiting & (pop | ~held);
   assign read    = (count != 7'd0) & (~waiting | ~held | pop);
 
   always_ff @(posedge buffer_clk) begin
@@ -132,7 +139,11 @@ module dcx_ingress (
       if (read) begin
         read_addr <= read_addr + 6'd1;
       end
-      count   <= count + {6'd0, write} - {6'd0, read};
+      case ({write, read})
+        2'b10:   count <= count_up;
+        2'b01:   count <= count_down;
+        default: count <= count;
+      endcase
       held    <= advance | (held & ~pop);
       waiting <= read | (waiting & ~advance);
     end
