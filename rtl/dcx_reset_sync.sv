@@ -1,0 +1,26 @@
+// ============================================================================
+// dcx_reset_sync.sv : synchronous reset synchronizer with test bypass
+// ============================================================================
+
+module dcx_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_early,
+  output logic rst_n_out
+);
+
+  logic stage_first;
+  logic stage_second;
+
+  // Plain flops on purpose, so reset is asserted and released on clk edges
+  always_ff @(posedge clk) begin
+    stage_first  <= rst_n_in;
+    stage_second <= stage_first;
+  end
+
+  // Test bypass
+  assign rst_n_early = test_mode ? rst_n_in : stage_first;
+  assign rst_n_out   = test_mode ? rst_n_in : stage_second;
+
+endmodule
