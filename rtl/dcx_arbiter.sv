@@ -162,56 +162,48 @@ module dcx_arbiter
   // The key adds a round-robin bit below the slack, clear for planes behind
   // the last grant, so equal slack goes to the next plane in turn. In every
   // compare the side with the lower plane numbers wins a tie.
-  localparam int KEY_W  = SUM_W + 1;
-  localparam int GROUPS = PLANES / 4;
+  localparam int KEY_W   = SUM_W + 1;
+  localparam int ENTRY_W = KEY_W + 4;
+  localparam int GROUPS  = PLANES / 4;
 
-  function automatic logic first_wins(logic first_ready, logic [KEY_W-1:0] first_key,
-                                       logic second_ready, logic [KEY_W-1:0] second_key);
-    return first_ready & (~second_ready | (first_key <= second_key));
+  // An entry is {ready, key, plane}.
+  function automatic logic first_wins(logic [ENTRY_W-1:0] first, logic [ENTRY_W-1:0] second);
+    return first[ENTRY_W-1] & (~second[ENTRY_W-1] | (first[ENTRY_W-2:3] <= second[ENTRY_W-2:3]));
   endfunction
 
-  typedef struct packed {
-    logic             ready;
-    logic [KEY_W-1:0] key;
-    logic [2:0]       index;
-  } entry_t;
-
-  logic [PLANES-1:0] after;
-  logic [PLANES-1:0] winner_q;
-  entry_t            entry [PLANES];
-  entry_t            best [GROUPS];
-  entry_t            runner [GROUPS];
-  entry_t            best_q [GROUPS];
-  entry_t            runner_q [GROUPS];
+  logic [PLANES-1:0]  after;
+  logic [PLANES-1:0]  winner_q;
+  logic [ENTRY_W-1:0] entry [PLANES];
+  logic [ENTRY_W-1:0] best [GROUPS];
+  logic [ENTRY_W-1:0] runner [GROUPS];
+  logic [ENTRY_W-1:0] best_q [GROUPS];
+  logic [ENTRY_W-1:0] runner_q [GROUPS];
 
   // The plane granted two cycles ago is left out, because its slack here
   // does not hold that grant yet.
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
-      entry[p].ready = eligible_q[p] & ~winner_q[p];
-      entry[p].key   = {slack_q[p], ~after[p]};
-      entry[p].index = 3'(p);
+      entry[p] = {eligible_q[p] & ~winner_q[p], slack_q[p], ~after[p], 3'(p)};
     end
   end
 
   // The runner-up is the better of the other pair's winner and the loser of
   // the best plane's own pair. Both candidates are compared in parallel.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    entry_t low_win;
-    entry_t low_lose;
-    entry_t high_win;
-    entry_t high_lose;
-    logic   low_pair;
+    logic [ENTRY_W-1:0] low_win;
+    logic [ENTRY_W-1:0] low_lose;
+    logic [ENTRY_W-1:0] high_win;
+    logic [ENTRY_W-1:0] high_lose;
 
     always_comb begin
-      if (first_wins(entry[4*g].ready, entry[4*g].key, entry[4*g+1].ready, entry[4*g+1].key)) begin
+      if (first_wins(entry[4*g], entry[4*g+1])) begin
         low_win  = entry[4*g];
         low_lose = entry[4*g+1];
       end else begin
         low_win  = entry[4*g+1];
         low_lose = entry[4*g];
       end
-      if (first_wins(entry[4*g+2].ready, entry[4*g+2].key, entry[4*g+3].ready, entry[4*g+3].key)) begin
+      if (first_wins(entry[4*g+2], entry[4*g+3])) begin
         high_win  = entry[4*g+2];
         high_lose = entry[4*g+3];
       end else begin
@@ -219,31 +211,18 @@ module dcx_arbiter
         high_lose = entry[4*g+2];
       end
 
-      low_pair = first_wins(low_win.ready, low_win.key, high_win.ready, high_win.key);
-      if (low_pair) begin
-        best[g] = low_win;
-        if (first_wins(low_lose.ready, low_lose.key, high_win.ready, high_win.key)) begin
-          runner[g] = low_lose;
-        end else begin
-          runner[g] = high_win;
-        end
+      if (first_wins(low_win, high_win)) begin
+        best[g]   = low_win;
+        runner[g] = first_wins(low_lose, high_win) ? low_lose : high_win;
       end else begin
-        best[g] = high_win;
-        if (first_wins(low_win.ready, low_win.key, high_lose.ready, high_lose.key)) begin
-          runner[g] = low_win;
-        end else begin
-          runner[g] = high_lose;
-        end
+        best[g]   = high_win;
+        runner[g] = first_wins(low_win, high_lose) ? low_win : high_lose;
       end
     end
 
     always_ff @(posedge arbiter_clk) begin
-      best_q[g]   <= best[g];
-      runner_q[g] <= runner[g];
-      if (!rst_n) begin
-        best_q[g].ready   <= 1'b0;
-        runner_q[g].ready <= 1'b0;
-      end
+      best_q[g]   <= {rst_n & best[g][ENTRY_W-1], best[g][ENTRY_W-2:0]};
+      runner_q[g] <= {rst_n & runner[g][ENTRY_W-1], runner[g][ENTRY_W-2:0]};
     end
   end
 
@@ -253,18 +232,16 @@ module dcx_arbiter
 
   // The plane granted in the previous cycle is stale as well. Where it is the
   // best of its group, the runner-up stands in for it.
-  entry_t contender [GROUPS];
+  logic [ENTRY_W-1:0] contender [GROUPS];
+  logic [ENTRY_W-1:0] chosen;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      contender[g] = winner_q[best_q[g].index] ? runner_q[g] : best_q[g];
+      contender[g] = winner_q[best_q[g][2:0]] ? runner_q[g] : best_q[g];
     end
-    grant = '0;
-    if (first_wins(contender[0].ready, contender[0].key, contender[1].ready, contender[1].key)) begin
-      grant[contender[0].index] = contender[0].ready;
-    end else begin
-      grant[contender[1].index] = contender[1].ready;
-    end
+    chosen = first_wins(contender[0], contender[1]) ? contender[0] : contender[1];
+    grant  = '0;
+    grant[chosen[2:0]] = chosen[ENTRY_W-1];
   end
 
   logic start_q;
@@ -350,7 +327,7 @@ module dcx_arbiter
     for (int p = 0; p < PLANES; p++) begin
       quiet[p] = frame_start[p] & ~eligible_q[p] & (outstanding[p] == 11'd0);
       for (int g = 0; g < GROUPS; g++) begin
-        if ((best_q[g].ready && best_q[g].index == 3'(p)) || (runner_q[g].ready && runner_q[g].index == 3'(p))) begin
+        if ((best_q[g][ENTRY_W-1] && best_q[g][2:0] == 3'(p)) || (runner_q[g][ENTRY_W-1] && runner_q[g][2:0] == 3'(p))) begin
           quiet[p] = 1'b0;
         end
       end
