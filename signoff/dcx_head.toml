@@ -118,13 +118,13 @@ reason = "test_mode bypasses the reset synchronizers in shift, and the tester ho
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*u_ring_node.req_reg", "*u_ring_node.answer_ack_reg"]
-reason = "four-phase request and acknowledge of the ring node, each through a two-stage synchronizer"
+from   = ["*u_ring_node.req_reg", "*u_ring_node.answer_ack*"]
+reason = "four-phase request and acknowledge of the ring node (one acknowledge bit for each request tag), each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*u_ring_node.access_*", "*u_ring_node.answer_tag_reg", "*u_ring_node.answer_rdata*",
-          "*u_ring_node.answer_refused_reg", "*u_ring_node.answer_badaddr_reg"]
+from   = ["*u_ring_node.access_*", "*u_ring_node.answer_rdata*", "*u_ring_node.answer_refused*",
+          "*u_ring_node.answer_badaddr*"]
 reason = "access and answer words are held while the request or acknowledge is up, and are taken only on its synchronized level"
 
 # ----------------------------------------------------------------------------
