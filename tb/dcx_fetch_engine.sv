@@ -1,0 +1,233 @@
+// ============================================================================
+// dcx_fetch_engine.sv : fetch engine and plane link of one plane
+// ============================================================================
+
+module dcx_fetch_engine
+  import dcx_pkg::*;
+  import dcx_model_pkg::*;
+  import dcx_fetch_settings_pkg::*;
+#(
+  parameter int PLANE = 0
+) (
+  input  logic        clk,
+  input  longint      cycle,
+  input  logic        enable,
+  input  logic        fc_valid,
+  input  logic [2:0]  fc_plane,
+  input  logic        fc_sof,
+  output logic        pl_valid,
+  output logic [63:0] pl_data,
+  output logic        pl_sof,
+  output logic        pl_eol,
+  input  logic        pl_ready,
+  output logic        fe_ready
+);
+
+  typedef struct {
+    longint due;
+    int     frame;
+    int     line;
+    int     beat;
+    int     beats;
+    int     width;
+    bit     first;
+    bit     last_line;
+  } burst_t;
+
+  dcx_model          model;
+  dcx_fetch_settings settings;
+
+  // Credit side
+  burst_t bursts [$];
+  bit     frame_open;
+  int     frame;
+  int     line;
+  int     beat;
+  int     width;
+  int     height;
+  int     seen_resets;
+
+  // Link side
+  int      sent_in_burst;
+  int      drop_left;
+  int      low_edges;
+  int      credits_low;
+  logic [31:0] lfsr;
+
+  initial begin
+    model         = null;
+    settings      = null;
+    frame_open    = 0;
+    frame         = -1;
+    line          = 0;
+    beat          = 0;
+    width         = 16;
+    height        = 4;
+    seen_resets   = 0;
+    sent_in_burst = 0;
+    drop_left     = 0;
+    low_edges     = 0;
+    credits_low   = 0;
+    lfsr          = 32'hACE1_0000 + PLANE * 32'h1357;
+    pl_valid      = 0;
+    pl_data       = '0;
+    pl_sof        = 0;
+    pl_eol        = 0;
+    fe_ready      = 1;
+  end
+
+  function automatic void connect(dcx_model handle, dcx_fetch_settings plane_settings);
+    model       = handle;
+    settings    = plane_settings;
+    seen_resets = handle.reset_count;
+  endfunction
+
+  function automatic bit owes_first_beat();
+    foreach (bursts[i])
+      if (bursts[i].first && !(i == 0 && sent_in_burst > 0))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int random(int range);
+    lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+    lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+    lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+    return int'(lfsr[23:8]) % range;
+  endfunction
+
+  function automatic void error(string text);
+    model.error($sformatf("plane %0d cycle %0d: %s", PLANE, cycle, text));
+  endfunction
+
+  // ==========================================================================
+  // Credits
+  // ==========================================================================
+
+  function automatic void take_credit(bit sof);
+    burst_t burst;
+    string  reason;
+    if (seen_resets != model.reset_count) begin
+      seen_resets = model.reset_count;
+      frame_open  = 0;
+    end
+    if (sof) begin
+      if (frame_open)
+        error($sformatf("first credit of a new frame after %0d of %0d lines of frame %0d", line, height, frame));
+      frame++;
+      width      = settings.width;
+      height     = settings.height;
+      line       = 0;
+      beat       = 0;
+      frame_open = 1;
+    end
+    else if (!frame_open) begin
+      error("credit beyond the end of the frame");
+      return;
+    end
+    burst.due   = cycle + settings.latency;
+    burst.frame = frame;
+    burst.line  = line;
+    burst.beat  = beat;
+    burst.beats = burst_beats(width, beat);
+    burst.width = width;
+    burst.first = sof;
+    burst.last_line = line == height - 1;
+    bursts.push_back(burst);
+    model.credits[PLANE]++;
+    if (burst.beats < 8)
+      model.short_bursts[PLANE]++;
+    if (!model.credit(PLANE, sof, 2 * burst.beats, cycle, reason))
+      error(reason);
+    beat += burst.beats;
+    if (beat >= width / 2) begin
+      beat = 0;
+      line++;
+      if (line >= height)
+        frame_open = 0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Every cycle
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (model != null && settings != null && enable)
+      step();
+  end
+
+  function automatic void step();
+    bit     holding;
+    burst_t burst;
+    int     column;
+
+    // Link handshake
+    holding = pl_valid && !pl_ready;
+    if (pl_valid && pl_ready) begin
+      model.beats_taken[PLANE]++;
+      if (bursts[0].last_line && pl_eol)
+        model.frame_delivered(PLANE, bursts[0].frame, cycle);
+      sent_in_burst++;
+      if (sent_in_burst >= bursts[0].beats) begin
+        void'(bursts.pop_front());
+        sent_in_burst = 0;
+      end
+    end
+    if (holding)
+      model.stall_cycles[PLANE]++;
+
+    // Credits, counted after fe_ready has been seen low
+    if (!fe_ready)
+      low_edges++;
+    else begin
+      low_edges   = 0;
+      credits_low = 0;
+    end
+    if (fc_valid && fc_plane == 3'(PLANE)) begin
+      if (low_edges >= 2) begin
+        credits_low++;
+        if (credits_low > model.credits_after_drop[PLANE])
+          model.credits_after_drop[PLANE] = credits_low;
+        if (credits_low > 4)
+          error($sformatf("%0d credits after fe_ready fell", credits_low));
+      end
+      take_credit(fc_sof);
+    end
+
+    // Next beat
+    if (!holding) begin
+      if (bursts.size() > 0 && bursts[0].due <= cycle && !(settings.gap_rate > 0 && random(256) < settings.gap_rate)) begin
+        burst    = bursts[0];
+        column   = 2 * (burst.beat + sent_in_burst);
+        pl_valid <= 1;
+        pl_data  <= {pattern_pixel(PLANE, burst.frame, burst.line, column + 1),
+                     pattern_pixel(PLANE, burst.frame, burst.line, column)};
+        pl_sof   <= burst.first && sent_in_burst == 0 && burst.line == 0 && burst.beat == 0;
+        pl_eol   <= burst.beat + sent_in_burst == burst.width / 2 - 1;
+      end
+      else begin
+        pl_valid <= 0;
+        pl_sof   <= 0;
+        pl_eol   <= 0;
+      end
+    end
+
+    // Credit readiness
+    if (drop_left > 0) begin
+      drop_left--;
+      fe_ready <= drop_left == 0;
+    end
+    else if (settings.queue_limit > 0 && bursts.size() >= settings.queue_limit) begin
+      fe_ready <= 0;
+    end
+    else if (settings.drop_rate > 0 && random(256) < settings.drop_rate) begin
+      drop_left = 1 + random(settings.drop_length);
+      fe_ready <= 0;
+    end
+    else begin
+      fe_ready <= 1;
+    end
+  endfunction
+
+endmodule

@@ -1,0 +1,1447 @@
+// ============================================================================
+// dcx_tb.sv : Amalfi-DCX top-level testbench
+// ============================================================================
+
+module dcx_tb;
+
+  import dcx_pkg::*;
+  import dcx_model_pkg::*;
+  import dcx_fetch_settings_pkg::*;
+
+  // ==========================================================================
+  // Raster of most runs
+  // ==========================================================================
+
+  // Vertical blanking (5 lines, 720 cycles) exceeds the 512-cycle fetch
+  // latency plus 32, so the first frame of every slot is shown whole.
+  localparam int WIDTH   = 128;
+  localparam int H_TOTAL = 144;
+  localparam int LINES   = 8;
+  localparam int V_TOTAL = 13;
+
+  localparam logic [7:0] ALPHA [4] = '{8'hFF, 8'h90, 8'h5C, 8'hC3};
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  real         period_ns;
+  string       test_name;
+  logic        clk;
+  logic        ring_clk;
+  logic        rst_n;
+  logic        ring_rst_n;
+  longint      cycle;
+  logic        checks_on;
+  logic        relaxed;
+
+  logic [7:0]  pl_valid;
+  logic [63:0] pl_data [PLANES];
+  logic [7:0]  pl_sof;
+  logic [7:0]  pl_eol;
+  logic [7:0]  pl_ready;
+  logic [29:0] px_data [HEADS];
+  logic [3:0]  px_de;
+  logic [3:0]  px_hsync;
+  logic [3:0]  px_vsync;
+  logic        fc_valid;
+  logic [2:0]  fc_plane;
+  logic        fc_sof;
+  logic [7:0]  fe_ready;
+  logic        ring_in_valid;
+  logic [7:0]  ring_in_data;
+  logic        ring_out_valid;
+  logic [7:0]  ring_out_data;
+  logic [7:0]  scan_out;
+
+  dcx_model          model;
+  dcx_fetch_settings fetch [PLANES];
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  amalfi_dcx dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .pl0_valid      (pl_valid[0]),
+    .pl0_data       (pl_data[0]),
+    .pl0_sof        (pl_sof[0]),
+    .pl0_eol        (pl_eol[0]),
+    .pl0_ready      (pl_ready[0]),
+    .pl1_valid      (pl_valid[1]),
+    .pl1_data       (pl_data[1]),
+    .pl1_sof        (pl_sof[1]),
+    .pl1_eol        (pl_eol[1]),
+    .pl1_ready      (pl_ready[1]),
+    .pl2_valid      (pl_valid[2]),
+    .pl2_data       (pl_data[2]),
+    .pl2_sof        (pl_sof[2]),
+    .pl2_eol        (pl_eol[2]),
+    .pl2_ready      (pl_ready[2]),
+    .pl3_valid      (pl_valid[3]),
+    .pl3_data       (pl_data[3]),
+    .pl3_sof        (pl_sof[3]),
+    .pl3_eol        (pl_eol[3]),
+    .pl3_ready      (pl_ready[3]),
+    .pl4_valid      (pl_valid[4]),
+    .pl4_data       (pl_data[4]),
+    .pl4_sof        (pl_sof[4]),
+    .pl4_eol        (pl_eol[4]),
+    .pl4_ready      (pl_ready[4]),
+    .pl5_valid      (pl_valid[5]),
+    .pl5_data       (pl_data[5]),
+    .pl5_sof        (pl_sof[5]),
+    .pl5_eol        (pl_eol[5]),
+    .pl5_ready      (pl_ready[5]),
+    .pl6_valid      (pl_valid[6]),
+    .pl6_data       (pl_data[6]),
+    .pl6_sof        (pl_sof[6]),
+    .pl6_eol        (pl_eol[6]),
+    .pl6_ready      (pl_ready[6]),
+    .pl7_valid      (pl_valid[7]),
+    .pl7_data       (pl_data[7]),
+    .pl7_sof        (pl_sof[7]),
+    .pl7_eol        (pl_eol[7]),
+    .pl7_ready      (pl_ready[7]),
+    .px0_data       (px_data[0]),
+    .px0_de         (px_de[0]),
+    .px0_hsync      (px_hsync[0]),
+    .px0_vsync      (px_vsync[0]),
+    .px1_data       (px_data[1]),
+    .px1_de         (px_de[1]),
+    .px1_hsync      (px_hsync[1]),
+    .px1_vsync      (px_vsync[1]),
+    .px2_data       (px_data[2]),
+    .px2_de         (px_de[2]),
+    .px2_hsync      (px_hsync[2]),
+    .px2_vsync      (px_vsync[2]),
+    .px3_data       (px_data[3]),
+    .px3_de         (px_de[3]),
+    .px3_hsync      (px_hsync[3]),
+    .px3_vsync      (px_vsync[3]),
+    .fc_valid       (fc_valid),
+    .fc_plane       (fc_plane),
+    .fc_sof         (fc_sof),
+    .fe_ready       (fe_ready),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench components
+  // ==========================================================================
+
+  for (genvar p = 0; p < PLANES; p++) begin : g_plane
+    dcx_fetch_engine #(.PLANE(p)) u_engine (
+      .clk      (clk),
+      .cycle    (cycle),
+      .enable   (checks_on),
+      .fc_valid (fc_valid),
+      .fc_plane (fc_plane),
+      .fc_sof   (fc_sof),
+      .pl_valid (pl_valid[p]),
+      .pl_data  (pl_data[p]),
+      .pl_sof   (pl_sof[p]),
+      .pl_eol   (pl_eol[p]),
+      .pl_ready (pl_ready[p]),
+      .fe_ready (fe_ready[p])
+    );
+  end
+
+  for (genvar h = 0; h < HEADS; h++) begin : g_head
+    dcx_display_checker #(.HEAD(h)) u_checker (
+      .clk      (clk),
+      .cycle    (cycle),
+      .enable   (checks_on),
+      .relaxed  (relaxed),
+      .px_data  (px_data[h]),
+      .px_de    (px_de[h]),
+      .px_hsync (px_hsync[h]),
+      .px_vsync (px_vsync[h])
+    );
+  end
+
+  dcx_credit_monitor u_credits (
+    .clk      (clk),
+    .cycle    (cycle),
+    .enable   (checks_on),
+    .fc_valid (fc_valid),
+    .fc_plane (fc_plane),
+    .fc_sof   (fc_sof),
+    .fe_ready (fe_ready)
+  );
+
+  dcx_ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .cycle          (cycle),
+    .enable         (checks_on),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  dcx_watchdog u_watchdog (
+    .clk   (clk),
+    .cycle (cycle)
+  );
+
+  // ==========================================================================
+  // Reset rules at the plane links
+  // ==========================================================================
+
+  logic   reset_first;
+  logic   reset_second;
+  longint drain_begin;
+  bit     all_low;
+  longint low_begin;
+  longint low_spans [$];
+  longint low_ends [$];
+
+  // The bench's own copy of the core reset synchronizer: the logic is in
+  // reset in every cycle that ends with reset_second low.
+  always @(posedge clk) begin
+    if (checks_on) begin
+      if (!reset_second && pl_ready != 8'h00)
+        fail($sformatf("cycle %0d: pl_ready %02h while the core is in reset", cycle, pl_ready));
+      if (reset_second && cycle >= drain_begin + 4 && cycle <= model.drain_end && pl_ready != 8'hFF)
+        fail($sformatf("cycle %0d: pl_ready %02h in the drain window", cycle, pl_ready));
+      if (reset_second && pl_ready == 8'h00) begin
+        if (!all_low)
+          low_begin = cycle;
+        all_low = 1;
+      end
+      else if (all_low) begin
+        all_low = 0;
+        low_spans.push_back(low_begin);
+        low_ends.push_back(cycle);
+      end
+    end
+    reset_first  <= rst_n;
+    reset_second <= reset_first;
+  end
+
+  always @(negedge clk)
+    cycle = cycle + 1;
+
+  // ==========================================================================
+  // Small helpers
+  // ==========================================================================
+
+  function automatic void fail(string text);
+    model.error(text);
+  endfunction
+
+  function automatic void require(bit condition, string text);
+    if (!condition)
+      model.error($sformatf("run incomplete: %s", text));
+  endfunction
+
+  function automatic logic [29:0] background(int h);
+    return 30'(32'h0A1B_2C3D + h * 32'h0123_4567);
+  endfunction
+
+  function automatic logic [31:0] pair(int high, int low);
+    return {4'h0, 12'(high), 4'h0, 12'(low)};
+  endfunction
+
+  function automatic logic [31:0] owner(int h, int s);
+    return {24'h0, 1'b1, 1'b0, 2'(h), 2'b00, 2'(s)};
+  endfunction
+
+  task automatic pause(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Ring access
+  // ==========================================================================
+
+  function automatic int write_reg(int node, int addr, logic [31:0] data);
+    return u_ring.send(1'b1, node, addr, data);
+  endfunction
+
+  function automatic int read_reg(int node, int addr);
+    return u_ring.send(1'b0, node, addr, 32'h0);
+  endfunction
+
+  task automatic ring_wait();
+    u_ring.wait_idle();
+  endtask
+
+  task automatic transact(bit write, int node, int addr, logic [31:0] data, output logic [31:0] value,
+                          output logic [7:0] status, output longint first, output longint last);
+    int id;
+    id = u_ring.send(write, node, addr, data);
+    u_ring.wait_done(id);
+    value  = u_ring.data_of(id);
+    status = u_ring.status_of(id);
+    model.node_window(u_ring.entry_of(id), node, first, last);
+  endtask
+
+  task automatic read_now(int node, int addr, output logic [31:0] value);
+    logic [7:0] status;
+    longint first;
+    longint last;
+    transact(1'b0, node, addr, 32'h0, value, status, first, last);
+  endtask
+
+  task automatic write_now(int node, int addr, logic [31:0] data);
+    logic [31:0] value;
+    logic [7:0]  status;
+    longint first;
+    longint last;
+    transact(1'b1, node, addr, data, value, status, first, last);
+  endtask
+
+  // Expected status of a write, as the model decides it, checked by the
+  // ring master; here only the outcome the sequence meant is confirmed
+  task automatic write_expect(int node, int addr, logic [31:0] data, logic [7:0] expected, string what);
+    logic [31:0] value;
+    logic [7:0]  status;
+    longint first;
+    longint last;
+    transact(1'b1, node, addr, data, value, status, first, last);
+    if (status != expected)
+      fail($sformatf("%s: status %02h, expected %02h", what, status, expected));
+  endtask
+
+  task automatic check_crc(int h);
+    logic [31:0] value;
+    logic [7:0]  status;
+    longint first;
+    longint last;
+    transact(1'b0, 1 + h, A_CRC, 32'h0, value, status, first, last);
+    if (!model.crc_acceptable(h, value, first, last))
+      fail($sformatf("head %0d CRC register %08h differs from the CRC of the frames shown", h, value));
+  endtask
+
+  task automatic check_frames(int h, bit no_underrun);
+    logic [31:0] value;
+    logic [7:0]  status;
+    longint first;
+    longint last;
+    transact(1'b0, 1 + h, A_FRAMES, 32'h0, value, status, first, last);
+    if (!model.frames_acceptable(h, value[15:0], first, last))
+      fail($sformatf("head %0d FRAMES counts %0d frame boundaries, %0d seen at the outputs", h, value[15:0],
+                     model.head_frame[h]));
+    if (no_underrun && value[31:16] != 0)
+      fail($sformatf("head %0d counted %0d underrun pixels", h, value[31:16]));
+  endtask
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  task automatic setup_head(int h, int h_active, int h_total, int v_active, int v_total, logic [29:0] bg);
+    void'(write_reg(1 + h, A_H_TIMING, pair(h_total, h_active)));
+    void'(write_reg(1 + h, A_V_TIMING, pair(v_total, v_active)));
+    void'(write_reg(1 + h, A_H_SYNC, pair(h_active + 9, h_active + 2)));
+    void'(write_reg(1 + h, A_V_SYNC, pair(v_active + 2, v_active + 1)));
+    void'(write_reg(1 + h, A_BG_COLOR, {2'b00, bg}));
+  endtask
+
+  task automatic setup_slot(int h, int s, int x0, int y0, int w, int height, logic [7:0] alpha);
+    void'(write_reg(1 + h, A_SLOT_POS + s, pair(y0, x0)));
+    void'(write_reg(1 + h, A_SLOT_SIZE + s, pair(height, w)));
+    void'(write_reg(1 + h, A_SLOT_ALPHA + s, {24'h0, alpha}));
+  endtask
+
+  task automatic setup_plane(int p, int w, int height, int latency);
+    void'(write_reg(0, A_PL_SIZE + 4 * p, pair(height, w)));
+    fetch[p].width   = w;
+    fetch[p].height  = height;
+    fetch[p].latency = latency;
+  endtask
+
+  task automatic heads_on(logic [3:0] mask);
+    ring_wait();
+    write_now(0, A_HEAD_CTRL, {28'h0, mask});
+  endtask
+
+  task automatic wait_raster(int h);
+    int guard;
+    guard = 0;
+    while (!model.raster_valid[h] && guard < 60000) begin
+      @(posedge clk);
+      guard++;
+    end
+    require(model.raster_valid[h], $sformatf("head %0d shows no raster", h));
+  endtask
+
+  function automatic int cycles_to_boundary(int h);
+    int h_total;
+    int v_active;
+    int v_total;
+    int distance;
+    h_total  = model.head_app[h][A_H_TIMING][27:16];
+    v_active = model.head_app[h][A_V_TIMING][11:0];
+    v_total  = model.head_app[h][A_V_TIMING][27:16];
+    distance = v_active * h_total - (model.raster_y[h] * h_total + model.raster_x[h]);
+    if (distance <= 0)
+      distance += v_total * h_total;
+    return distance;
+  endfunction
+
+  // Room before head h's next frame boundary for this many packets to be
+  // taken by the given node
+  function automatic bit phase_clear(int h, int node, int packets);
+    int needed;
+    needed = 100 + 40 * packets + int'((RING_DELAY * (node + 1) + 2) * model.ring_ratio) + OUTPUT_LATENCY_MAX;
+    return model.raster_valid[h] && cycles_to_boundary(h) >= needed;
+  endfunction
+
+  task automatic wait_phase(int h, int node, int packets);
+    int guard;
+    guard = 0;
+    u_ring.wait_input_idle();
+    while (!phase_clear(h, node, packets) && guard < 60000) begin
+      @(posedge clk);
+      guard++;
+    end
+    require(guard < 60000, $sformatf("head %0d never left room for %0d packets", h, packets));
+  endtask
+
+  task automatic wait_sof(int p);
+    longint last;
+    int guard;
+    last  = model.plane[p].last_sof;
+    guard = 0;
+    while (model.plane[p].last_sof == last && guard < 60000) begin
+      @(posedge clk);
+      guard++;
+    end
+    require(guard < 60000, $sformatf("plane %0d started no frame", p));
+  endtask
+
+  // Right after the first credit of a frame of plane p, so that no other
+  // frame of p starts while the request is taken
+  task automatic wait_move_point(int p);
+    u_ring.wait_input_idle();
+    wait_sof(p);
+  endtask
+
+  task automatic wait_state(int p, plane_state_t state);
+    int guard;
+    guard = 0;
+    while (model.plane[p].state != state && guard < 80000) begin
+      @(posedge clk);
+      guard++;
+    end
+    require(model.plane[p].state == state, $sformatf("plane %0d never reached state %s", p, state.name()));
+  endtask
+
+  task automatic wait_live(int h, int s);
+    int guard;
+    guard = 0;
+    while (!model.slot[h][s].live && guard < 60000) begin
+      @(posedge clk);
+      guard++;
+    end
+    require(model.slot[h][s].live, $sformatf("slot %0d.%0d never went live", h, s));
+  endtask
+
+  task automatic wait_frames(int h, int frames);
+    int target;
+    int guard;
+    target = model.head_frame[h] + frames;
+    guard  = 0;
+    while (model.head_frame[h] < target && guard < 200000) begin
+      @(posedge clk);
+      guard++;
+    end
+    require(model.head_frame[h] >= target, $sformatf("head %0d showed fewer than %0d frames", h, frames));
+  endtask
+
+  task automatic wait_slot_free(int h, int s);
+    int guard;
+    guard = 0;
+    while (model.slot_busy(h, s) && guard < 60000) begin
+      @(posedge clk);
+      guard++;
+    end
+    require(!model.slot_busy(h, s), $sformatf("slot %0d.%0d was never released", h, s));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset_enter();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n   = 0;
+    relaxed = 1;
+    repeat (3) @(posedge clk);
+    #(period_ns * 0.1);
+    model.core_reset(cycle);
+    relaxed = 0;
+  endtask
+
+  // Raises rst_n half a ring cycle before a ring edge. The packet, if any,
+  // enters ring_in at the given rising edge after the rise (1 = the first).
+  task automatic core_reset_leave(int edge_after, bit strict, int node, int addr, output int id);
+    longint base;
+    u_ring.wait_input_idle();
+    @(posedge ring_clk);
+    #1;
+    base = u_ring.ring_cycle;
+    id   = -1;
+    if (edge_after > 0)
+      id = u_ring.send(1'b0, node, addr, 32'h0, strict ? EXPECT_MODEL : EXPECT_LOOSE,
+                       base + edge_after);
+    @(posedge ring_clk);
+    #4.5;
+    rst_n = 1;
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.1);
+    drain_begin = cycle;
+    model.core_release(cycle);
+  endtask
+
+  task automatic ring_reset_enter();
+    #1;
+    ring_rst_n = 0;
+  endtask
+
+  task automatic ring_reset_leave(int edge_after, bit write, int node, int addr, logic [31:0] data,
+                                  expect_t kind, output int id);
+    longint base;
+    @(posedge ring_clk);
+    #1;
+    base = u_ring.ring_cycle;
+    id   = u_ring.send(write, node, addr, data, kind, base + edge_after);
+    @(posedge ring_clk);
+    #4.5;
+    ring_rst_n = 1;
+  endtask
+
+  // ==========================================================================
+  // Standard set-ups
+  // ==========================================================================
+
+  task automatic standard_heads(logic [3:0] heads, int slots);
+    for (int h = 0; h < HEADS; h++) begin
+      if (!heads[h])
+        continue;
+      setup_head(h, WIDTH, H_TOTAL, LINES, V_TOTAL, background(h));
+      for (int s = 0; s < slots; s++)
+        setup_slot(h, s, 0, 0, WIDTH, LINES, ALPHA[s]);
+    end
+  endtask
+
+  task automatic assign_group(int planes [], int heads [], int slots []);
+    int h;
+    for (int i = 0; i < planes.size(); i++) begin
+      h = heads[i];
+      if (i == 0 || heads[i] != heads[i - 1])
+        wait_phase(h, 0, planes.size() - i);
+      void'(write_reg(0, A_PL_OWNER + 4 * planes[i], owner(heads[i], slots[i])));
+    end
+    ring_wait();
+    foreach (planes[i]) begin
+      wait_state(planes[i], PLANE_RUNNING);
+      wait_live(heads[i], slots[i]);
+    end
+  endtask
+
+  task automatic check_heads(logic [3:0] heads, bit no_underrun);
+    for (int h = 0; h < HEADS; h++) begin
+      if (!heads[h])
+        continue;
+      check_crc(h);
+      check_frames(h, no_underrun);
+    end
+  endtask
+
+  task automatic check_plane_status(int p);
+    logic [31:0] value;
+    logic [7:0]  status;
+    longint first;
+    longint last;
+    transact(1'b0, 0, A_PL_STATUS + 4 * p, 32'h0, value, status, first, last);
+    if (!model.frames_started_acceptable(p, value[15:0], first, last))
+      fail($sformatf("plane %0d PL_STATUS counts %0d frames started, %0d credits with fc_sof seen", p, value[15:0],
+                     model.plane[p].frames_started));
+  endtask
+
+  function automatic int head_figure(int h);
+    if (model.active_cycles[h] == 0)
+      return 0;
+    return int'(model.correct_pixels[h] * 1000 / model.active_cycles[h]);
+  endfunction
+
+  // ==========================================================================
+  // full_load: every head blends two full-screen planes
+  // ==========================================================================
+
+  task automatic test_full_load();
+    int planes [];
+    int heads [];
+    int slots [];
+    int figure;
+    u_watchdog.set_limit(26000);
+    planes = new[PLANES];
+    heads  = new[PLANES];
+    slots  = new[PLANES];
+    standard_heads(4'hF, 2);
+    for (int p = 0; p < PLANES; p++) begin
+      setup_plane(p, WIDTH, LINES, 512);
+      planes[p] = p;
+      heads[p]  = p / 2;
+      slots[p]  = p % 2;
+    end
+    heads_on(4'hF);
+    for (int h = 0; h < HEADS; h++)
+      wait_raster(h);
+    assign_group(planes, heads, slots);
+    wait_frames(0, 4);
+    check_heads(4'hF, 0);
+    for (int p = 0; p < PLANES; p++)
+      check_plane_status(p);
+    ring_wait();
+
+    figure = 1000;
+    for (int h = 0; h < HEADS; h++) begin
+      require(model.active_cycles[h] >= 3 * WIDTH * LINES, $sformatf("head %0d measured too few pixels", h));
+      if (head_figure(h) < figure)
+        figure = head_figure(h);
+      $display("head %0d: %0d correct of %0d active cycles measured", h, model.correct_pixels[h],
+               model.active_cycles[h]);
+    end
+    $display("FIGURE head_pixels_per_kcycle %0d", figure);
+  endtask
+
+  // ==========================================================================
+  // idle: all heads off, the ring reading registers
+  // ==========================================================================
+
+  task automatic test_idle();
+    u_watchdog.set_limit(16000);
+    while (cycle < 12000) begin
+      for (int addr = 0; addr < 5; addr++)
+        void'(read_reg(0, addr));
+      for (int p = 0; p < PLANES; p++)
+        for (int field = 0; field < 3; field++)
+          void'(read_reg(0, 'h10 + 4 * p + field));
+      for (int h = 0; h < HEADS; h++)
+        for (int addr = 0; addr <= A_BIST_FAIL; addr++)
+          if (head_access(addr) != REG_NONE)
+            void'(read_reg(1 + h, addr));
+      ring_wait();
+    end
+    require(u_ring.packets_checked >= 200, "too few register reads");
+    require(pl_ready == 8'hFF, "pl_ready not high with no plane owned");
+    for (int p = 0; p < PLANES; p++)
+      require(model.credits[p] == 0 && model.beats_taken[p] == 0, $sformatf("plane %0d streamed", p));
+  endtask
+
+  // ==========================================================================
+  // partial: head 0 alone with two planes
+  // ==========================================================================
+
+  task automatic test_partial();
+    u_watchdog.set_limit(22000);
+    standard_heads(4'h1, 2);
+    setup_plane(0, WIDTH, LINES, 256);
+    setup_plane(1, WIDTH, LINES, 256);
+    heads_on(4'h1);
+    wait_raster(0);
+    assign_group('{0, 1}, '{0, 0}, '{0, 1});
+    wait_frames(0, 4);
+    check_heads(4'h1, 1);
+    check_plane_status(0);
+    check_plane_status(1);
+    ring_wait();
+    require(model.active_cycles[0] >= 3 * WIDTH * LINES, "head 0 measured too few pixels");
+    require(model.correct_pixels[0] == model.active_cycles[0], "head 0 showed wrong pixels");
+    $display("head 0: %0d correct of %0d active cycles measured", model.correct_pixels[0], model.active_cycles[0]);
+  endtask
+
+  // ==========================================================================
+  // four_planes: one head blends all its slots at one pixel a cycle
+  // ==========================================================================
+
+  task automatic test_four_planes();
+    int planes [];
+    int heads [];
+    int slots [];
+    u_watchdog.set_limit(22000);
+    planes = new[SLOTS];
+    heads  = new[SLOTS];
+    slots  = new[SLOTS];
+    standard_heads(4'h1, SLOTS);
+    for (int s = 0; s < SLOTS; s++) begin
+      setup_plane(s, WIDTH, LINES, 192);
+      planes[s] = s;
+      heads[s]  = 0;
+      slots[s]  = s;
+    end
+    heads_on(4'h1);
+    wait_raster(0);
+    assign_group(planes, heads, slots);
+    wait_frames(0, 4);
+    check_heads(4'h1, 1);
+    ring_wait();
+    require(model.active_cycles[0] >= 3 * WIDTH * LINES, "head 0 measured too few pixels");
+    require(model.correct_pixels[0] == model.active_cycles[0], "head 0 showed wrong pixels");
+    $display("head 0 with %0d planes: %0d correct of %0d active cycles measured", SLOTS, model.correct_pixels[0],
+             model.active_cycles[0]);
+  endtask
+
+  // ==========================================================================
+  // handover: moves, releases and the requests that meet them
+  // ==========================================================================
+
+  task automatic test_handover();
+    logic [31:0] value;
+    int last_frame;
+    int moves;
+    u_watchdog.set_limit(90000);
+    moves = 0;
+    standard_heads(4'h7, SLOTS);
+    for (int p = 0; p < 5; p++)
+      setup_plane(p, WIDTH, LINES, 48);
+
+    // Heads started apart, so their frame boundaries differ
+    heads_on(4'h1);
+    pause(600);
+    heads_on(4'h3);
+    pause(700);
+    heads_on(4'h7);
+    for (int h = 0; h < 3; h++)
+      wait_raster(h);
+    assign_group('{0, 1}, '{0, 0}, '{0, 1});
+    assign_group('{2}, '{1}, '{0});
+    assign_group('{3}, '{2}, '{0});
+    wait_frames(0, 2);
+
+    // Move of plane 0 from 0.0 to 1.1, with the requests refused meanwhile
+    wait_move_point(0);
+    void'(write_reg(0, A_PL_OWNER, owner(1, 1)));
+    void'(read_reg(0, A_PL_OWNER));
+    void'(write_reg(0, A_PL_OWNER, owner(2, 1)));
+    void'(write_reg(0, A_PL_OWNER + 4 * 3, owner(1, 1)));
+    void'(write_reg(0, A_HEAD_CTRL, 32'h6));
+    void'(write_reg(0, A_HEAD_CTRL, 32'h5));
+    void'(read_reg(0, A_STATUS));
+    ring_wait();
+    last_frame = model.slot[0][0].last_frame;
+    wait_state(0, PLANE_RUNNING);
+    wait_slot_free(0, 0);
+    wait_frames(1, 2);
+    require(model.plane[0].head == 1 && model.slot[1][1].first_frame == last_frame + 1,
+            "plane 0 did not continue on head 1 with the next frame");
+    moves++;
+
+    // Release of plane 1, and a second request while it is pending
+    wait_move_point(1);
+    void'(write_reg(0, A_PL_OWNER + 4 * 1, 32'h0));
+    void'(write_reg(0, A_PL_OWNER + 4 * 1, 32'h0));
+    ring_wait();
+    wait_state(1, PLANE_IDLE);
+    void'(read_reg(0, A_PL_OWNER + 4 * 1));
+    moves++;
+
+    // Head 0 is empty: it may be switched off, and then takes no request
+    wait_frames(0, 1);
+    read_now(1, A_HEAD_STATUS, value);
+    write_expect(0, A_HEAD_CTRL, 32'h6, STATUS_DONE, "switch-off of an empty head");
+    write_expect(0, A_PL_OWNER + 4 * 1, owner(0, 0), STATUS_DONE | STATUS_REFUSED, "assignment to a head that is off");
+    write_expect(0, A_PL_OWNER + 4 * 1, 32'h0, STATUS_DONE | STATUS_REFUSED, "release of a plane without owner");
+
+    // Two planes requested for one slot
+    wait_phase(2, 0, 2);
+    void'(write_reg(0, A_PL_OWNER + 4 * 1, owner(2, 1)));
+    void'(write_reg(0, A_PL_OWNER + 4 * 4, owner(2, 1)));
+    ring_wait();
+    require(model.plane[4].state == PLANE_IDLE, "second request for one slot taken");
+    wait_state(1, PLANE_RUNNING);
+
+    // A request that names the current owner
+    write_expect(0, A_PL_OWNER + 4 * 3, owner(2, 0), STATUS_DONE | STATUS_REFUSED, "request of the current owner");
+
+    // Move within one head, then into the slot it left
+    if (SLOTS >= 3) begin
+      wait_move_point(3);
+      void'(write_reg(0, A_PL_OWNER + 4 * 3, owner(2, 2)));
+      ring_wait();
+      wait_state(3, PLANE_RUNNING);
+      wait_slot_free(2, 0);
+      moves++;
+    end
+    else begin
+      wait_move_point(3);
+      void'(write_reg(0, A_PL_OWNER + 4 * 3, owner(1, 1)));
+      ring_wait();
+      wait_state(3, PLANE_RUNNING);
+      wait_slot_free(2, 0);
+      moves++;
+    end
+    wait_move_point(2);
+    void'(write_reg(0, A_PL_OWNER + 4 * 2, owner(2, 0)));
+    ring_wait();
+    wait_state(2, PLANE_RUNNING);
+    wait_slot_free(1, 0);
+    moves++;
+
+    wait_frames(2, 2);
+    wait_frames(1, 1);
+    check_heads(4'h6, 1);
+    for (int p = 0; p < 5; p++)
+      check_plane_status(p);
+    ring_wait();
+    require(moves == 4, "handovers missing");
+  endtask
+
+  // ==========================================================================
+  // core_reset: the core reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic test_core_reset();
+    int          id;
+    logic [31:0] value;
+    longint      owed [PLANES];
+    bit          owed_first;
+    longint      credited;
+    u_watchdog.set_limit(40000);
+    standard_heads(4'h3, 2);
+    setup_plane(0, WIDTH, LINES, 700);
+    setup_plane(1, WIDTH, LINES, 64);
+    setup_plane(2, WIDTH, LINES, 300);
+    heads_on(4'h3);
+    wait_raster(0);
+    wait_raster(1);
+    assign_group('{0, 1}, '{0, 0}, '{0, 1});
+    assign_group('{2}, '{1}, '{0});
+    wait_frames(0, 2);
+
+    // Traffic in flight when the reset falls
+    wait_sof(0);
+    void'(u_ring.send(1'b0, 0, A_ID, 32'h0, EXPECT_LOOSE));
+    void'(u_ring.send(1'b1, 0, A_PL_SIZE + 4 * 5, pair(8, 64), EXPECT_LOOSE));
+    void'(u_ring.send(1'b0, 2, A_H_TIMING, 32'h0, EXPECT_LOOSE));
+    void'(u_ring.send(1'b1, 3, A_BG_COLOR, 32'h0000_0123, EXPECT_LOOSE));
+    pause(30);
+    owed_first = g_plane[0].u_engine.owes_first_beat();
+    core_reset_enter();
+
+    // Accesses answered RESET, one to every node
+    repeat (8) @(posedge ring_clk);
+    u_ring.wait_input_idle();
+    void'(u_ring.send(1'b0, 0, A_ID, 32'h0, EXPECT_RESET));
+    void'(u_ring.send(1'b1, 0, A_PL_SIZE + 4 * 6, pair(8, 64), EXPECT_RESET));
+    void'(u_ring.send(1'b1, 1, A_BG_COLOR, 32'h0000_03FF, EXPECT_RESET));
+    void'(u_ring.send(1'b0, 2, A_ID, 32'h0, EXPECT_RESET));
+    void'(u_ring.send(1'b1, 0, A_HEAD_CTRL, 32'hF, EXPECT_RESET));
+    void'(u_ring.send(1'b0, 4, A_V_TIMING, 32'h0, EXPECT_RESET));
+    void'(u_ring.send(1'b1, 4, A_BG_COLOR, 32'h0000_0456, EXPECT_RESET));
+    ring_wait();
+
+    // Access in the first ring cycle after the reset
+    core_reset_leave(1, 0, 0, A_ID, id);
+    for (int p = 0; p < PLANES; p++)
+      owed[p] = model.beats_taken[p];
+    u_ring.wait_done(id);
+    if (u_ring.status_of(id) == STATUS_DONE && u_ring.data_of(id) != ID_TOP)
+      fail($sformatf("first access after the reset read %08h", u_ring.data_of(id)));
+    void'(read_reg(0, A_STATUS));
+
+    // A plane that gets room in the drain window must wait for its end. Its
+    // slot lies outside the screen, so the plane fills it and stops. The
+    // switch-on waits only until the head's node has taken its set-up.
+    void'(write_reg(1, A_H_TIMING, pair(H_TOTAL, WIDTH)));
+    void'(write_reg(1, A_V_TIMING, pair(5, 3)));
+    void'(write_reg(1, A_SLOT_POS + 2 % SLOTS, pair(0, 2000)));
+    void'(write_reg(1, A_SLOT_SIZE + 2 % SLOTS, pair(4, 16)));
+    setup_plane(3, 64, 32, 20);
+    u_ring.wait_input_idle();
+    pause(200);
+    void'(write_reg(0, A_HEAD_CTRL, 32'h1));
+    wait_raster(0);
+    wait_phase(0, 0, 1);
+    void'(write_reg(0, A_PL_OWNER + 4 * 3, owner(0, 2 % SLOTS)));
+    while (cycle < model.drain_end - 320)
+      @(posedge clk);
+    require(model.credits[3] == 0, "plane 3 credited in the drain window");
+    id = read_reg(1, A_HEAD_STATUS);
+    require(cycle < model.drain_end - 300, "set-up did not end inside the drain window");
+    u_ring.wait_done(id);
+    if (!u_ring.data_of(id)[2 % SLOTS])
+      fail("slot 0.2 not live in the drain window");
+    while (cycle < model.drain_end + 200)
+      @(posedge clk);
+    if (model.plane[3].last_sof < model.drain_end || model.plane[3].last_sof > model.drain_end + 100)
+      fail($sformatf("plane 3 first credited at cycle %0d, drain window ended at %0d", model.plane[3].last_sof,
+                     model.drain_end));
+    pause(1500);
+    credited = model.plane[3].credited;
+    pause(300);
+    if (credited != model.plane[3].credited || credited < 992 || credited > BANK_PIXELS)
+      fail($sformatf("plane 3 credited %0d pixels into a slot of 1024 that is never read", model.plane[3].credited));
+
+    // Every owed beat was dropped, and no register kept a value
+    for (int p = 0; p < 3; p++) begin
+      read_now(0, A_PL_STATUS + 4 * p, value);
+      if (value[31:16] != 16'(model.beats_taken[p] - owed[p]) || value[15:0] != 0)
+        fail($sformatf("plane %0d status %08h after the reset, %0d beats taken since", p, value,
+                       model.beats_taken[p] - owed[p]));
+      require(p != 0 || model.beats_taken[0] > owed[0], "no owed beat of plane 0 after the reset");
+    end
+    require(owed_first, "plane 0 owed no beat with sof when the reset fell");
+    for (int p = 0; p < 3; p++)
+      void'(read_reg(0, A_PL_OWNER + 4 * p));
+    void'(read_reg(0, A_PL_SIZE + 4 * 5));
+    void'(read_reg(0, A_PL_SIZE + 4 * 6));
+    void'(read_reg(0, A_HEAD_CTRL));
+    void'(read_reg(2, A_H_TIMING));
+    void'(read_reg(3, A_BG_COLOR));
+    void'(read_reg(4, A_BG_COLOR));
+    void'(read_reg(4, A_V_TIMING));
+    ring_wait();
+
+    // A new assignment streams
+    standard_heads(4'h2, 1);
+    setup_plane(0, WIDTH, LINES, 100);
+    heads_on(4'h3);
+    wait_raster(1);
+    assign_group('{0}, '{1}, '{0});
+    wait_frames(1, 3);
+    check_heads(4'h2, 1);
+
+    // Second reset, with an access at the specified bound
+    core_reset_enter();
+    pause(200);
+    core_reset_leave(4, 1, 0, A_ID, id);
+    void'(write_reg(0, A_PL_SIZE + 4 * 6, pair(8, 64)));
+    void'(read_reg(0, A_PL_SIZE + 4 * 6));
+    void'(read_reg(4, A_ID));
+    ring_wait();
+    require(u_ring.status_of(id) == STATUS_DONE, "access at the bound after the reset not taken");
+  endtask
+
+  // ==========================================================================
+  // ring_reset: the ring reset alone, mid-packet, while streams run
+  // ==========================================================================
+
+  task automatic test_ring_reset();
+    int          id;
+    int          cut;
+    logic [31:0] value;
+    int          last_frame;
+    u_watchdog.set_limit(40000);
+    standard_heads(4'h3, 2);
+    setup_plane(0, WIDTH, LINES, 64);
+    setup_plane(1, WIDTH, LINES, 64);
+    heads_on(4'h1);
+    pause(900);
+    heads_on(4'h3);
+    wait_raster(0);
+    wait_raster(1);
+    assign_group('{0}, '{0}, '{0});
+    assign_group('{1}, '{1}, '{0});
+    wait_frames(0, 1);
+
+    // Move in progress while the ring is reset mid-packet
+    wait_move_point(0);
+    write_now(0, A_PL_OWNER, owner(1, 1));
+    last_frame = model.slot[0][0].last_frame;
+    void'(read_reg(3, A_ID));
+    cut = u_ring.send(1'b1, 4, A_BG_COLOR, 32'h0012_3456, EXPECT_MODEL);
+    while (!(u_ring.sending == cut && u_ring.byte_index >= 3))
+      @(posedge ring_clk);
+    ring_reset_enter();
+    repeat (12) @(posedge ring_clk);
+    ring_reset_leave(4, 0, 0, A_ID, 32'h0, EXPECT_MODEL, id);
+    void'(write_reg(0, A_PL_SIZE + 4 * 7, pair(4, 32)));
+    void'(read_reg(0, A_PL_SIZE + 4 * 7));
+    ring_wait();
+    require(u_ring.packets[cut].lost, "cut packet not lost");
+    require(u_ring.status_of(id) == STATUS_DONE, "packet at the 4th edge after the ring reset not taken");
+
+    // The cut write may or may not have been done
+    id = u_ring.send(1'b0, 4, A_BG_COLOR, 32'h0, EXPECT_LOOSE);
+    u_ring.wait_done(id);
+    value = u_ring.data_of(id);
+    if (u_ring.status_of(id) != STATUS_DONE || (value != 32'h0 && value != 32'h0012_3456))
+      fail($sformatf("head 3 BG_COLOR %08h, status %02h after a cut write", value, u_ring.status_of(id)));
+    model.head_reg[3][A_BG_COLOR] = value;
+
+    wait_state(0, PLANE_RUNNING);
+    wait_slot_free(0, 0);
+    wait_frames(1, 2);
+    require(model.slot[1][1].first_frame == last_frame + 1, "plane 0 did not continue with the next frame");
+
+    // Second ring reset: a packet in the first cycle after it, then one at
+    // the bound. Neither may write anything but its own register.
+    pause(50);
+    ring_reset_enter();
+    repeat (10) @(posedge ring_clk);
+    ring_reset_leave(1, 1, 0, A_PL_SIZE + 4 * 7, pair(3, 30), EXPECT_ANY, id);
+    id = u_ring.send(1'b0, 0, A_PL_SIZE, 32'h0, EXPECT_MODEL, u_ring.ring_cycle + 9);
+    ring_wait();
+    require(u_ring.status_of(id) == STATUS_DONE, "packet after the first one following the ring reset not taken");
+    read_now(0, A_PL_SIZE + 4 * 7, value);
+    if (value != pair(4, 32) && value != pair(3, 30))
+      fail($sformatf("PL_SIZE of plane 7 is %08h after a packet at the first edge", value));
+    model.pl_size[7] = value;
+    for (int p = 0; p < 7; p++)
+      void'(read_reg(0, A_PL_SIZE + 4 * p));
+    void'(read_reg(0, A_HEAD_CTRL));
+    wait_frames(1, 2);
+    check_heads(4'h3, 1);
+    ring_wait();
+  endtask
+
+  // ==========================================================================
+  // backpressure: link stalls, fe_ready drops and short bursts
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    int x0 [4]     = '{8, 40, 100, 0};
+    int y0 [4]     = '{1, 0, 2, 5};
+    int widths [4] = '{72, 70, 18, 6};
+    int lines [4]  = '{6, 8, 5, 3};
+    int planes [];
+    int heads [];
+    int slots [];
+    longint stalls;
+    longint shorts;
+    int after_drop;
+    u_watchdog.set_limit(30000);
+    setup_head(0, WIDTH, H_TOTAL, LINES, V_TOTAL, background(0));
+    setup_head(1, WIDTH, H_TOTAL, LINES, V_TOTAL, background(1));
+    planes = new[2 * SLOTS];
+    heads  = new[2 * SLOTS];
+    slots  = new[2 * SLOTS];
+    for (int s = 0; s < SLOTS; s++) begin
+      setup_slot(0, s, x0[s], y0[s], widths[s], lines[s], ALPHA[s]);
+      setup_plane(s, widths[s], lines[s], 6 + 3 * s);
+      setup_slot(1, s, 2 * s, s, WIDTH - 4 * s - 2 * (s % 2), LINES - s, ALPHA[3 - s]);
+      setup_plane(4 + s, WIDTH - 4 * s - 2 * (s % 2), LINES - s, 10 + 20 * s);
+      planes[s]         = s;
+      heads[s]          = 0;
+      slots[s]          = s;
+      planes[SLOTS + s] = 4 + s;
+      heads[SLOTS + s]  = 1;
+      slots[SLOTS + s]  = s;
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      fetch[p].gap_rate    = 24 + 8 * (p % 3);
+      fetch[p].drop_rate   = 10 + 6 * (p % 4);
+      fetch[p].drop_length = 12;
+      fetch[p].queue_limit = (p % 2 == 0) ? 6 : 0;
+    end
+    heads_on(4'h3);
+    wait_raster(0);
+    wait_raster(1);
+    assign_group(planes, heads, slots);
+    wait_frames(0, 5);
+    check_heads(4'h3, 1);
+    ring_wait();
+
+    stalls     = 0;
+    shorts     = 0;
+    after_drop = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      stalls += model.stall_cycles[p];
+      shorts += model.short_bursts[p];
+      if (model.credits_after_drop[p] > after_drop)
+        after_drop = model.credits_after_drop[p];
+    end
+    $display("backpressure: %0d stalled beat cycles, %0d short bursts, up to %0d credits after fe_ready fell",
+             stalls, shorts, after_drop);
+    require(stalls > 0, "pl_ready never held a beat");
+    require(shorts > 0, "no short burst");
+    require(after_drop > 0, "no credit after fe_ready fell");
+  endtask
+
+  // ==========================================================================
+  // bist: every macro, and the starts that are refused
+  // ==========================================================================
+
+  task automatic test_bist();
+    logic [31:0] value;
+    logic [7:0]  status;
+    longint      first;
+    longint      last;
+    longint      start_last;
+    bit          found;
+    u_watchdog.set_limit(30000);
+
+    // A start in the drain window is refused
+    write_expect(0, A_BIST_CTRL, 32'h1, STATUS_DONE | STATUS_REFUSED, "top BIST start in the drain window");
+    while (cycle < model.drain_end + 10)
+      @(posedge clk);
+
+    // Top BIST, with the requests it refuses. The heads run, so that only the
+    // top's BIST can refuse the assignment.
+    standard_heads(4'hF, 1);
+    heads_on(4'hF);
+    transact(1'b1, 0, A_BIST_CTRL, 32'h1, value, status, first, start_last);
+    require(status == STATUS_DONE, "top BIST start refused");
+    void'(write_reg(0, A_BIST_CTRL, 32'h1));
+    void'(write_reg(0, A_PL_OWNER, owner(0, 0)));
+    void'(read_reg(0, A_BIST_CTRL));
+    read_now(0, A_BIST_STATUS, value);
+    if (!value[0])
+      fail($sformatf("BIST_STATUS %08h while the top BIST runs", value));
+    while (cycle < start_last + 1000)
+      @(posedge clk);
+    read_now(0, A_BIST_STATUS, value);
+    if (value[2:0] != 3'b010 || value[23:16] != 0)
+      fail($sformatf("BIST_STATUS %08h after the top BIST", value));
+    model.top_bist = 0;
+    found = 0;
+    foreach (low_spans[i]) begin
+      if (low_spans[i] >= first && low_spans[i] <= start_last + 4) begin
+        found = 1;
+        if (low_ends[i] - low_spans[i] < 640 || low_ends[i] - low_spans[i] >= 1000)
+          fail($sformatf("pl_ready low in cycles %0d..%0d for the top BIST", low_spans[i], low_ends[i]));
+      end
+      else if (low_spans[i] < first || low_spans[i] > start_last + 1000) begin
+        fail($sformatf("pl_ready low in cycles %0d..%0d with no BIST started", low_spans[i], low_ends[i]));
+      end
+    end
+    require(found, "pl_ready never low in the top BIST");
+
+    // Head BIST on every head, with the requests it refuses
+    transact(1'b1, 0, A_BIST_CTRL, 32'h1E, value, status, first, start_last);
+    require(status == STATUS_DONE, "head BIST start refused");
+    void'(write_reg(0, A_HEAD_CTRL, 32'h7));
+    void'(write_reg(0, A_PL_OWNER + 4 * 2, owner(1, 0)));
+    void'(write_reg(0, A_BIST_CTRL, 32'h2));
+    for (int h = 0; h < HEADS; h++) begin
+      read_now(1 + h, A_HEAD_STATUS, value);
+      if (!value[9])
+        fail($sformatf("head %0d STATUS %08h while its BIST runs", h, value));
+    end
+    read_now(0, A_BIST_STATUS, value);
+    if (value[7:4] != 4'hF)
+      fail($sformatf("BIST_STATUS %08h while the head BIST runs", value));
+    while (cycle < start_last + 3500)
+      @(posedge clk);
+    read_now(0, A_BIST_STATUS, value);
+    if (value[11:4] != 0)
+      fail($sformatf("BIST_STATUS %08h after the head BIST", value));
+    model.head_bist = '0;
+    for (int h = 0; h < HEADS; h++) begin
+      read_now(1 + h, A_BIST_FAIL, value);
+      if (value != 0)
+        fail($sformatf("head %0d BIST_FAIL %08h", h, value));
+    end
+
+    // Starts refused while a plane is owned or a slot reserved or live
+    setup_plane(0, WIDTH, LINES, 64);
+    wait_raster(0);
+    wait_phase(0, 0, 4);
+    void'(write_reg(0, A_PL_OWNER, owner(0, 0)));
+    void'(write_reg(0, A_BIST_CTRL, 32'h1));
+    void'(write_reg(0, A_BIST_CTRL, 32'h2));
+    void'(write_reg(0, A_BIST_CTRL, 32'h4));
+    ring_wait();
+    wait_state(0, PLANE_RUNNING);
+    pause(3600);
+    model.head_bist = '0;
+    wait_frames(0, 1);
+    void'(write_reg(0, A_BIST_CTRL, 32'h2));
+    void'(write_reg(0, A_BIST_CTRL, 32'h1));
+    void'(write_reg(0, A_HEAD_CTRL, 32'hE));
+    read_now(0, A_BIST_STATUS, value);
+    if (value[11:4] != 0)
+      fail($sformatf("BIST_STATUS %08h at the end", value));
+    wait_frames(0, 1);
+    check_heads(4'h1, 1);
+  endtask
+
+  // ==========================================================================
+  // regs: reset values, access types, refusals, switching a head
+  // ==========================================================================
+
+  task automatic check_all_registers();
+    for (int addr = 0; addr < 5; addr++)
+      void'(read_reg(0, addr));
+    for (int p = 0; p < PLANES; p++)
+      for (int field = 0; field < 3; field++)
+        void'(read_reg(0, 'h10 + 4 * p + field));
+    for (int h = 0; h < HEADS; h++)
+      for (int addr = 0; addr <= A_BIST_FAIL; addr++)
+        void'(read_reg(1 + h, addr));
+    ring_wait();
+  endtask
+
+  task automatic test_regs();
+    int bad_top [7]  = '{'h05, 'h0F, 'h13, 'h2F, 'h30, 'h7F, 'hFF};
+    int bad_head [4] = '{'h17, 'h1F, 'h20, 'hFF};
+    int hops [4]     = '{5, 9, 14, 15};
+    logic [31:0] value;
+    logic [31:0] fill [2] = '{32'hFFFF_FFFF, 32'h5A5A_A5A5};
+    u_watchdog.set_limit(80000);
+
+    // Reset values, read in the drain window and after it
+    check_all_registers();
+    while (cycle < model.drain_end + 10)
+      @(posedge clk);
+    void'(read_reg(0, A_STATUS));
+
+    // Writes of every kind, read back
+    foreach (fill[i]) begin
+      for (int p = 0; p < PLANES; p++)
+        void'(write_reg(0, A_PL_SIZE + 4 * p, fill[i] ^ p));
+      for (int h = 0; h < HEADS; h++)
+        for (int addr = A_H_TIMING; addr < A_CRC; addr++)
+          if (head_access(addr) == REG_RW)
+            void'(write_reg(1 + h, addr, fill[i] ^ (h << 8) ^ addr));
+      void'(write_reg(0, A_HEAD_CTRL, fill[i]));
+      void'(write_reg(0, A_HEAD_CTRL, 32'h0));
+      check_all_registers();
+    end
+    for (int addr = 0; addr < 5; addr++)
+      if (top_access(addr) == REG_RO)
+        void'(write_reg(0, addr, 32'hFFFF_FFFF));
+    for (int p = 0; p < PLANES; p++)
+      void'(write_reg(0, A_PL_STATUS + 4 * p, 32'hFFFF_FFFF));
+    for (int h = 0; h < HEADS; h++)
+      for (int addr = 0; addr <= A_BIST_FAIL; addr++)
+        if (head_access(addr) == REG_RO)
+          void'(write_reg(1 + h, addr, 32'hFFFF_FFFF));
+    foreach (bad_top[i]) begin
+      void'(write_reg(0, bad_top[i], 32'h1234_5678));
+      void'(read_reg(0, bad_top[i]));
+    end
+    for (int h = 0; h < HEADS; h++)
+      foreach (bad_head[i]) begin
+        void'(write_reg(1 + h, bad_head[i], 32'h1234_5678));
+        void'(read_reg(1 + h, bad_head[i]));
+      end
+    for (int addr = A_SLOT_POS; addr < A_CRC; addr++)
+      if (head_access(addr) == REG_NONE)
+        void'(write_reg(1, addr, 32'h0000_0001));
+    foreach (hops[i]) begin
+      void'(u_ring.send(1'b0, hops[i], A_ID, 32'hCAFE_0000 + i));
+      void'(u_ring.send(1'b1, hops[i], A_HEAD_CTRL, 32'hF));
+    end
+    check_all_registers();
+
+    // Requests refused with every head off or the plane unowned
+    write_expect(0, A_PL_OWNER, owner(0, 0), STATUS_DONE | STATUS_REFUSED, "assignment to a head that is off");
+    write_expect(0, A_PL_OWNER, 32'h0, STATUS_DONE | STATUS_REFUSED, "release of a plane without owner");
+    if (SLOTS < 4) begin
+      write_now(0, A_HEAD_CTRL, 32'h1);
+      write_expect(0, A_PL_OWNER, owner(0, SLOTS), STATUS_DONE | STATUS_REFUSED, "slot S or above");
+    end
+
+    // A stream on head 0, then BANK_MAP changes
+    for (int h = 0; h < HEADS; h++)
+      for (int addr = 0; addr < A_CRC; addr++)
+        if (head_access(addr) == REG_RW)
+          void'(write_reg(1 + h, addr, head_reset_value(addr)));
+    for (int p = 0; p < PLANES; p++)
+      void'(write_reg(0, A_PL_SIZE + 4 * p, 32'h0));
+    standard_heads(4'h1, 2);
+    setup_plane(0, WIDTH, LINES, 64);
+    setup_plane(1, WIDTH, LINES, 64);
+    heads_on(4'h1);
+    wait_raster(0);
+    assign_group('{0}, '{0}, '{0});
+    void'(read_reg(1, A_HEAD_STATUS));
+    write_expect(1, A_BANK_MAP, (bank_map_reset() & ~(32'h7 << 3)) | (32'h4 << 3), STATUS_DONE | STATUS_REFUSED,
+                 "bank given to a live slot");
+    write_expect(1, A_BANK_MAP, bank_map_reset() & ~(32'h7 << 3 * (BANKS - 1)) | (32'h4 | 1) << 3 * (BANKS - 1),
+                 STATUS_DONE, "bank moved between slots that are not live");
+    write_now(1, A_BANK_MAP, bank_map_reset());
+    void'(read_reg(1, A_BANK_MAP));
+
+    // Frame registers changed while the head shows a plane
+    wait_phase(0, 1, 4);
+    void'(write_reg(1, A_BG_COLOR, 32'h1555_2AAA));
+    void'(write_reg(1, A_SLOT_ALPHA, 32'h0000_0077));
+    void'(write_reg(1, A_SLOT_POS, pair(0, 0)));
+    void'(write_reg(1, A_H_SYNC, pair(140, 129)));
+    ring_wait();
+    wait_frames(0, 2);
+    check_heads(4'h1, 1);
+
+    // Head switched off and on mid-stream: a second plane meets a clean slot
+    void'(read_reg(0, A_STATUS));
+    write_expect(0, A_HEAD_CTRL, 32'h0, STATUS_DONE | STATUS_REFUSED, "switch-off with a live slot");
+    wait_move_point(0);
+    void'(write_reg(0, A_PL_OWNER, 32'h0));
+    ring_wait();
+    wait_state(0, PLANE_IDLE);
+    wait_slot_free(0, 0);
+    while (!(model.raster_y[0] == 3 && model.raster_x[0] > 20))
+      @(posedge clk);
+    write_expect(0, A_HEAD_CTRL, 32'h0, STATUS_DONE, "switch-off of an empty head");
+    pause(500);
+    heads_on(4'h1);
+    void'(read_reg(1, A_CRC));
+    void'(read_reg(1, A_HEAD_STATUS));
+    wait_raster(0);
+    check_heads(4'h1, 1);
+    assign_group('{1}, '{0}, '{0});
+    wait_frames(0, 3);
+    check_heads(4'h1, 1);
+    void'(read_reg(0, A_PL_OWNER));
+    void'(read_reg(0, A_PL_OWNER + 4));
+    check_plane_status(1);
+    ring_wait();
+    require(u_ring.packets_checked > 500, "too few register accesses");
+  endtask
+
+  // ==========================================================================
+  // arbiter: a plane on screen while the others start in blanking
+  // ==========================================================================
+
+  task automatic test_arbiter();
+    int planes [];
+    int heads [];
+    int slots [];
+    int count;
+    u_watchdog.set_limit(30000);
+    standard_heads(4'hF, SLOTS);
+    for (int p = 0; p < PLANES; p++)
+      setup_plane(p, WIDTH, LINES, 512);
+    heads_on(4'hF);
+    for (int h = 0; h < HEADS; h++)
+      wait_raster(h);
+    assign_group('{0}, '{0}, '{0});
+    wait_frames(0, 2);
+
+    // The others go live together at the next boundary, the start of blanking
+    count  = 0;
+    planes = new[PLANES - 1];
+    heads  = new[PLANES - 1];
+    slots  = new[PLANES - 1];
+    for (int h = 1; h < HEADS && count < PLANES - 1; h++)
+      for (int s = 0; s < SLOTS && count < PLANES - 1; s++) begin
+        planes[count] = count + 1;
+        heads[count]  = h;
+        slots[count]  = s;
+        count++;
+      end
+    for (int s = 1; s < SLOTS && count < PLANES - 1; s++) begin
+      planes[count] = count + 1;
+      heads[count]  = 0;
+      slots[count]  = s;
+      count++;
+    end
+    u_credits.check_order = 1;
+    wait_phase(0, 0, PLANES);
+    for (int i = 0; i < PLANES - 1; i++)
+      void'(write_reg(0, A_PL_OWNER + 4 * planes[i], owner(heads[i], slots[i])));
+    ring_wait();
+    for (int i = 0; i < PLANES - 1; i++)
+      wait_state(planes[i], PLANE_RUNNING);
+    wait_frames(0, 3);
+    check_heads(4'hF, 1);
+    ring_wait();
+    $display("arbiter: %0d credits checked for order", u_credits.order_checks);
+    require(u_credits.order_checks > 100, "too few credits checked for order");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  task automatic start_run();
+    repeat (100) @(posedge clk);
+    checks_on = 1;
+    model.core_reset(cycle);
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.1);
+    drain_begin = cycle;
+    model.core_release(cycle);
+  endtask
+
+  task automatic finish_run();
+    ring_wait();
+    pause(40);
+    $display("run %s: %0d cycles, %0d ring packets, %0d credits, errors %0d", test_name, cycle,
+             u_ring.packets_checked, model.credits.sum(), model.errors);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    test_name = "full_load";
+    void'($value$plusargs("test=%s", test_name));
+    cycle        = 0;
+    clk          = 0;
+    ring_clk     = 0;
+    rst_n        = 0;
+    ring_rst_n   = 0;
+    checks_on    = 0;
+    relaxed      = 0;
+    reset_first  = 0;
+    reset_second = 0;
+    drain_begin  = 0;
+    all_low      = 0;
+    low_begin    = 0;
+
+    model = new(period_ns);
+    for (int p = 0; p < PLANES; p++)
+      fetch[p] = new();
+    g_plane[0].u_engine.connect(model, fetch[0]);
+    g_plane[1].u_engine.connect(model, fetch[1]);
+    g_plane[2].u_engine.connect(model, fetch[2]);
+    g_plane[3].u_engine.connect(model, fetch[3]);
+    g_plane[4].u_engine.connect(model, fetch[4]);
+    g_plane[5].u_engine.connect(model, fetch[5]);
+    g_plane[6].u_engine.connect(model, fetch[6]);
+    g_plane[7].u_engine.connect(model, fetch[7]);
+    g_head[0].u_checker.connect(model);
+    g_head[1].u_checker.connect(model);
+    g_head[2].u_checker.connect(model);
+    g_head[3].u_checker.connect(model);
+    u_credits.connect(model);
+    u_ring.connect(model);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #1.3;
+        forever #2.5 ring_clk = ~ring_clk;
+      end
+    join_none
+
+    start_run();
+    case (test_name)
+      "full_load":    test_full_load();
+      "idle":         test_idle();
+      "partial":      test_partial();
+      "four_planes":  test_four_planes();
+      "handover":     test_handover();
+      "core_reset":   test_core_reset();
+      "ring_reset":   test_ring_reset();
+      "backpressure": test_backpressure();
+      "bist":         test_bist();
+      "regs":         test_regs();
+      "arbiter":      test_arbiter();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
