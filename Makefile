@@ -17,6 +17,10 @@ RTL_FILES    := $(sort $(filter-out rtl/macro/%,$(wildcard rtl/*.sv rtl/*/*.sv))
 export LEVEL THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR LIB_DIR SDC RTL_FILES
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# A stage's whole output goes to its log, and its tail to the terminal on a
+# failure, since OpenROAD prints Tcl errors outside its own log.
+openroad = $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 || (tail -n 20 $(LOGS)/$(1).log; exit 1)
 STAMP    := flow/stamp.sh
 
 # Stages are redone when the content of their inputs changes, never on file
@@ -52,9 +56,10 @@ KIT_FILES := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
 # Level inputs
 # ----------------------------------------------------------------------------
 
-FLOW_COMMON := flow/common.tcl flow/checks.tcl flow/$(LEVEL)/setup.tcl $(SDC) $(KIT_FILES)
-HEAD_VIEWS  := build/dcx_head/views/dcx_head.lef \
-               build/dcx_head/views/dcx_head_WC.lib build/dcx_head/views/dcx_head_BC.lib
+LEVEL_FILES := $(sort $(wildcard flow/$(LEVEL)/*.tcl))
+FLOW_COMMON := flow/common.tcl flow/checks.tcl $(LEVEL_FILES) $(SDC) $(KIT_FILES)
+HEAD_VIEWS  := $(addprefix build/dcx_head/views/,dcx_head.lef dcx_head_WC.lib dcx_head_TC.lib \
+                 dcx_head_BC.lib)
 
 ifeq ($(LEVEL),amalfi_dcx)
 FLOW_COMMON += $(HEAD_VIEWS)
@@ -88,11 +93,10 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/1_synth | $(LOGS)
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 $(STAMPS)/2_floorplan: $(BUILD_DIR)/1_synth.v FORCE | $(STAMPS)
-	@$(STAMP) $@ $(TOOLS) -- $< flow/floorplan.tcl flow/scan.tcl flow/pins.tcl \
-	  flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $(TOOLS) -- $< flow/floorplan.tcl flow/scan.tcl flow/pins.tcl $(FLOW_COMMON)
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/2_floorplan | $(LOGS)
-	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl > /dev/null
+	$(call openroad,2_floorplan,flow/floorplan.tcl)
 	@grep "^summary:" $(LOGS)/2_floorplan.log
 
 # ----------------------------------------------------------------------------
@@ -106,38 +110,42 @@ $(STAMPS)/3_1_place_gp: $(BUILD_DIR)/2_floorplan.odb FORCE | $(STAMPS)
 	@$(STAMP) $@ $(TOOLS) -- $< flow/global_place.tcl $(FLOW_COMMON)
 
 $(BUILD_DIR)/3_1_place_gp.odb: $(STAMPS)/3_1_place_gp | $(LOGS)
-	$(OPENROAD) -log $(LOGS)/3_1_place_gp.log flow/global_place.tcl > /dev/null
+	$(call openroad,3_1_place_gp,flow/global_place.tcl)
 	@grep "^summary:" $(LOGS)/3_1_place_gp.log
 
 $(STAMPS)/3_2_place_resized: $(BUILD_DIR)/3_1_place_gp.odb FORCE | $(STAMPS)
 	@$(STAMP) $@ $(TOOLS) -- $< flow/resize.tcl $(FLOW_COMMON)
 
 $(BUILD_DIR)/3_2_place_resized.odb: $(STAMPS)/3_2_place_resized | $(LOGS)
-	$(OPENROAD) -log $(LOGS)/3_2_place_resized.log flow/resize.tcl > /dev/null
+	$(call openroad,3_2_place_resized,flow/resize.tcl)
 	@grep "^summary:" $(LOGS)/3_2_place_resized.log
 
 $(STAMPS)/3_place: $(BUILD_DIR)/3_2_place_resized.odb FORCE | $(STAMPS)
 	@$(STAMP) $@ $(TOOLS) -- $< flow/repair_timing.tcl $(FLOW_COMMON)
 
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/3_place | $(LOGS)
-	$(OPENROAD) -log $(LOGS)/3_place.log flow/repair_timing.tcl > /dev/null
+	$(call openroad,3_place,flow/repair_timing.tcl)
 	@grep "^summary:" $(LOGS)/3_place.log
 
 # ----------------------------------------------------------------------------
 # Views of the placed block and layout picture
 # ----------------------------------------------------------------------------
 
-views: $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_WC.lib \
+views: $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_TC.lib \
        $(BUILD_DIR)/views/$(LEVEL)_BC.lib
 
 $(STAMPS)/views: $(BUILD_DIR)/3_place.odb FORCE | $(STAMPS)
 	@$(STAMP) $@ $(TOOLS) -- $< flow/views.tcl $(FLOW_COMMON)
 
-$(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_WC.lib: $(STAMPS)/views | $(LOGS)
-	CORNER=WC $(OPENROAD) -log $(LOGS)/views_WC.log flow/views.tcl > /dev/null
+# One session a corner. The slow session also writes the abstract.
+$(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_WC.lib &: $(STAMPS)/views | $(LOGS)
+	CORNER=WC $(call openroad,views_WC,flow/views.tcl)
 
-$(BUILD_DIR)/views/$(LEVEL)_BC.lib: $(STAMPS)/views | $(LOGS)
-	CORNER=BC $(OPENROAD) -log $(LOGS)/views_BC.log flow/views.tcl > /dev/null
+$(BUILD_DIR)/views/$(LEVEL)_TC.lib: $(BUILD_DIR)/views/$(LEVEL)_WC.lib
+	CORNER=TC $(call openroad,views_TC,flow/views.tcl)
+
+$(BUILD_DIR)/views/$(LEVEL)_BC.lib: $(BUILD_DIR)/views/$(LEVEL)_TC.lib
+	CORNER=BC $(call openroad,views_BC,flow/views.tcl)
 
 picture: $(BUILD_DIR)/$(LEVEL).place.png
 
@@ -145,7 +153,7 @@ $(STAMPS)/picture: $(BUILD_DIR)/3_place.odb FORCE | $(STAMPS)
 	@$(STAMP) $@ $(TOOLS) -- $< flow/picture.tcl flow/picture.py
 
 $(BUILD_DIR)/$(LEVEL).place.png: $(STAMPS)/picture | $(LOGS)
-	$(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
+	$(call openroad,picture,flow/picture.tcl)
 
 # ----------------------------------------------------------------------------
 # CI: the head through global placement
@@ -155,5 +163,5 @@ ci-flow:
 	$(MAKE) LEVEL=dcx_head ci-check
 
 ci-check: $(BUILD_DIR)/3_1_place_gp.odb | $(LOGS)
-	$(OPENROAD) -log $(LOGS)/ci_check.log flow/ci_check.tcl > /dev/null
+	$(call openroad,ci_check,flow/ci_check.tcl)
 	@grep "^ci-flow:" $(LOGS)/ci_check.log

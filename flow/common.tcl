@@ -46,12 +46,12 @@ proc read_technology {} {
 }
 
 # Slow corner for setup, fast corner for hold. The macros have a typical view
-# only, which serves both corners under the derates of the constraints.
+# only, which serves every corner under the derates of the constraints.
 proc read_libraries {{corners {WC BC}}} {
   global macro_libs
   define_corners {*}$corners
   foreach corner $corners {
-    set pvt [dict get {WC SS BC FF} $corner]
+    set pvt [dict get {WC SS TC TT BC FF} $corner]
     foreach lib [cell_libraries $pvt] {
       read_liberty -corner $corner $lib
     }

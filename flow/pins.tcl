@@ -87,6 +87,13 @@ proc place_pin_row {names edge layer_name from to} {
   }
 }
 
+# Position of a placed pin along its edge.
+proc pin_center {name} {
+  set bpin [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
 # Every port must have been given a place.
 proc check_pins_placed {} {
   set missing {}

@@ -20,6 +20,7 @@ set clock_gate_min_flops 4
 set macro_lefs [list $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef]
 set macro_libs [dict create \
   WC [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib] \
+  TC [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib] \
   BC [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib]]
 set layer_resistance {}
 
