@@ -160,12 +160,25 @@ module dcx_head_aon
   );
 
   // ==========================================================================
+  // Control inputs
+  // ==========================================================================
+
+  // The port flops of hd_on and hd_bist_start have no reset, so the pins go
+  // straight to D inputs. Both are ignored while the level is in reset.
+  logic on_request;
+  logic bist_start;
+
+  always_ff @(posedge clk) begin
+    on_request <= hd_on;
+    bist_start <= hd_bist_start;
+  end
+
+  // ==========================================================================
   // Switch sequencer and root gate
   // ==========================================================================
 
   localparam logic [2:0] LOCAL_RESET_CYCLES = 3'd4;
 
-  logic       on_request;
   logic       target;
   logic [2:0] switch_count;
   logic       switch_start;
@@ -179,12 +192,10 @@ module dcx_head_aon
 
   always_ff @(posedge clk) begin
     if (level_rst) begin
-      on_request   <= 1'b0;
       target       <= 1'b0;
       switch_count <= 3'd0;
       running      <= 1'b0;
     end else begin
-      on_request   <= hd_on;
       switch_count <= switch_count_next;
       running      <= running_next;
       if (switch_start) begin
@@ -214,18 +225,15 @@ module dcx_head_aon
   // BIST
   // ==========================================================================
 
-  logic bist_start;
   logic bist_active;
   logic bist_done_unused;
   logic bist_clk;
 
   always_ff @(posedge clk) begin
     if (level_rst) begin
-      bist_start   <= 1'b0;
       hd_bist_busy <= 1'b0;
       hd_bist_fail <= 1'b0;
     end else begin
-      bist_start   <= hd_bist_start;
       hd_bist_busy <= bist_start | bist_active;
       hd_bist_fail <= !(bist_start | bist_active) & (|bist_fail_map);
     end

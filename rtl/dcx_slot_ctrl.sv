@@ -37,15 +37,16 @@ module dcx_slot_ctrl
 
   assign empty = (level == '0) & reader_drained;
 
+  // active is the port flop of sl_active, so it has no reset
+  always_ff @(posedge clk) begin
+    active <= sl_active;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      active <= 1'b0;
-      live   <= 1'b0;
-    end else begin
-      active <= sl_active;
-      if (apply) begin
-        live <= live ? (active | !empty) : active;
-      end
+      live <= 1'b0;
+    end else if (apply) begin
+      live <= live ? (active | !empty) : active;
     end
   end
 

@@ -43,17 +43,12 @@ module dcx_write_packer
   logic [SLOT_W*L-1:0] lane_slot;
   logic [64*L-1:0]     lane_data;
 
+  // The port flops have no reset, so every pin goes straight to a D input.
+  // A beat is only taken by a live slot, and no slot is live in reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      lane_valid <= '0;
-    end else begin
-      lane_valid <= xb_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    lane_slot <= xb_slot;
-    lane_data <= xb_data;
+    lane_valid <= xb_valid;
+    lane_slot  <= xb_slot;
+    lane_data  <= xb_data;
   end
 
   // ==========================================================================
