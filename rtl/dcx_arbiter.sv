@@ -277,17 +277,26 @@ module dcx_arbiter
         frames_next = frames_next | frames_q[p];
       end
     end
-    frames_next = frames_next + 16'd1;
+    frames_next = frames_next + {15'd0, start_q};
   end
 
-  always_ff @(posedge arbiter_clk) begin
-    for (int p = 0; p < PLANES; p++) begin
-      if (!rst_n) begin
-        frames_q[p] <= '0;
-      end else if (winner_q[p] && start_q) begin
-        frames_q[p] <= frames_next;
-      end
+  for (genvar p = 0; p < PLANES; p++) begin : g_frames
+    logic        frames_clk;
+    logic [15:0] count_q;
+
+    dcx_clock_gate u_frames_gate (
+      .clk     (arbiter_clk),
+      .en      (winner_q[p] & start_q),
+      .rst     (~rst_n),
+      .test_en (test_en),
+      .gclk    (frames_clk)
+    );
+
+    always_ff @(posedge frames_clk) begin
+      count_q <= rst_n ? frames_next : 16'd0;
     end
+
+    assign frames_q[p] = count_q;
   end
 
   always_comb begin

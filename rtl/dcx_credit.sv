@@ -43,17 +43,21 @@ module dcx_credit (
 
   assign size_ok = (|line_width) & (|height);
 
+  // The counters are loaded at every frame's first credit, so only
+  // frame_start needs a reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_start <= 1'b1;
-      line_beats  <= '0;
-      beats_left  <= '0;
-      lines_left  <= '0;
     end else if (grant) begin
       frame_start <= frame_end;
-      line_beats  <= line_now;
-      beats_left  <= line_end ? line_now : beats_now - 11'd8;
-      lines_left  <= line_end ? lines_now - 12'd1 : lines_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      line_beats <= line_now;
+      beats_left <= line_end ? line_now : beats_now - 11'd8;
+      lines_left <= line_end ? lines_now - 12'd1 : lines_now;
     end
   end
 

@@ -165,28 +165,29 @@ module dcx_top_regs
   // Plane sizes
   // --------------------------------------------------------------------------
 
-  logic        size_clk;
   logic [11:0] width  [PLANES];
   logic [11:0] height [PLANES];
 
-  dcx_clock_gate u_size_gate (
-    .clk     (clk),
-    .en      (write),
-    .rst     (~rst_n),
-    .test_en (test_en),
-    .gclk    (size_clk)
-  );
+  for (genvar p = 0; p < PLANES; p++) begin : g_size
+    logic        size_clk;
+    logic [11:0] width_q;
+    logic [11:0] height_q;
 
-  always_ff @(posedge size_clk) begin
-    for (int p = 0; p < PLANES; p++) begin
-      if (!rst_n) begin
-        width[p]  <= '0;
-        height[p] <= '0;
-      end else if (write_done && plane_range && field == 2'd0 && plane == 3'(p)) begin
-        width[p]  <= reg_wdata[11:0];
-        height[p] <= reg_wdata[27:16];
-      end
+    dcx_clock_gate u_size_gate (
+      .clk     (clk),
+      .en      (write_done & plane_range & (field == 2'd0) & (plane == 3'(p))),
+      .rst     (~rst_n),
+      .test_en (test_en),
+      .gclk    (size_clk)
+    );
+
+    always_ff @(posedge size_clk) begin
+      width_q  <= rst_n ? reg_wdata[11:0] : 12'd0;
+      height_q <= rst_n ? reg_wdata[27:16] : 12'd0;
     end
+
+    assign width[p]  = width_q;
+    assign height[p] = height_q;
   end
 
   always_comb begin
