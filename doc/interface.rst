@@ -171,6 +171,10 @@ Each head runs a timing generator with a horizontal counter ``x`` from 0 to
 counters start at a frame boundary when the head is switched on. Video is
 active when ``x < h_active`` and ``y < v_active``.
 
+Horizontal blanking (``h_total - h_active``) must be at least 8 cycles, and
+vertical blanking at least one line. With less, a slot can be released one
+frame late.
+
 The frame boundary is the first cycle of vertical blanking (``y = v_active``,
 ``x = 0``). Registers marked "frame" in section 8.2 are applied there, and slots
 go live or are released there.
@@ -199,7 +203,9 @@ Slot 0 is the bottom plane. The blender starts from the background colour
 when it is live and the pixel lies inside its rectangle (``x0 <= x < x0 + w``
 and ``y0 <= y < y0 + h``, from ``SLOT_POS`` and ``SLOT_SIZE``). It then
 supplies its next pixel, with 2-bit alpha ``A`` and colours ``c``, and with the
-plane alpha ``PA`` from ``SLOT_ALPHA``:
+plane alpha ``PA`` from ``SLOT_ALPHA``. Pixels are taken at every raster
+position inside the rectangle, blanking included, so a plane that extends past
+the active area still uses exactly ``w * h`` pixels a frame.
 
 .. code-block:: text
 
@@ -271,9 +277,21 @@ write passes its data through. The taking node writes the status byte:
    4     LATE        the core side did not answer in time; outcome unknown
    ====  ==========  ===============================================================
 
+The status byte therefore reads 0x01 for a completed access, 0x03 for RESET,
+0x05 for REFUSED, 0x09 for BADADDR and 0x10 for LATE. Read data is 0 with
+RESET, BADADDR and LATE. A write to a read-only register is refused, and a read
+of ``BIST_CTRL`` returns 0.
+
 Every node delays the byte stream by exactly 16 ``ring_clk`` cycles, so a byte
-that enters ``ring_in`` comes out of ``ring_out`` 80 cycles later. A write to a
-read-only register is refused. A read of ``BIST_CTRL`` returns 0.
+that enters ``ring_in`` comes out of ``ring_out`` 80 cycles later.
+``ring_out_data`` is 0 whenever ``ring_out_valid`` is low. A packet of fewer
+than 7 bytes does no access and gets no status. A node drops a packet whose
+start it did not see (one that began during its reset or was cut by it), so no
+fragment travels on.
+
+A LATE access can still be carried out after its status has left, but before
+the node's next access. The core side answers within 11 ring cycles of the
+header, so LATE is seen only with ``clk`` stopped.
 
 8.2 Resets and the ring
 -----------------------
@@ -286,7 +304,9 @@ packet only once it has seen an idle cycle. A packet whose first byte enters
 or later, after at least one idle cycle, is taken.
 
 While a level's core logic is in reset, its node answers every access at once
-with DONE and RESET, and raises no request to the core side. A packet whose
+with DONE and RESET, and raises no request to the core side. A core reset must be
+held for at least 3 ``ring_clk`` cycles to be seen by the ring side, and a
+shorter pulse can end an access in flight as LATE. A packet whose
 first byte enters ``ring_in`` at least 4 ``ring_clk`` cycles after ``rst_n``
 rises is taken normally.
 
@@ -514,4 +534,7 @@ and test ports, clocks and resets aside.
 ``fl_wait`` of a slot is 0 while the slot is live and the raster lies between
 the plane's first and last pixel of the frame, both included. Otherwise it is
 the number of cycles until the raster reaches the plane's first pixel, up to
-4,095, and it is 4,095 while the slot is not live.
+4,095, and it is 4,095 while the slot is not live. The value describes the
+raster 2 cycles before the port. For the first 14 cycles after each frame
+boundary it reads 4,095 while its counters are set up, so it is exact only for
+planes whose first pixel comes at least 14 cycles after the boundary.
