@@ -5,7 +5,7 @@
 package dcx_pkg;
 
   // Sizing
-  localparam int PLANES_PER_HEAD = 4;
+  localparam int PLANES_PER_HEAD = 2;
   localparam int LANES           = (PLANES_PER_HEAD + 1) / 2;
   localparam int HEADS           = 4;
   localparam int PLANES          = 8;
