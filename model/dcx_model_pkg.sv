@@ -1041,7 +1041,7 @@ package dcx_model_pkg;
         return 4095;
       h = plane[p].head;
       s = plane[p].slot;
-      if (!slot[h][s].live || !raster_valid[h])
+      if (!raster_valid[h])
         return 4095;
       x0      = head_app[h][A_SLOT_POS + s][11:0];
       y0      = head_app[h][A_SLOT_POS + s][27:16];

@@ -57,7 +57,7 @@ module dcx_credit_monitor
       return 0;
     h = model.plane[p].head;
     s = model.plane[p].slot;
-    if (!model.slot[h][s].live || model.slot[h][s].closing)
+    if (model.slot[h][s].closing)
       return 0;
     held = model.plane[p].credited - model.plane[p].consumed;
     return held + ROOM_MARGIN + 16 + 64 <= BANK_PIXELS * model.slot_banks(h, s);
@@ -75,6 +75,7 @@ module dcx_credit_monitor
   function automatic void step();
     int now;
     int old;
+    bit contested;
     now = int'(cycle % SNAPSHOTS);
     old = int'((cycle + SNAPSHOTS - 4) % SNAPSHOTS);
 
@@ -83,7 +84,12 @@ module dcx_credit_monitor
         model.error($sformatf("cycle %0d: plane %0d credited %0d cycles after its last credit", cycle, fc_plane,
                               cycle - last_credit[fc_plane]));
       if (check_order && model.plane[fc_plane].state == PLANE_RUNNING) begin
-        order_checks++;
+        contested = 0;
+        for (int q = 0; q < PLANES; q++)
+          if (q != int'(fc_plane) && eligible[old][q])
+            contested = 1;
+        if (contested)
+          order_checks++;
         for (int q = 0; q < PLANES; q++) begin
           if (q != int'(fc_plane) && eligible[old][q] && slack[old][q] + TOLERANCE < slack[old][fc_plane])
             model.error($sformatf("cycle %0d: credit to plane %0d (slack about %0d) while plane %0d (slack about %0d) was eligible",

@@ -604,9 +604,10 @@ module dcx_tb;
     heads_on(4'hF);
     for (int h = 0; h < HEADS; h++)
       wait_raster(h);
+    u_credits.check_order = 1;
     assign_group(planes, heads, slots);
     wait_frames(0, 4);
-    check_heads(4'hF, 0);
+    check_heads(4'hF, 1);
     for (int p = 0; p < PLANES; p++)
       check_plane_status(p);
     ring_wait();
