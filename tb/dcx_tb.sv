@@ -772,23 +772,20 @@ module dcx_tb;
     // A request that names the current owner
     write_expect(0, A_PL_OWNER + 4 * 3, owner(2, 0), STATUS_DONE | STATUS_REFUSED, "request of the current owner");
 
-    // Move within one head, then into the slot it left
-    if (SLOTS >= 3) begin
-      wait_move_point(3);
-      void'(write_reg(0, A_PL_OWNER + 4 * 3, owner(2, 2)));
-      ring_wait();
-      wait_state(3, PLANE_RUNNING);
-      wait_slot_free(2, 0);
-      moves++;
-    end
-    else begin
-      wait_move_point(3);
-      void'(write_reg(0, A_PL_OWNER + 4 * 3, owner(1, 1)));
-      ring_wait();
-      wait_state(3, PLANE_RUNNING);
-      wait_slot_free(2, 0);
-      moves++;
-    end
+    // Release again, a move within one head into the slot just freed, and a
+    // move into the slot that move left
+    wait_move_point(1);
+    void'(write_reg(0, A_PL_OWNER + 4 * 1, 32'h0));
+    ring_wait();
+    wait_state(1, PLANE_IDLE);
+    wait_slot_free(2, 1);
+    moves++;
+    wait_move_point(3);
+    void'(write_reg(0, A_PL_OWNER + 4 * 3, owner(2, 1)));
+    ring_wait();
+    wait_state(3, PLANE_RUNNING);
+    wait_slot_free(2, 0);
+    moves++;
     wait_move_point(2);
     void'(write_reg(0, A_PL_OWNER + 4 * 2, owner(2, 0)));
     ring_wait();
@@ -802,7 +799,7 @@ module dcx_tb;
     for (int p = 0; p < 5; p++)
       check_plane_status(p);
     ring_wait();
-    require(moves == 4, "handovers missing");
+    require(moves == 5, "handovers missing");
   endtask
 
   // ==========================================================================
@@ -815,6 +812,7 @@ module dcx_tb;
     longint      owed [PLANES];
     bit          owed_first;
     longint      credited;
+    int          capacity;
     u_watchdog.set_limit(40000);
     standard_heads(4'h3, 2);
     setup_plane(0, WIDTH, LINES, 700);
@@ -887,9 +885,11 @@ module dcx_tb;
                      model.drain_end));
     pause(1500);
     credited = model.plane[3].credited;
+    capacity = BANK_PIXELS * model.slot_banks(0, 2 % SLOTS);
     pause(300);
-    if (credited != model.plane[3].credited || credited < 992 || credited > BANK_PIXELS)
-      fail($sformatf("plane 3 credited %0d pixels into a slot of 1024 that is never read", model.plane[3].credited));
+    if (credited != model.plane[3].credited || credited < capacity - 32 || credited > capacity)
+      fail($sformatf("plane 3 credited %0d pixels into a slot of %0d that is never read", model.plane[3].credited,
+                     capacity));
 
     // Every owed beat was dropped, and no register kept a value
     for (int p = 0; p < 3; p++) begin
@@ -1237,11 +1237,6 @@ module dcx_tb;
     // Requests refused with every head off or the plane unowned
     write_expect(0, A_PL_OWNER, owner(0, 0), STATUS_DONE | STATUS_REFUSED, "assignment to a head that is off");
     write_expect(0, A_PL_OWNER, 32'h0, STATUS_DONE | STATUS_REFUSED, "release of a plane without owner");
-    if (SLOTS < 4) begin
-      write_now(0, A_HEAD_CTRL, 32'h1);
-      write_expect(0, A_PL_OWNER, owner(0, SLOTS), STATUS_DONE | STATUS_REFUSED, "slot S or above");
-    end
-
     // A stream on head 0, then BANK_MAP changes
     for (int h = 0; h < HEADS; h++)
       for (int addr = 0; addr < A_CRC; addr++)
@@ -1254,6 +1249,8 @@ module dcx_tb;
     setup_plane(1, WIDTH, LINES, 64);
     heads_on(4'h1);
     wait_raster(0);
+    if (SLOTS < 4)
+      write_expect(0, A_PL_OWNER, owner(0, SLOTS), STATUS_DONE | STATUS_REFUSED, "slot S or above");
     assign_group('{0}, '{0}, '{0});
     void'(read_reg(1, A_HEAD_STATUS));
     write_expect(1, A_BANK_MAP, (bank_map_reset() & ~(32'h7 << 3)) | (32'h4 << 3), STATUS_DONE | STATUS_REFUSED,
