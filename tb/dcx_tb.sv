@@ -216,6 +216,10 @@ module dcx_tb;
         fail($sformatf("cycle %0d: pl_ready %02h while the core is in reset", cycle, pl_ready));
       if (reset_second && cycle >= drain_begin + 4 && cycle <= model.drain_end && pl_ready != 8'hFF)
         fail($sformatf("cycle %0d: pl_ready %02h in the drain window", cycle, pl_ready));
+      if (reset_second && cycle >= drain_begin + 4 && !model.top_bist)
+        for (int p = 0; p < PLANES; p++)
+          if (model.plane[p].state == PLANE_IDLE && !pl_ready[p])
+            fail($sformatf("cycle %0d: pl%0d_ready low for a plane without owner", cycle, p));
       if (reset_second && pl_ready == 8'h00) begin
         if (!all_low)
           low_begin = cycle;
