@@ -133,7 +133,7 @@ reason = "access and answer words are held while the request or acknowledge is u
 
 [[allow]]
 what   = "constant_output"
-names  = ["fl_level[0]", "fl_level[13]", "fl_level[26]", "fl_level[39]"]
+names  = ["fl_level[0]", "fl_level[13]"]
 reason = "a slot's fill counts pixels and moves in beats and words of two and four pixels, so bit 0 of every slot's level is always 0"
 
 # ----------------------------------------------------------------------------
