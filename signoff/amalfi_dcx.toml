@@ -5,18 +5,19 @@
 include = "signoff/amalfi_dcx.limits.toml"
 design  = "designs/amalfi_dcx.json"
 
-# Build folders of the flow; a check of another stage's files can point elsewhere
-[vars]
-build      = "build/amalfi_dcx"
-head_views = "build/dcx_head/views"
-
 # ----------------------------------------------------------------------------
 # Flow outputs
 # ----------------------------------------------------------------------------
 
+# A check of another stage or build folder sets these with -D
+[vars]
+build      = "build/amalfi_dcx"
+stage      = "final"
+head_views = "build/dcx_head/views"
+
 [files]
 synth = "$build/1_synth.v"
-odb   = "$build/final.odb"
+odb   = "$build/$stage.odb"
 gds   = "$build/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -83,12 +84,6 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "both reset pins are asynchronous and enter through two-stage synchronizers in each domain that uses them"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift, and the tester holds both resets high"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -5,17 +5,18 @@
 include = "signoff/dcx_head.limits.toml"
 design  = "designs/dcx_head.json"
 
-# Build folder of the flow; a check of another stage's files can point elsewhere
-[vars]
-build = "build/dcx_head"
-
 # ----------------------------------------------------------------------------
 # Flow outputs
 # ----------------------------------------------------------------------------
 
+# A check of another stage or build folder sets these with -D
+[vars]
+build = "build/dcx_head"
+stage = "final"
+
 [files]
 synth = "$build/1_synth.v"
-odb   = "$build/final.odb"
+odb   = "$build/$stage.odb"
 gds   = "$build/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -109,12 +110,6 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "both reset pins are asynchronous and enter through two-stage synchronizers in each domain that uses them"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift, and the tester holds both resets high"
 
 [[crossing]]
 scheme = "synchroniser"
