@@ -103,7 +103,8 @@ holds ``(width / 2) mod 8`` beats when that is not zero. ``fc_sof`` marks the
 first credit of a frame, and the burst of that credit starts with a beat that
 carries ``sof``. The last beat of every line carries ``eol``. The top sizes
 bursts and counts the frame from the plane's ``PL_SIZE`` register, which it
-latches at each frame's first credit.
+latches at each frame's first credit. A plane whose width is under 2 or whose
+height is 0 gets no credit.
 
 At most one credit is given per cycle, and a plane gets at most one credit in
 any three consecutive cycles.
@@ -145,6 +146,10 @@ credit it causes is at most 7 cycles.
 ``pl<p>_ready`` is high when plane p's ingress buffer (64 beats) has room, and
 it is also high while the plane's beats are being dropped. It is low while the
 core logic is in reset and while the top's BIST runs.
+
+The top reads ``sof`` only as beats enter the ingress buffer, to find the start
+of a plane's stream. Beyond that point lines and frames are counted from
+``PL_SIZE`` and ``SLOT_SIZE``, and ``eol`` is not checked.
 
 Beats are dropped (taken and discarded, and counted in ``PL_STATUS``) in these
 cases:
@@ -338,7 +343,7 @@ reset to the value given.
 A write to ``PL_OWNER`` requests a new owner. Bit 7 set assigns the plane to
 head [5:4], slot [1:0]. Bit 7 clear releases it. A read returns the current
 owner in [7] (owned), [5:4] and [1:0], and a pending request in [15] (pending),
-[13:12] and [9:8].
+[13:12] and [9:8]. A pending release reads as pending with head and slot 0.
 
 "Frames started" counts the credits with ``fc_sof`` given to the plane, and
 "beats dropped" counts dropped beats up to 0xFFFF. "Top pass" is set when a run
@@ -507,29 +512,33 @@ and test ports, clocks and resets aside.
 
 .. table:: Ports of dcx_head
 
-   ==========================================================  ===  ==============================================
-   Port                                                        Dir  Meaning
-   ==========================================================  ===  ==============================================
-   ``xb_valid[L-1:0]``                                         in   a beat on lane l
-   ``xb_slot[2L-1:0]``                                         in   slot of the beat on lane l
-   ``xb_data[64L-1:0]``, ``xb_sof[L-1:0]``, ``xb_eol[L-1:0]``  in   the beat
-   ``xb_ready[S-1:0]``                                         out  the slot has room for at least 4 more beats
-   ``fl_level[13S-1:0]``                                       out  pixels held for the slot, not yet read
-   ``fl_wait[12S-1:0]``                                        out  cycles until the slot's next read, up to 4,095
-   ``fl_size[3S-1:0]``                                         out  banks given to the slot
-   ``sl_active[S-1:0]``                                        in   the slot is requested
-   ``sl_live[S-1:0]``                                          out  the slot is live
-   ``sl_frame``                                                out  one-cycle pulse at the frame boundary
-   ``hd_on``                                                   in   the head is switched on
-   ``hd_bist_start``                                           in   one-cycle pulse: run the BIST
-   ``hd_bist_busy``, ``hd_bist_fail``                          out  BIST running, result of the last run
-   ``px_data[29:0]``, ``px_de``, ``px_hsync``, ``px_vsync``    out  pixel output
-   ``ring_in_valid``, ``ring_in_data[7:0]``                    in   ring, as at the top
-   ``ring_out_valid``, ``ring_out_data[7:0]``                  out  ring, as at the top
-   ``scan_en``, ``test_mode``, ``scan_in[7:0]``                in   scan, as at the top
-   ``scan_out[7:0]``                                           out  scan, as at the top
-   ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``            in   clocks and resets
-   ==========================================================  ===  ==============================================
+   ========================================================  ===  ==============================================
+   Port                                                      Dir  Meaning
+   ========================================================  ===  ==============================================
+   ``xb_valid[L-1:0]``                                       in   a beat on lane l
+   ``xb_slot[2L-1:0]``                                       in   slot of the beat on lane l
+   ``xb_data[64L-1:0]``                                      in   the beat, two pixels
+   ``xb_ready[S-1:0]``                                       out  the slot has room for at least 4 more beats
+   ``fl_level[13S-1:0]``                                     out  pixels held for the slot, not yet read
+   ``fl_wait[12S-1:0]``                                      out  cycles until the slot's next read, up to 4,095
+   ``fl_size[3S-1:0]``                                       out  banks given to the slot
+   ``sl_active[S-1:0]``                                      in   the slot is requested
+   ``sl_live[S-1:0]``                                        out  the slot is live
+   ``sl_frame``                                              out  one-cycle pulse at the frame boundary
+   ``hd_on``                                                 in   the head is switched on
+   ``hd_bist_start``                                         in   one-cycle pulse: run the BIST
+   ``hd_bist_busy``, ``hd_bist_fail``                        out  BIST running, result of the last run
+   ``px_data[29:0]``, ``px_de``, ``px_hsync``, ``px_vsync``  out  pixel output
+   ``ring_in_valid``, ``ring_in_data[7:0]``                  in   ring, as at the top
+   ``ring_out_valid``, ``ring_out_data[7:0]``                out  ring, as at the top
+   ``scan_en``, ``test_mode``, ``scan_in[7:0]``              in   scan, as at the top
+   ``scan_out[7:0]``                                         out  scan, as at the top
+   ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``          in   clocks and resets
+   ========================================================  ===  ==============================================
+
+The top chooses a beat for a slot on the ``xb_ready`` it sees, and the beat
+reaches ``xb_`` two cycles later, so the head must hold ``xb_ready`` high only
+while 4 more beats fit.
 
 ``fl_wait`` of a slot is 0 while the slot is live and the raster lies between
 the plane's first and last pixel of the frame, both included. Otherwise it is
