@@ -47,7 +47,14 @@ module dcx_fetch_engine
   int     height;
   int     seen_resets;
 
-  // Link side
+  // Link side, driven on the falling edge so that flip-flops behind clock
+  // gates, which the simulator may evaluate later in the rising edge, still
+  // sample this cycle's values
+  logic        next_valid;
+  logic [63:0] next_data;
+  logic        next_sof;
+  logic        next_eol;
+  logic        next_ready;
   int      sent_in_burst;
   int      drop_left;
   int      low_edges;
@@ -74,6 +81,11 @@ module dcx_fetch_engine
     pl_sof        = 0;
     pl_eol        = 0;
     fe_ready      = 1;
+    next_valid    = 0;
+    next_data     = '0;
+    next_sof      = 0;
+    next_eol      = 0;
+    next_ready    = 1;
   end
 
   function automatic void connect(dcx_model handle, dcx_fetch_settings plane_settings);
@@ -200,34 +212,42 @@ module dcx_fetch_engine
       if (bursts.size() > 0 && bursts[0].due <= cycle && !(settings.gap_rate > 0 && random(256) < settings.gap_rate)) begin
         burst    = bursts[0];
         column   = 2 * (burst.beat + sent_in_burst);
-        pl_valid <= 1;
-        pl_data  <= {pattern_pixel(PLANE, burst.frame, burst.line, column + 1),
-                     pattern_pixel(PLANE, burst.frame, burst.line, column)};
-        pl_sof   <= burst.first && sent_in_burst == 0 && burst.line == 0 && burst.beat == 0;
-        pl_eol   <= burst.beat + sent_in_burst == burst.width / 2 - 1;
+        next_valid = 1;
+        next_data  = {pattern_pixel(PLANE, burst.frame, burst.line, column + 1),
+                      pattern_pixel(PLANE, burst.frame, burst.line, column)};
+        next_sof   = burst.first && sent_in_burst == 0 && burst.line == 0 && burst.beat == 0;
+        next_eol   = burst.beat + sent_in_burst == burst.width / 2 - 1;
       end
       else begin
-        pl_valid <= 0;
-        pl_sof   <= 0;
-        pl_eol   <= 0;
+        next_valid = 0;
+        next_sof   = 0;
+        next_eol   = 0;
       end
     end
 
     // Credit readiness
     if (drop_left > 0) begin
       drop_left--;
-      fe_ready <= drop_left == 0;
+      next_ready = drop_left == 0;
     end
     else if (settings.queue_limit > 0 && bursts.size() >= settings.queue_limit) begin
-      fe_ready <= 0;
+      next_ready = 0;
     end
     else if (settings.drop_rate > 0 && random(256) < settings.drop_rate) begin
-      drop_left = 1 + random(settings.drop_length);
-      fe_ready <= 0;
+      drop_left  = 1 + random(settings.drop_length);
+      next_ready = 0;
     end
     else begin
-      fe_ready <= 1;
+      next_ready = 1;
     end
   endfunction
+
+  always @(negedge clk) begin
+    pl_valid <= next_valid;
+    pl_data  <= next_data;
+    pl_sof   <= next_sof;
+    pl_eol   <= next_eol;
+    fe_ready <= next_ready;
+  end
 
 endmodule

@@ -42,6 +42,8 @@ module dcx_ring_master
   int       quiet_edges;
   longint   ignore_until;
   logic     reset_seen;
+  logic     next_valid;
+  logic [7:0] next_data;
   int       packets_checked;
 
   initial begin
@@ -55,6 +57,8 @@ module dcx_ring_master
     packets_checked = 0;
     ring_in_valid   = 0;
     ring_in_data    = '0;
+    next_valid      = 0;
+    next_data       = '0;
   end
 
   function automatic void connect(dcx_model handle);
@@ -266,13 +270,13 @@ module dcx_ring_master
     if (sending >= 0) begin
       byte_index++;
       if (byte_index < 7) begin
-        ring_in_valid <= 1;
-        ring_in_data  <= payload(sending, byte_index);
+        next_valid = 1;
+        next_data  = payload(sending, byte_index);
       end
       else begin
-        ring_in_valid <= 0;
-        ring_in_data  <= 8'h00;
-        sending = -1;
+        next_valid = 0;
+        next_data  = 8'h00;
+        sending    = -1;
       end
       return;
     end
@@ -290,13 +294,19 @@ module dcx_ring_master
       flight.push_back(id);
       sending    = id;
       byte_index = 0;
-      ring_in_valid <= 1;
-      ring_in_data  <= payload(id, 0);
+      next_valid = 1;
+      next_data  = payload(id, 0);
     end
     else begin
-      ring_in_valid <= 0;
-      ring_in_data  <= 8'h00;
+      next_valid = 0;
+      next_data  = 8'h00;
     end
   endfunction
+
+  // Driven on the falling edge, away from the edge that samples it
+  always @(negedge ring_clk) begin
+    ring_in_valid <= next_valid;
+    ring_in_data  <= next_data;
+  end
 
 endmodule
