@@ -338,12 +338,12 @@ if {[catch {
 
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : ""}]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : ""}]
-if {$level ni {dcx_head amalfi_dcx} || $stage ni {placed routed unstitched}} {
-  error "set LEVEL to dcx_head or amalfi_dcx and STAGE to placed, routed or unstitched\
-    (unstitched: a placed database whose chains are not expected yet)"
+set databases {floorplan 2_floorplan global 3_1_place_gp placed 3_place routed final}
+if {$level ni {dcx_head amalfi_dcx} || ![dict exists $databases $stage]} {
+  error "set LEVEL to dcx_head or amalfi_dcx and STAGE to floorplan, global, placed or routed"
 }
 set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : \
-  "build/$level/[expr {$stage eq {routed} ? {final} : {3_place}}].odb"}]
+  "build/$level/[dict get $databases $stage].odb"}]
 set setup [expr {[info exists ::env(SETUP)] ? $::env(SETUP) : "flow/$level/setup.tcl"}]
 if {![info exists ::env(PLATFORM_DIR)]} {
   set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -699,21 +699,35 @@ if {$level eq "amalfi_dcx"} {
 # ============================================================================
 
 set inside {}
-foreach inst $cells {
-  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
-    continue
-  }
-  set box [box_of $inst]
+foreach row [$block getRows] {
+  set box [box_of $row]
   foreach keepout $keepout_boxes {
     if {[overlaps $box $keepout]} {
-      lappend inside [string map {\\ ""} [$inst getName]]
+      lappend inside [$row getName]
       break
     }
   }
 }
-if {$unplaced > 0} {
-  report 0 "cells outside keep-outs" "$unplaced of [llength $cells] cells not placed" $keepout_text
+report [expr {[llength $inside] == 0}] "rows outside keep-outs" \
+  "[llength $inside] of [llength [$block getRows]] inside" $keepout_text
+
+# Cells are legal only after detailed placement. Global placement leaves
+# some, and the buffers of its timing repair, over the macros.
+if {$stage in {floorplan global}} {
+  report skip "cells outside keep-outs" "not judged at stage $stage" "judged once cells are legal"
+} elseif {$unplaced > 0} {
+  report 0 "cells outside keep-outs" "$unplaced of [llength $cells] not placed" $keepout_text
 } else {
+  set inside {}
+  foreach inst $cells {
+    set box [box_of $inst]
+    foreach keepout $keepout_boxes {
+      if {[overlaps $box $keepout]} {
+        lappend inside [string map {\\ ""} [$inst getName]]
+        break
+      }
+    }
+  }
   report [expr {[llength $inside] == 0}] "cells outside keep-outs" \
     "[llength $inside] of [llength $cells] inside" $keepout_text
   if {[llength $inside] > 0} {
@@ -771,8 +785,8 @@ foreach inst $cells {
 if {$scan_inputs == 0} {
   report 0 "scan flops" "none" "every flop a scan flop"
 } elseif {$open_inputs == $scan_inputs} {
-  if {$stage eq "unstitched"} {
-    report skip "scan chains" "not stitched, $open_inputs scan inputs open" "not expected at stage unstitched"
+  if {$stage eq "floorplan"} {
+    report skip "scan chains" "not stitched, $open_inputs scan inputs open" "stitched after global placement"
   } else {
     report 0 "scan chains" "not stitched, $open_inputs scan inputs open" "$chain_count chains"
   }

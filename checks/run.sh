@@ -12,7 +12,7 @@ out=build/checks
 mkdir -p "$out/cases"
 
 usage() {
-  echo "usage: checks/run.sh floorplan LEVEL placed|routed|unstitched [ODB]"
+  echo "usage: checks/run.sh floorplan LEVEL floorplan|global|placed|routed [ODB]"
   echo "       checks/run.sh slvt|gated LEVEL [ODB or netlist.v]"
   echo "       checks/run.sh cases"
   exit 2
@@ -46,9 +46,9 @@ command=${1:-}
 case $command in
   floorplan)
     [ $# -ge 3 ] || usage
-    level=$2 stage=$3
-    database=${4:-build/$level/3_place.odb}
-    LEVEL=$level STAGE=$stage ODB=$database run_check floorplan "$out/floorplan_${level}_$stage.log"
+    export LEVEL=$2 STAGE=$3
+    [ $# -ge 4 ] && export ODB=$4
+    run_check floorplan "$out/floorplan_${LEVEL}_$STAGE.log"
     exit $?
     ;;
   slvt|gated)
@@ -74,7 +74,7 @@ esac
 
 # Each case writes a damaged copy of a good database or setting, and the
 # check must then fail on the named line. The unstitched copy is also run
-# with the stage that allows open chains, where only the scan line may skip.
+# as a floorplan, the one stage at which open chains are allowed.
 head=${HEAD_ODB:-build/dcx_head/3_place.odb}
 top=${TOP_ODB:-build/amalfi_dcx/3_place.odb}
 top_stage=${TOP_STAGE:-placed}
@@ -88,7 +88,7 @@ cases=(
   "head_chain_end_sync       floorplan  dcx_head    placed       fail    FAIL  chain ends"
   "head_chain_clock          floorplan  dcx_head    placed       fail    FAIL  chain clocks"
   "head_unstitched           floorplan  dcx_head    placed       fail    FAIL  scan chains"
-  "head_unstitched           floorplan  dcx_head    unstitched   pass    SKIP  scan chains"
+  "head_unstitched           floorplan  dcx_head    floorplan    pass    SKIP  scan chains"
   "top_heads_swapped         floorplan  amalfi_dcx  $top_stage   fail    FAIL  heads west to east"
   "top_clock_pins_moved      floorplan  amalfi_dcx  $top_stage   fail    FAIL  north pin order"
   "slvt_swapped              slvt_share dcx_head    -            fail    SLVT FAIL"
