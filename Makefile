@@ -29,7 +29,7 @@ STAMP    := flow/stamp.sh
 TOOLS := "yosys=$(shell yosys -V)" "openroad=$(shell openroad -version 2>/dev/null)" \
          THREADS=$(THREADS) SDC=$(SDC)
 
-.PHONY: all synth floorplan gplace place views picture ci-flow ci-check head-views FORCE
+.PHONY: all synth floorplan gplace place views congestion picture ci-flow ci-check head-views FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -107,7 +107,7 @@ gplace: $(BUILD_DIR)/3_1_place_gp.odb
 place: $(BUILD_DIR)/3_place.odb
 
 $(STAMPS)/3_1_place_gp: $(BUILD_DIR)/2_floorplan.odb FORCE | $(STAMPS)
-	@$(STAMP) $@ $(TOOLS) -- $< flow/global_place.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $(TOOLS) -- $< flow/global_place.tcl flow/scan.tcl $(FLOW_COMMON)
 
 $(BUILD_DIR)/3_1_place_gp.odb: $(STAMPS)/3_1_place_gp | $(LOGS)
 	$(call openroad,3_1_place_gp,flow/global_place.tcl)
@@ -146,6 +146,12 @@ $(BUILD_DIR)/views/$(LEVEL)_TC.lib: $(BUILD_DIR)/views/$(LEVEL)_WC.lib
 
 $(BUILD_DIR)/views/$(LEVEL)_BC.lib: $(BUILD_DIR)/views/$(LEVEL)_TC.lib
 	CORNER=BC $(call openroad,views_BC,flow/views.tcl)
+
+congestion: $(BUILD_DIR)/reports/congestion.rpt
+
+$(BUILD_DIR)/reports/congestion.rpt: $(STAMPS)/3_place | $(LOGS)
+	$(call openroad,congestion,flow/congestion.tcl)
+	@grep -E "^summary:|Total |overflow" $(LOGS)/congestion.log | tail -4
 
 picture: $(BUILD_DIR)/$(LEVEL).place.png
 

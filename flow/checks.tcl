@@ -62,8 +62,13 @@ proc check_supplies {} {
       }
     }
   }
+  # A level fed from bumps rather than supply pins has no terminals
   foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    set options {-floorplanning}
+    if {[llength [[$block findNet $net] getBTerms]] == 0} {
+      lappend options -dont_require_terminals
+    }
+    if {[catch {check_power_grid -net $net {*}$options} message]} {
       puts "check: supply: $net grid: $message"
       incr open
     }

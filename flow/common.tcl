@@ -227,6 +227,18 @@ proc area_statistics {} {
 # Stage report
 # ----------------------------------------------------------------------------
 
+# Worst setup slack over every check but the lockup latches', whose time
+# borrowing always reads as zero slack.
+proc worst_setup_slack {} {
+  foreach path_end [find_timing_paths -path_delay max -sort_by_slack \
+                      -group_path_count 20 -endpoint_path_count 1] {
+    if {![$path_end is_latch_check]} {
+      return [sta::time_sta_ui [$path_end slack]]
+    }
+  }
+  return 0.0
+}
+
 proc timing_report {} {
   report_checks -path_delay max -scenes WC -group_path_count 10 \
     -fields {slew capacitance fanout} -digits 1
@@ -245,7 +257,7 @@ proc report_stage {stage} {
   set report $build_dir/reports/$stage.rpt
   tee -quiet -file $report timing_report
 
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set setup [worst_setup_slack]
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   set cells [cell_statistics]

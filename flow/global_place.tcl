@@ -11,7 +11,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source flow/scan.tcl
+
+# Each chain runs through the hardened blocks after the level's own segment,
+# in the order of their names.
+set hops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $synth_hard_blocks} {
+    lappend hops [$inst getName]
+  }
+}
+stitch_scan_chains $scan_chains clk ring_clk $scan_lockup [lsort -dictionary $hops]
 global_connect
+
 estimate_parasitics -placement
 report_stage 3_1_place_gp
 save_stage 3_1_place_gp

@@ -14,11 +14,22 @@ proc ports_matching {pattern} {
   return [lsort -dictionary $names]
 }
 
-# Bits of a bus from low to high.
+# A one-bit bus may be written as a plain port.
+proc bit_name {bus bit} {
+  set block [ord::get_db_block]
+  if {[$block findBTerm "${bus}\[$bit\]"] ne "NULL"} {
+    return "${bus}\[$bit\]"
+  }
+  if {$bit == 0 && [$block findBTerm $bus] ne "NULL"} {
+    return $bus
+  }
+  error "pins: no port for bit $bit of $bus"
+}
+
 proc bus_bits {bus low high} {
   set names {}
   for {set bit $low} {$bit <= $high} {incr bit} {
-    lappend names "${bus}\[$bit\]"
+    lappend names [bit_name $bus $bit]
   }
   return $names
 }

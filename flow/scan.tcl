@@ -96,3 +96,150 @@ proc connect_gate_test_enables {} {
   puts "scan: [llength $tied] inserted clock gates take their test enable from $test_enable"
   return [llength $tied]
 }
+
+# ----------------------------------------------------------------------------
+# Chain stitching by location
+# ----------------------------------------------------------------------------
+
+# The clock port behind a clock pin, through buffers, inverters and gates.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "ICG*" $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set iterm ""
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isInputSignal]} {
+          set iterm $candidate
+        }
+      }
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc output_net {inst pin chain} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_chain${chain}_[$inst getId]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Chains 0 to count-2 take the flops clocked from core_clock in bands of
+# rising y, the last chain takes those clocked from ring_clock. Each chain runs
+# west to east, from scan_in[k] to scan_out[k], optionally through a lockup
+# latch at its input and then through scan_in[k] and scan_out[k] of each
+# hardened block in hops. No chain ends on the first stage of a synchronizer.
+proc stitch_scan_chains {count core_clock ring_clock lockup hops} {
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+
+  set core {}
+  set ring {}
+  foreach inst [$block getInsts] {
+    if {![string match "SDFH*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    if {$root eq $core_clock} {
+      lappend core [list $inst $x $y]
+    } elseif {$root eq $ring_clock} {
+      lappend ring [list $inst $x $y]
+    } else {
+      error "scan: [$inst getName] is clocked from '$root', which no chain serves"
+    }
+  }
+
+  set core [lsort -integer -index 2 $core]
+  set bands [expr {$count - 1}]
+  set chains {}
+  for {set band 0} {$band < $bands} {incr band} {
+    set first [expr {$band * [llength $core] / $bands}]
+    set last  [expr {($band + 1) * [llength $core] / $bands - 1}]
+    lappend chains [lsort -integer -index 1 [lrange $core $first $last]]
+  }
+  lappend chains [lsort -integer -index 1 $ring]
+
+  set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+  set chain 0
+  set lengths {}
+  foreach flops $chains {
+    set flops [lmap entry $flops {lindex $entry 0}]
+    set end [lindex $flops end]
+    if {[llength $flops] > 1 && [regexp {\.(meta|stage_first)(\[[0-9]+\])?_reg$} [$end getName]]} {
+      set flops [lreplace $flops end-1 end $end [lindex $flops end-1]]
+    }
+
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if {$lockup && [llength $flops] > 0} {
+      set first [lindex $flops 0]
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$first findITerm CLK] getNet]
+      lassign [$first getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      set previous [output_net $latch Q $chain]
+    }
+    foreach flop $flops {
+      [$flop findITerm SI] connect $previous
+      set previous [output_net $flop QN $chain]
+    }
+    foreach hop $hops {
+      set inst [$block findInst $hop]
+      set input [$inst findITerm "scan_in\[$chain\]"]
+      $input disconnect
+      $input connect $previous
+      set previous [output_net $inst "scan_out\[$chain\]" $chain]
+    }
+    [$block findBTerm "scan_out\[$chain\]"] connect $previous
+    lappend lengths [llength $flops]
+    incr chain
+  }
+
+  # Tie cells left without loads by the stitching
+  foreach inst [$block getInsts] {
+    if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  puts "scan: chains of $lengths flops"
+}

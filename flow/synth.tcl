@@ -47,6 +47,17 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 
 hierarchy -check -top $design
 
+# Slang gives a black box instance the block's local parameters. A hardened
+# block is instantiated without overrides, so they are taken off again.
+foreach module $synth_hard_blocks {
+  set dump [tee -q -s result.string dump t:$module]
+  foreach name [lsort -unique [regexp -all -inline -line {parameter \\(\S+)} $dump]] {
+    if {![string match "parameter*" $name]} {
+      yosys setparam -unset $name t:$module
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------

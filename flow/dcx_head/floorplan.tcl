@@ -72,12 +72,19 @@ if {$core_width < $width_min} {
   set core_height [expr {$core_area / $core_width}]
 }
 
-# Two rows and four sites as the grid of the outline
-set core_width  [expr {ceil($core_width / 0.216) * 0.216}]
-set core_height [expr {ceil($core_height / 0.54) * 0.54}]
-set aspect      [expr {$core_height / $core_width}]
-if {$aspect < 1.0 || $aspect > $aspect_max} {
-  error "floorplan: aspect 1:[format %.2f $aspect] is outside 1:1 to 1:$aspect_max"
+# Two rows and four sites as the grid of the outline, widened until the
+# rounded outline keeps the aspect
+set core_width [expr {ceil($core_width / 0.216) * 0.216}]
+while {1} {
+  set core_height [expr {ceil($core_area / $core_width / 0.54) * 0.54}]
+  set aspect [expr {$core_height / $core_width}]
+  if {$aspect <= $aspect_max + 1e-9} {
+    break
+  }
+  set core_width [expr {$core_width + 0.216}]
+}
+if {$aspect < 1.0} {
+  error "floorplan: aspect 1:[format %.2f $aspect] is wider than tall"
 }
 
 puts [format "floorplan: cells %.1f um2, scan %.1f um2, routed estimate %.1f um2" \
@@ -146,8 +153,8 @@ tapcell -distance 25 \
 
 source flow/pins.tcl
 
+set lanes [expr {[bus_width xb_data] / 64}]
 set slots [bus_width xb_ready]
-set lanes [bus_width xb_valid]
 set level_bits [expr {[bus_width fl_level] / $slots}]
 set wait_bits  [expr {[bus_width fl_wait] / $slots}]
 set size_bits  [expr {[bus_width fl_size] / $slots}]
@@ -157,14 +164,14 @@ set size_bits  [expr {[bus_width fl_size] / $slots}]
 # takes on to its north edge east of the head's planes.
 set north {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  lappend north "xb_valid\[$lane\]" \
-    "xb_slot\[[expr {2 * $lane}]\]" "xb_slot\[[expr {2 * $lane + 1}]\]" \
-    "xb_sof\[$lane\]" "xb_eol\[$lane\]"
+  lappend north [bit_name xb_valid $lane] \
+    {*}[bus_bits xb_slot [expr {2 * $lane}] [expr {2 * $lane + 1}]] \
+    [bit_name xb_sof $lane] [bit_name xb_eol $lane]
   lappend north {*}[bus_bits xb_data [expr {64 * $lane}] [expr {64 * $lane + 63}]]
 }
 lappend north clk rst_n
 for {set slot 0} {$slot < $slots} {incr slot} {
-  lappend north "xb_ready\[$slot\]" "sl_active\[$slot\]" "sl_live\[$slot\]"
+  lappend north [bit_name xb_ready $slot] [bit_name sl_active $slot] [bit_name sl_live $slot]
   lappend north {*}[bus_bits fl_size [expr {$size_bits * $slot}] \
     [expr {$size_bits * $slot + $size_bits - 1}]]
   lappend north {*}[bus_bits fl_level [expr {$level_bits * $slot}] \
