@@ -260,6 +260,8 @@ package dcx_model_pkg;
     longint first_credit;
     longint ready_time;
     longint request_time;
+    longint credited;
+    longint consumed;
   } slot_t;
 
   typedef struct {
@@ -413,6 +415,8 @@ package dcx_model_pkg;
       slot[h][s].first_credit  = -1;
       slot[h][s].ready_time    = 0;
       slot[h][s].request_time  = 0;
+      slot[h][s].credited      = 0;
+      slot[h][s].consumed      = 0;
     endfunction
 
     // ========================================================================
@@ -556,7 +560,7 @@ package dcx_model_pkg;
       owned   = plane_owned(p);
       pending = plane_pending(p);
       settled = plane[p].state == PLANE_IDLE || plane[p].state == PLANE_RUNNING;
-      if (plane[p].state == PLANE_MOVING)
+      if (plane[p].state == PLANE_MOVING || plane[p].state == PLANE_RELEASING)
         settled = plane[p].delivered_frame != slot[plane[p].head][plane[p].slot].last_frame;
       owned_known   = settled;
       pending_known = settled;
@@ -575,10 +579,12 @@ package dcx_model_pkg;
         value[5:4] = 2'(plane[p].head);
         value[1:0] = 2'(plane[p].slot);
       end
-      if (pending && plane[p].state != PLANE_RELEASING) begin
-        value[15]    = 1;
-        value[13:12] = 2'(plane[p].target_head);
-        value[9:8]   = 2'(plane[p].target_slot);
+      if (pending) begin
+        value[15] = 1;
+        if (plane[p].state != PLANE_RELEASING) begin
+          value[13:12] = 2'(plane[p].target_head);
+          value[9:8]   = 2'(plane[p].target_slot);
+        end
       end
       if (!owned_known)
         mask[7:0] = 8'h0;
@@ -1017,6 +1023,7 @@ package dcx_model_pkg;
         return 0;
       end
       plane[p].credited += pixels;
+      slot[plane[p].head][plane[p].slot].credited += pixels;
       return 1;
     endfunction
 

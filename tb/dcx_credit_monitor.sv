@@ -27,11 +27,13 @@ module dcx_credit_monitor
   int       slack [SNAPSHOTS][PLANES];
   bit       eligible [SNAPSHOTS][PLANES];
   longint   order_checks;
+  bit       overflow_seen;
 
   initial begin
     model        = null;
     check_order  = 0;
     order_checks = 0;
+    overflow_seen = 0;
     for (int p = 0; p < PLANES; p++) begin
       last_credit[p] = -100;
       ready_run[p]   = 0;
@@ -98,6 +100,19 @@ module dcx_credit_monitor
       end
       last_credit[fc_plane] = cycle;
     end
+
+    // Credits in flight and pixels held fit the slot. The bench counts a
+    // pixel as read when it leaves the head, up to the output latency and
+    // the read prefetch later than the head does.
+    for (int h = 0; h < HEADS; h++)
+      for (int s = 0; s < SLOTS; s++)
+        if (model.slot[h][s].credited - model.slot[h][s].consumed >
+            BANK_PIXELS * model.slot_banks(h, s) + OUTPUT_LATENCY_MAX + 16 && !overflow_seen) begin
+          overflow_seen = 1;
+          model.error($sformatf("cycle %0d: %0d pixels credited to slot %0d.%0d and not yet shown, over its %0d",
+                                cycle, model.slot[h][s].credited - model.slot[h][s].consumed, h, s,
+                                BANK_PIXELS * model.slot_banks(h, s)));
+        end
 
     // Snapshot
     for (int p = 0; p < PLANES; p++) begin

@@ -88,6 +88,7 @@ module dcx_display_checker
       pixel       = pattern_pixel(p, frame, y - y0, x - x0);
       exact       = blend(exact, pixel, plane_alpha);
       model.plane[p].consumed++;
+      model.slot[HEAD][s].consumed++;
     end
     return exact;
   endfunction

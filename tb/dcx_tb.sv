@@ -714,7 +714,7 @@ module dcx_tb;
     int moves;
     u_watchdog.set_limit(90000);
     moves = 0;
-    standard_heads(4'h7, SLOTS);
+    standard_heads(4'hF, SLOTS);
     for (int p = 0; p < 5; p++)
       setup_plane(p, WIDTH, LINES, 48);
 
@@ -724,7 +724,9 @@ module dcx_tb;
     heads_on(4'h3);
     pause(700);
     heads_on(4'h7);
-    for (int h = 0; h < 3; h++)
+    pause(500);
+    heads_on(4'hF);
+    for (int h = 0; h < HEADS; h++)
       wait_raster(h);
     assign_group('{0, 1}, '{0, 0}, '{0, 1});
     assign_group('{2}, '{1}, '{0});
@@ -737,8 +739,8 @@ module dcx_tb;
     void'(read_reg(0, A_PL_OWNER));
     void'(write_reg(0, A_PL_OWNER, owner(2, 1)));
     void'(write_reg(0, A_PL_OWNER + 4 * 3, owner(1, 1)));
-    void'(write_reg(0, A_HEAD_CTRL, 32'h6));
-    void'(write_reg(0, A_HEAD_CTRL, 32'h5));
+    void'(write_reg(0, A_HEAD_CTRL, 32'hE));
+    void'(write_reg(0, A_HEAD_CTRL, 32'hD));
     void'(read_reg(0, A_STATUS));
     ring_wait();
     last_frame = model.slot[0][0].last_frame;
@@ -747,6 +749,20 @@ module dcx_tb;
     wait_frames(1, 2);
     require(model.plane[0].head == 1 && model.slot[1][1].first_frame == last_frame + 1,
             "plane 0 did not continue on head 1 with the next frame");
+    moves++;
+
+    // Move to an empty head. Until the old slot is done the new one is held
+    // only by the top's reservation, which must still stop a switch-off and a
+    // BIST of that head. The slot left behind stays live until its last frame.
+    wait_move_point(0);
+    void'(write_reg(0, A_PL_OWNER, owner(3, 0)));
+    void'(write_reg(0, A_HEAD_CTRL, 32'h7));
+    void'(write_reg(0, A_BIST_CTRL, 32'h10));
+    void'(write_reg(0, A_PL_OWNER + 4 * 4, owner(1, 1)));
+    ring_wait();
+    wait_state(0, PLANE_RUNNING);
+    wait_slot_free(1, 1);
+    wait_frames(3, 2);
     moves++;
 
     // Release of plane 1, and a second request while it is pending
@@ -761,7 +777,7 @@ module dcx_tb;
     // Head 0 is empty: it may be switched off, and then takes no request
     wait_frames(0, 1);
     read_now(1, A_HEAD_STATUS, value);
-    write_expect(0, A_HEAD_CTRL, 32'h6, STATUS_DONE, "switch-off of an empty head");
+    write_expect(0, A_HEAD_CTRL, 32'hE, STATUS_DONE, "switch-off of an empty head");
     write_expect(0, A_PL_OWNER + 4 * 1, owner(0, 0), STATUS_DONE | STATUS_REFUSED, "assignment to a head that is off");
     write_expect(0, A_PL_OWNER + 4 * 1, 32'h0, STATUS_DONE | STATUS_REFUSED, "release of a plane without owner");
 
@@ -799,11 +815,11 @@ module dcx_tb;
 
     wait_frames(2, 2);
     wait_frames(1, 1);
-    check_heads(4'h6, 1);
+    check_heads(4'hE, 1);
     for (int p = 0; p < 5; p++)
       check_plane_status(p);
     ring_wait();
-    require(moves == 5, "handovers missing");
+    require(moves == 6, "handovers missing");
   endtask
 
   // ==========================================================================
@@ -859,6 +875,7 @@ module dcx_tb;
     if (u_ring.status_of(id) == STATUS_DONE && u_ring.data_of(id) != ID_TOP)
       fail($sformatf("first access after the reset read %08h", u_ring.data_of(id)));
     void'(read_reg(0, A_STATUS));
+    void'(write_reg(0, A_BIST_CTRL, 32'h1));
 
     // A plane that gets room in the drain window must wait for its end. Its
     // slot lies outside the screen, so the plane fills it and stops. The
@@ -1044,7 +1061,7 @@ module dcx_tb;
     for (int p = 0; p < PLANES; p++) begin
       fetch[p].gap_rate    = 24 + 8 * (p % 3);
       fetch[p].drop_rate   = 10 + 6 * (p % 4);
-      fetch[p].drop_length = 12;
+      fetch[p].drop_length = (p % 2 == 0) ? 12 : 40;
       fetch[p].queue_limit = (p % 2 == 0) ? 6 : 0;
     end
     heads_on(4'h3);
@@ -1297,6 +1314,15 @@ module dcx_tb;
     void'(read_reg(0, A_PL_OWNER));
     void'(read_reg(0, A_PL_OWNER + 4));
     check_plane_status(1);
+
+    // A plane of zero size, in a slot of zero size, gets no credit
+    wait_phase(0, 1, 2);
+    void'(write_reg(1, A_SLOT_SIZE + 1, 32'h0));
+    void'(write_reg(0, A_PL_OWNER + 4 * 2, owner(0, 1)));
+    ring_wait();
+    wait_frames(0, 3);
+    require(model.credits[2] == 0 && model.plane[2].state == PLANE_ASSIGNING, "plane of zero size credited");
+    check_heads(4'h1, 1);
     ring_wait();
     require(u_ring.packets_checked > 500, "too few register accesses");
   endtask
