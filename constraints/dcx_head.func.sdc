@@ -45,7 +45,7 @@ source /opt/signoff/sdc.tcl
 
 set core [at_mean_arrival clk]
 
-set core_inputs [get_ports {xb_valid* xb_slot* xb_data* xb_sof* xb_eol* sl_active* hd_on hd_bist_start}]
+set core_inputs [concat [get_ports -filter "direction == input" xb_*] [get_ports {sl_active* hd_on hd_bist_start}]]
 set_input_delay {*}$core -max 500 $core_inputs
 set_input_delay {*}$core -min 0   $core_inputs
 

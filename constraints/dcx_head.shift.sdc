@@ -46,8 +46,9 @@ source /opt/signoff/sdc.tcl
 
 set core [at_mean_arrival clk]
 
-set core_inputs [get_ports {xb_valid* xb_slot* xb_data* xb_sof* xb_eol* sl_active* hd_on hd_bist_start
-                            scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_inputs [concat [get_ports -filter "direction == input" xb_*] \
+                        [get_ports {sl_active* hd_on hd_bist_start
+                                    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0    $core_inputs
 

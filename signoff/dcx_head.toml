@@ -50,7 +50,7 @@ model = ["rtl/macro/fakeregfile_64x64.sv"]
 
 # Half the core period on each side of every registered head port
 [[timing.port]]
-name      = ["xb_valid*", "xb_slot*", "xb_data*", "xb_sof*", "xb_eol*", "sl_active*", "hd_on", "hd_bist_start"]
+name      = ["xb_*", "sl_active*", "hd_on", "hd_bist_start"]
 modes     = ["func"]
 input_ns  = [0.0, 0.5]
 driver    = "BUFx4_ASAP7_75t_R"
@@ -134,6 +134,11 @@ reason = "a slot's fill counts pixels and moves in beats and words of two and fo
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch at each chain input holds the shift data for half a cycle, so the chain hops from the top or the previous head without a hold race"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
