@@ -235,13 +235,20 @@ module dcx_arbiter
   logic [ENTRY_W-1:0] contender [GROUPS];
   logic [ENTRY_W-1:0] chosen;
 
+  // A move can stop a plane between its compare and its grant, so the stop at
+  // a frame start is applied again here. Otherwise the owner could release
+  // the old slot while a first credit of a new frame is on its way to it.
+  logic [PLANES-1:0] stopped;
+
+  assign stopped = stop & frame_start;
+
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       contender[g] = winner_q[best_q[g][2:0]] ? runner_q[g] : best_q[g];
     end
     chosen = first_wins(contender[0], contender[1]) ? contender[0] : contender[1];
     grant  = '0;
-    grant[chosen[2:0]] = chosen[ENTRY_W-1];
+    grant[chosen[2:0]] = chosen[ENTRY_W-1] & ~stopped[chosen[2:0]];
   end
 
   logic start_q;
