@@ -112,8 +112,9 @@ any three consecutive cycles.
 The fetch engine must keep to these rules:
 
 * it sends the beats of each credit in credit order, with no gaps required;
-* it presents every beat of a credit within 1,024 cycles of the credit, while
-  ``pl<p>_ready`` is high (the fetch latency bound);
+* it presents every beat of a credit within 1,024 cycles of the credit,
+  counting only cycles in which ``pl<p>_ready`` is high (the fetch latency
+  bound);
 * it may hold a beat while ``pl<p>_ready`` is low;
 * it drops ``fe_ready[p]`` when it cannot take more credits for plane p, and
   then still accepts up to 4 credits for p.
@@ -538,7 +539,9 @@ and test ports, clocks and resets aside.
 
 The top chooses a beat for a slot on the ``xb_ready`` it sees, and the beat
 reaches ``xb_`` two cycles later, so the head must hold ``xb_ready`` high only
-while 4 more beats fit.
+while 4 more beats fit. A beat delivered to the head must show in its
+``fl_level`` within 15 cycles, because the room check's margin of 32 pixels
+covers that delay.
 
 ``fl_wait`` of a slot is 0 while the slot is live and the raster lies between
 the plane's first and last pixel of the frame, both included. Otherwise it is
