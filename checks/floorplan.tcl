@@ -877,7 +877,7 @@ if {$scan_inputs == 0} {
     }
   } else {
     report [expr {[llength $order_faults] == 0}] "chain order" \
-      "[llength $order_faults] faults" "top segment, then u_head0 to u_head3"
+      "[llength $order_faults] out of order" "top segment, then u_head0 to u_head3"
     if {[llength $order_faults] > 0} {
       puts "      [short_list $order_faults]"
     }

@@ -91,6 +91,8 @@ cases=(
   "head_unstitched           floorplan  dcx_head    floorplan    pass    SKIP  scan chains"
   "top_heads_swapped         floorplan  amalfi_dcx  $top_stage   fail    FAIL  heads west to east"
   "top_clock_pins_moved      floorplan  amalfi_dcx  $top_stage   fail    FAIL  north pin order"
+  "top_chain_head_order      floorplan  amalfi_dcx  $top_stage   fail    FAIL  chain order"
+  "top_channel_row           floorplan  amalfi_dcx  $top_stage   fail    FAIL  rows outside keep-outs"
   "slvt_swapped              slvt_share dcx_head    -            fail    SLVT FAIL"
   "gated_bypassed            gated_flops dcx_head   -            fail    GATED FAIL"
 )
