@@ -82,6 +82,6 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# Asynchronous paths have no hold relation, as above.
+# Paths between the two asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
