@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Every edge-triggered flip-flop of the level counts, the reset
-# synchronizers and the always-on group included, because they are the
-# flops that the target is meant to keep few. Latches, the lockup latches
-# among them, and the clock gates themselves are not flip-flops.
+# synchronizers and the always-on group included, because the always-on
+# logic must stay small. Latches, the lockup latches among them, and the
+# clock gates themselves are not counted.
 set gated_min 90.0
 
 if {[catch {
