@@ -14,56 +14,73 @@ module amalfi_dcx
   input  logic        pl0_valid,
   input  logic [63:0] pl0_data,
   input  logic        pl0_sof,
+  // eol belongs to the display pipe's link and is not read
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        pl0_eol,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        pl0_ready,
 
 
   input  logic        pl1_valid,
   input  logic [63:0] pl1_data,
   input  logic        pl1_sof,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        pl1_eol,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        pl1_ready,
 
 
   input  logic        pl2_valid,
   input  logic [63:0] pl2_data,
   input  logic        pl2_sof,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        pl2_eol,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        pl2_ready,
 
 
   input  logic        pl3_valid,
   input  logic [63:0] pl3_data,
   input  logic        pl3_sof,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        pl3_eol,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        pl3_ready,
 
 
   input  logic        pl4_valid,
   input  logic [63:0] pl4_data,
   input  logic        pl4_sof,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        pl4_eol,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        pl4_ready,
 
 
   input  logic        pl5_valid,
   input  logic [63:0] pl5_data,
   input  logic        pl5_sof,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        pl5_eol,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        pl5_ready,
 
 
   input  logic        pl6_valid,
   input  logic [63:0] pl6_data,
   input  logic        pl6_sof,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        pl6_eol,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        pl6_ready,
 
 
   input  logic        pl7_valid,
   input  logic [63:0] pl7_data,
   input  logic        pl7_sof,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        pl7_eol,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        pl7_ready,
 
 
@@ -163,13 +180,11 @@ module amalfi_dcx
   logic [PLANES-1:0]    pl_valid;
   logic [64*PLANES-1:0] pl_data;
   logic [PLANES-1:0]    pl_sof;
-  logic [PLANES-1:0]    pl_eol;
   logic [PLANES-1:0]    pl_ready;
 
   assign pl_valid = {pl7_valid, pl6_valid, pl5_valid, pl4_valid, pl3_valid, pl2_valid, pl1_valid, pl0_valid};
   assign pl_data  = {pl7_data, pl6_data, pl5_data, pl4_data, pl3_data, pl2_data, pl1_data, pl0_data};
   assign pl_sof   = {pl7_sof, pl6_sof, pl5_sof, pl4_sof, pl3_sof, pl2_sof, pl1_sof, pl0_sof};
-  assign pl_eol   = {pl7_eol, pl6_eol, pl5_eol, pl4_eol, pl3_eol, pl2_eol, pl1_eol, pl0_eol};
 
   assign pl0_ready = pl_ready[0];
   assign pl1_ready = pl_ready[1];
@@ -395,8 +410,6 @@ module amalfi_dcx
 
   logic [PLANES-1:0]    pop;
   logic [64*PLANES-1:0] bus_data;
-  logic [PLANES-1:0]    bus_sof;
-  logic [PLANES-1:0]    bus_eol;
   logic [2*PLANES-1:0]  stock;
   logic [PLANES-1:0]    slice_pop [HEADS];
 
@@ -418,15 +431,12 @@ module amalfi_dcx
       .pl_valid    (pl_valid[p]),
       .pl_data     (pl_data[64*p +: 64]),
       .pl_sof      (pl_sof[p]),
-      .pl_eol      (pl_eol[p]),
       .pl_ready    (pl_ready[p]),
       .accept      (owned[p]),
       .drain       (drain),
       .bist_busy   (top_bist_busy),
       .pop         (pop[p]),
       .bus_data    (bus_data[64*p +: 64]),
-      .bus_sof     (bus_sof[p]),
-      .bus_eol     (bus_eol[p]),
       .stock       (stock[2*p +: 2]),
       .empty       (empty[p]),
       .dropped     (dropped[16*p +: 16]),
@@ -447,8 +457,6 @@ module amalfi_dcx
   logic [LANES-1:0]    xb_valid [HEADS];
   logic [2*LANES-1:0]  xb_slot  [HEADS];
   logic [64*LANES-1:0] xb_data  [HEADS];
-  logic [LANES-1:0]    xb_sof   [HEADS];
-  logic [LANES-1:0]    xb_eol   [HEADS];
   logic [S-1:0]        xb_ready [HEADS];
 
   for (genvar h = 0; h < HEADS; h++) begin : g_slice
@@ -464,15 +472,11 @@ module amalfi_dcx
       .route_slot  (owner_slot),
       .stock       (stock),
       .bus_data    (bus_data),
-      .bus_sof     (bus_sof),
-      .bus_eol     (bus_eol),
       .pop         (slice_pop[h]),
       .xb_ready    (xb_ready[h]),
       .xb_valid    (xb_valid[h]),
       .xb_slot     (xb_slot[h]),
-      .xb_data     (xb_data[h]),
-      .xb_sof      (xb_sof[h]),
-      .xb_eol      (xb_eol[h])
+      .xb_data     (xb_data[h])
     );
   end
 
@@ -502,8 +506,6 @@ module amalfi_dcx
     .xb_valid       (xb_valid[0]),
     .xb_slot        (xb_slot[0]),
     .xb_data        (xb_data[0]),
-    .xb_sof         (xb_sof[0]),
-    .xb_eol         (xb_eol[0]),
     .xb_ready       (xb_ready[0]),
     .fl_level       (fl_level[0*S*LEVEL_W +: S*LEVEL_W]),
     .fl_wait        (fl_wait[0*S*WAIT_W +: S*WAIT_W]),
@@ -538,8 +540,6 @@ module amalfi_dcx
     .xb_valid       (xb_valid[1]),
     .xb_slot        (xb_slot[1]),
     .xb_data        (xb_data[1]),
-    .xb_sof         (xb_sof[1]),
-    .xb_eol         (xb_eol[1]),
     .xb_ready       (xb_ready[1]),
     .fl_level       (fl_level[1*S*LEVEL_W +: S*LEVEL_W]),
     .fl_wait        (fl_wait[1*S*WAIT_W +: S*WAIT_W]),
@@ -574,8 +574,6 @@ module amalfi_dcx
     .xb_valid       (xb_valid[2]),
     .xb_slot        (xb_slot[2]),
     .xb_data        (xb_data[2]),
-    .xb_sof         (xb_sof[2]),
-    .xb_eol         (xb_eol[2]),
     .xb_ready       (xb_ready[2]),
     .fl_level       (fl_level[2*S*LEVEL_W +: S*LEVEL_W]),
     .fl_wait        (fl_wait[2*S*WAIT_W +: S*WAIT_W]),
@@ -610,8 +608,6 @@ module amalfi_dcx
     .xb_valid       (xb_valid[3]),
     .xb_slot        (xb_slot[3]),
     .xb_data        (xb_data[3]),
-    .xb_sof         (xb_sof[3]),
-    .xb_eol         (xb_eol[3]),
     .xb_ready       (xb_ready[3]),
     .fl_level       (fl_level[3*S*LEVEL_W +: S*LEVEL_W]),
     .fl_wait        (fl_wait[3*S*WAIT_W +: S*WAIT_W]),

@@ -14,8 +14,6 @@ module dcx_head
   input  logic [LANES-1:0]                    xb_valid,
   input  logic [SLOT_W*LANES-1:0]             xb_slot,
   input  logic [64*LANES-1:0]                 xb_data,
-  input  logic [LANES-1:0]                    xb_sof,
-  input  logic [LANES-1:0]                    xb_eol,
   output logic [PLANES_PER_HEAD-1:0]          xb_ready,
 
   // Fill report
@@ -55,12 +53,9 @@ module dcx_head
 
   localparam int S = PLANES_PER_HEAD;
 
-  // The head counts each plane's frame from SLOT_SIZE, so the beat markers
-  // are not used. Scan chains are stitched by the flow.
-  logic       markers_unused;
-  logic       scan_in_unused;
+  // Scan chains are stitched by the flow
+  logic scan_in_unused;
 
-  assign markers_unused = ^{xb_sof, xb_eol};
   assign scan_in_unused = ^scan_in;
   assign scan_out       = '0;
 

@@ -11,7 +11,6 @@ module dcx_ingress (
   input  logic        pl_valid,
   input  logic [63:0] pl_data,
   input  logic        pl_sof,
-  input  logic        pl_eol,
   output logic        pl_ready,
 
   input  logic        accept,
@@ -20,8 +19,6 @@ module dcx_ingress (
 
   input  logic        pop,
   output logic [63:0] bus_data,
-  output logic        bus_sof,
-  output logic        bus_eol,
   output logic [1:0]  stock,
   output logic        empty,
   output logic [15:0] dropped,
@@ -123,7 +120,7 @@ module dcx_ingress (
   assign count_up   = count + 7'd1;
   assign count_down = count - 7'd1;
   assign advance    = waiting & (pop | ~held);
-  assign read    = (count != 7'd0) & (~waiting | ~held | pop);
+  assign read       = (count != 7'd0) & (~waiting | ~held | pop);
 
   always_ff @(posedge buffer_clk) begin
     if (!rst_n) begin
@@ -150,11 +147,8 @@ module dcx_ingress (
   end
 
   // --------------------------------------------------------------------------
-  // Macro and side store
+  // Macro
   // --------------------------------------------------------------------------
-
-  logic [1:0] side [64];
-  logic [1:0] side_q;
 
   dcx_ram_tp64x64 u_ram (
     .clk        (buffer_clk),
@@ -172,22 +166,13 @@ module dcx_ingress (
     .bist_wdata (bist_wdata)
   );
 
-  always_ff @(posedge buffer_clk) begin
-    if (write) begin
-      side[write_addr] <= {pl_sof, pl_eol};
-    end
-    if (read) begin
-      side_q <= side[read_addr];
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Plane bus register
   // --------------------------------------------------------------------------
 
   always_ff @(posedge buffer_clk) begin
     if (advance) begin
-      {bus_sof, bus_eol, bus_data} <= {side_q, rdata};
+      bus_data <= rdata;
     end
   end
 

@@ -18,16 +18,12 @@ module dcx_xbar_slice
 
   input  logic [2*PLANES-1:0]           stock,
   input  logic [64*PLANES-1:0]          bus_data,
-  input  logic [PLANES-1:0]             bus_sof,
-  input  logic [PLANES-1:0]             bus_eol,
   output logic [PLANES-1:0]             pop,
 
   input  logic [PLANES_PER_HEAD-1:0]    xb_ready,
   output logic [LANES-1:0]              xb_valid,
   output logic [2*LANES-1:0]            xb_slot,
-  output logic [64*LANES-1:0]           xb_data,
-  output logic [LANES-1:0]              xb_sof,
-  output logic [LANES-1:0]              xb_eol
+  output logic [64*LANES-1:0]           xb_data
 );
 
   localparam int S = PLANES_PER_HEAD;
@@ -206,8 +202,8 @@ module dcx_xbar_slice
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic        lane_clk;
-    logic [65:0] beat;
-    logic [65:0] lane_q;
+    logic [63:0] beat;
+    logic [63:0] lane_q;
 
     dcx_clock_gate u_lane_gate (
       .clk     (clk),
@@ -221,7 +217,7 @@ module dcx_xbar_slice
       beat = '0;
       for (int p = 0; p < PLANES; p++) begin
         if (pick_plane[l][p]) begin
-          beat = beat | {bus_sof[p], bus_eol[p], bus_data[64*p +: 64]};
+          beat = beat | bus_data[64*p +: 64];
         end
       end
     end
@@ -230,7 +226,7 @@ module dcx_xbar_slice
       lane_q <= beat;
     end
 
-    assign {xb_sof[l], xb_eol[l], xb_data[64*l +: 64]} = lane_q;
+    assign xb_data[64*l +: 64] = lane_q;
   end
 
 endmodule
