@@ -226,7 +226,10 @@ module dcx_fetch_engine
     end
 
     // Credit readiness
-    if (drop_left > 0) begin
+    if (settings.hold_off) begin
+      next_ready = 0;
+    end
+    else if (drop_left > 0) begin
       drop_left--;
       next_ready = drop_left == 0;
     end

@@ -13,6 +13,7 @@ package dcx_fetch_settings_pkg;
     int drop_rate;
     int drop_length;
     int queue_limit;
+    bit hold_off;
 
     function new();
       latency     = 16;
@@ -22,6 +23,7 @@ package dcx_fetch_settings_pkg;
       drop_rate   = 0;
       drop_length = 1;
       queue_limit = 0;
+      hold_off    = 0;
     endfunction
 
   endclass

@@ -851,6 +851,7 @@ module dcx_tb;
     void'(u_ring.send(1'b1, 0, A_PL_SIZE + 4 * 5, pair(8, 64), EXPECT_LOOSE));
     void'(u_ring.send(1'b0, 2, A_H_TIMING, 32'h0, EXPECT_LOOSE));
     void'(u_ring.send(1'b1, 3, A_BG_COLOR, 32'h0000_0123, EXPECT_LOOSE));
+    void'(u_ring.send(1'b0, 1, A_SLOT_POS, 32'h0, EXPECT_LOOSE));
     pause(30);
     owed_first = g_plane[0].u_engine.owes_first_beat();
     core_reset_enter();
@@ -933,13 +934,13 @@ module dcx_tb;
     ring_wait();
 
     // A new assignment streams
-    standard_heads(4'h2, 1);
+    standard_heads(4'h8, 1);
     setup_plane(0, WIDTH, LINES, 100);
-    heads_on(4'h3);
-    wait_raster(1);
-    assign_group('{0}, '{1}, '{0});
-    wait_frames(1, 3);
-    check_heads(4'h2, 1);
+    heads_on(4'h9);
+    wait_raster(3);
+    assign_group('{0}, '{3}, '{0});
+    wait_frames(3, 3);
+    check_heads(4'h8, 1);
 
     // Second reset, with an access at the specified bound
     core_reset_enter();
@@ -978,7 +979,7 @@ module dcx_tb;
     wait_move_point(0);
     write_now(0, A_PL_OWNER, owner(1, 1));
     last_frame = model.slot[0][0].last_frame;
-    void'(read_reg(3, A_ID));
+    void'(read_reg(1, A_ID));
     cut = u_ring.send(1'b1, 4, A_BG_COLOR, 32'h0012_3456, EXPECT_MODEL);
     while (!(u_ring.sending == cut && u_ring.byte_index >= 3))
       @(posedge ring_clk);
@@ -1208,7 +1209,8 @@ module dcx_tb;
     int hops [4]     = '{5, 9, 14, 15};
     logic [31:0] value;
     logic [31:0] fill [2] = '{32'hFFFF_FFFF, 32'h5A5A_A5A5};
-    u_watchdog.set_limit(80000);
+    int live_frame;
+    u_watchdog.set_limit(90000);
 
     // Reset values, read in the drain window and after it
     check_all_registers();
@@ -1323,6 +1325,29 @@ module dcx_tb;
     wait_frames(0, 3);
     require(model.credits[2] == 0 && model.plane[2].state == PLANE_ASSIGNING, "plane of zero size credited");
     check_heads(4'h1, 1);
+
+    // Two slots that never get a pixel underrun on the same cycles. They
+    // are shown transparent and every pixel is counted once per slot.
+    setup_head(3, WIDTH, H_TOTAL, LINES, V_TOTAL, background(3));
+    setup_slot(3, 0, 8, 2, 16, 2, 8'hFF);
+    setup_slot(3, 1, 8, 2, 16, 2, 8'h90);
+    setup_plane(3, 16, 2, 20);
+    setup_plane(4, 16, 2, 20);
+    fetch[3].hold_off = 1;
+    fetch[4].hold_off = 1;
+    heads_on(4'h9);
+    wait_raster(3);
+    wait_phase(3, 0, 2);
+    void'(write_reg(0, A_PL_OWNER + 4 * 3, owner(3, 0)));
+    void'(write_reg(0, A_PL_OWNER + 4 * 4, owner(3, 1)));
+    ring_wait();
+    live_frame = model.head_frame[3] + 1;
+    wait_frames(3, 3);
+    read_now(4, A_FRAMES, value);
+    if (value[31:16] != 16'(64 * (model.head_frame[3] - live_frame)))
+      fail($sformatf("head 3 FRAMES %08h, expected %0d underrun pixels", value,
+                     64 * (model.head_frame[3] - live_frame)));
+    require(model.credits[3] == 0 && model.credits[4] == 0, "plane held off was credited");
     ring_wait();
     require(u_ring.packets_checked > 500, "too few register accesses");
   endtask
@@ -1336,7 +1361,7 @@ module dcx_tb;
     int heads [];
     int slots [];
     int count;
-    u_watchdog.set_limit(30000);
+    u_watchdog.set_limit(60000);
     standard_heads(4'hF, SLOTS);
     for (int p = 0; p < PLANES; p++)
       setup_plane(p, WIDTH, LINES, 512);
@@ -1372,6 +1397,32 @@ module dcx_tb;
     for (int i = 0; i < PLANES - 1; i++)
       wait_state(planes[i], PLANE_RUNNING);
     wait_frames(0, 3);
+    check_heads(4'hF, 1);
+
+    // Every plane released after the first credit of a frame, then all
+    // assigned again to other heads
+    for (int p = 0; p < PLANES; p++) begin
+      wait_move_point(p);
+      void'(write_reg(0, A_PL_OWNER + 4 * p, 32'h0));
+    end
+    ring_wait();
+    for (int p = 0; p < PLANES; p++)
+      wait_state(p, PLANE_IDLE);
+    for (int h = 0; h < HEADS; h++)
+      for (int s = 0; s < SLOTS; s++)
+        wait_slot_free(h, s);
+    for (int p = 0; p < PLANES; p++)
+      void'(read_reg(0, A_PL_OWNER + 4 * p));
+    count = 0;
+    for (int h = 0; h < HEADS; h++)
+      for (int s = 0; s < SLOTS && count < PLANES - 1; s++) begin
+        planes[count] = (PLANES - 1 + count) % PLANES;
+        heads[count]  = h;
+        slots[count]  = SLOTS - 1 - s;
+        count++;
+      end
+    assign_group(planes, heads, slots);
+    wait_frames(0, 2);
     check_heads(4'hF, 1);
     ring_wait();
     $display("arbiter: %0d credits checked for order", u_credits.order_checks);
