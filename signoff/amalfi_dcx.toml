@@ -97,6 +97,15 @@ from   = ["*u_ring_node.access_*", "*u_ring_node.answer_rdata*", "*u_ring_node.a
 reason = "access and answer words are held while the request or acknowledge is up, and are taken only on its synchronized level"
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["pl*_eol"]
+reason = "lines are counted from PL_SIZE and SLOT_SIZE, so the end-of-line marker of the plane links is kept as a port of the display pipe's interface and read by nothing"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
