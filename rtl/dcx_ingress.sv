@@ -101,14 +101,15 @@ module dcx_ingress (
   // Buffer pointers
   // --------------------------------------------------------------------------
 
-  // The macro holds its read data until the next read, so its output is the
-  // second place of the output queue. The first place is the plane bus
-  // register, which always holds the oldest beat, so a pop needs no read in
-  // its own cycle.
+  // The output queue has two places. The first is the plane bus register,
+  // which always holds the oldest beat, so a pop needs no read in its own
+  // cycle. The second holds a beat read from the macro, on the macro output
+  // in the cycle after the read (landing) and in the spare register after it.
   logic [5:0] write_addr;
   logic [5:0] read_addr;
   logic       held;
   logic       waiting;
+  logic       landing;
   logic       advance;
   logic       read;
 
@@ -129,6 +130,7 @@ module dcx_ingress (
       count      <= '0;
       held       <= 1'b0;
       waiting    <= 1'b0;
+      landing    <= 1'b0;
     end else begin
       if (write) begin
         write_addr <= write_addr + 6'd1;
@@ -143,12 +145,16 @@ module dcx_ingress (
       endcase
       held    <= advance | (held & ~pop);
       waiting <= read | (waiting & ~advance);
+      landing <= read;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Macro
+  // Macro and spare register
   // --------------------------------------------------------------------------
+
+  logic [63:0] spare_data;
+  logic        spare_clk;
 
   dcx_ram_tp64x64 u_ram (
     .clk        (buffer_clk),
@@ -166,13 +172,27 @@ module dcx_ingress (
     .bist_wdata (bist_wdata)
   );
 
+  // The macro's Liberty does not promise that its output holds between
+  // reads, so the read data is taken only in the landing cycle.
+  dcx_clock_gate u_spare_gate (
+    .clk     (clk),
+    .en      (landing),
+    .rst     (~rst_n),
+    .test_en (test_en),
+    .gclk    (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= rdata;
+  end
+
   // --------------------------------------------------------------------------
   // Plane bus register
   // --------------------------------------------------------------------------
 
   always_ff @(posedge buffer_clk) begin
     if (advance) begin
-      bus_data <= rdata;
+      bus_data <= landing ? rdata : spare_data;
     end
   end
 
