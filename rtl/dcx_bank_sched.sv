@@ -44,33 +44,24 @@ module dcx_bank_sched
   // Entry k of a slot is its k-th given bank counted from bank 0. The slot's
   // pointers hold entry numbers, so a map change never leaves a pointer on a
   // bank that is no longer the slot's.
-  logic [SLOT_W*BANKS-1:0]   bank_rank;
   logic [SLOT_W*BANKS*S-1:0] order_next;
 
-  // Rank of each bank among the given banks of its slot
-  always_comb begin
-    bank_rank = '0;
-    for (int bank = 1; bank < BANKS; bank++) begin
-      for (int lower = 0; lower < bank; lower++) begin
-        if (bank_map[3*lower+2] & (bank_map[3*lower +: 2] == bank_map[3*bank +: 2])) begin
-          bank_rank[SLOT_W*bank +: SLOT_W] = bank_rank[SLOT_W*bank +: SLOT_W] + SLOT_W'(1);
-        end
-      end
-    end
-  end
-
-  // Every part-select index here is a loop constant. Yosys turns a write at a
-  // computed index into a shift by a negative amount, which Verilator does not
-  // simulate the same way, so the rank is compared with each entry instead.
+  // Entries are written at constant places only. Yosys turns a write at a
+  // computed index into a shift by a negative amount, which Verilator does
+  // not simulate the same way.
   always_comb begin
     order_next = '0;
     for (int slot = 0; slot < S; slot++) begin
-      for (int entry = 0; entry < BANKS; entry++) begin
-        for (int bank = 0; bank < BANKS; bank++) begin
-          if (bank_map[3*bank+2] & (bank_map[3*bank +: 2] == SLOT_W'(slot))
-              & (bank_rank[SLOT_W*bank +: SLOT_W] == SLOT_W'(entry))) begin
-            order_next[SLOT_W*(BANKS*slot + entry) +: SLOT_W] = SLOT_W'(bank);
+      logic [SLOT_W-1:0] entry;
+      entry = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (bank_map[3*bank+2] & (bank_map[3*bank +: 2] == SLOT_W'(slot))) begin
+          for (int place = 0; place < BANKS; place++) begin
+            if (entry == SLOT_W'(place)) begin
+              order_next[SLOT_W*(BANKS*slot + place) +: SLOT_W] = SLOT_W'(bank);
+            end
           end
+          entry = entry + SLOT_W'(1);
         end
       end
     end
