@@ -243,6 +243,7 @@ package dcx_model_pkg;
     longint       consumed;
     int           delivered_frame;
     longint       delivered_time;
+    int           last_frame;
     longint       sof_times [8];
   } plane_t;
 
@@ -320,6 +321,7 @@ package dcx_model_pkg;
     longint       short_bursts [PLANES];
     longint       credits [PLANES];
     int           credits_after_drop [PLANES];
+    int           last_after_drop [PLANES];
 
     function new(real clk_period_ns);
       ring_ratio = 5.0 / clk_period_ns;
@@ -330,6 +332,7 @@ package dcx_model_pkg;
         plane[p].last_sof       = -1000000;
         plane[p].delivered_frame = -1;
         plane[p].delivered_time  = -1000000;
+        plane[p].last_frame      = -1;
         plane[p].credited       = 0;
         plane[p].consumed       = 0;
         plane[p].frames_started = 0;
@@ -345,6 +348,7 @@ package dcx_model_pkg;
         short_bursts[p]       = 0;
         credits[p]            = 0;
         credits_after_drop[p] = 0;
+        last_after_drop[p]    = 0;
       end
       core_reset(0);
       reset_count = 0;
@@ -561,7 +565,7 @@ package dcx_model_pkg;
       pending = plane_pending(p);
       settled = plane[p].state == PLANE_IDLE || plane[p].state == PLANE_RUNNING;
       if (plane[p].state == PLANE_MOVING || plane[p].state == PLANE_RELEASING)
-        settled = plane[p].delivered_frame != slot[plane[p].head][plane[p].slot].last_frame;
+        settled = plane[p].delivered_frame != plane[p].last_frame;
       owned_known   = settled;
       pending_known = settled;
     endfunction
@@ -693,6 +697,7 @@ package dcx_model_pkg;
         slot[h][s].last_frame = -2;
       else
         slot[h][s].last_frame = plane[p].frame;
+      plane[p].last_frame = slot[h][s].last_frame;
     endfunction
 
     function void head_access_rules(bit write, int h, int addr, logic [31:0] data, longint first, longint last,
@@ -921,7 +926,7 @@ package dcx_model_pkg;
       longint seen;
       longint previous;
       for (int s = 0; s < SLOTS; s++) begin
-        if (!slot[h][s].active || slot[h][s].live || slot[h][s].closing || slot[h][s].first_credit < 0)
+        if (!slot[h][s].active || slot[h][s].live || slot[h][s].first_credit < 0)
           continue;
         seen = boundary_seen[h][frame_number % 16];
         slot[h][s].live       = 1;
@@ -986,9 +991,10 @@ package dcx_model_pkg;
         if (plane[p].state == PLANE_MOVING) begin
           h = plane[p].head;
           s = plane[p].slot;
-          if (plane[p].delivered_frame != slot[h][s].last_frame) begin
-            reason = $sformatf("first credit for the new slot before the last beat of frame %0d was taken",
-                               slot[h][s].last_frame);
+          if (plane[p].delivered_frame != plane[p].last_frame) begin
+            reason = $sformatf("first credit for slot %0d.%0d before the last beat of frame %0d on slot %0d.%0d was taken (last beat taken: frame %0d)",
+                               plane[p].target_head, plane[p].target_slot, plane[p].last_frame, h, s,
+                               plane[p].delivered_frame);
             return 0;
           end
           slot[plane[p].target_head][plane[p].target_slot].ready_time   = plane[p].delivered_time + 200;

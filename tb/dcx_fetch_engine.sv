@@ -55,6 +55,7 @@ module dcx_fetch_engine
   logic        next_sof;
   logic        next_eol;
   logic        next_ready;
+  longint  ready_cycles;
   int      sent_in_burst;
   int      drop_left;
   int      low_edges;
@@ -71,6 +72,7 @@ module dcx_fetch_engine
     width         = 16;
     height        = 4;
     seen_resets   = 0;
+    ready_cycles  = 0;
     sent_in_burst = 0;
     drop_left     = 0;
     low_edges     = 0;
@@ -137,7 +139,7 @@ module dcx_fetch_engine
       error("credit beyond the end of the frame");
       return;
     end
-    burst.due   = cycle + settings.latency;
+    burst.due   = ready_cycles + settings.latency;
     burst.frame = frame;
     burst.line  = line;
     burst.beat  = beat;
@@ -174,7 +176,10 @@ module dcx_fetch_engine
     burst_t burst;
     int     column;
 
-    // Link handshake
+    // Link handshake. The latency counts only cycles with pl_ready high, as
+    // the fetch latency bound does.
+    if (pl_ready)
+      ready_cycles++;
     holding = pl_valid && !pl_ready;
     if (pl_valid && pl_ready) begin
       model.beats_taken[PLANE]++;
@@ -196,12 +201,19 @@ module dcx_fetch_engine
       low_edges   = 0;
       credits_low = 0;
     end
+    // The top registers fe_ready at the edge where low_edges becomes 1. A
+    // credit seen at that edge or the next was decided before; at most two
+    // may follow, the last 3 cycles after that edge, so 5 edges as seen here.
     if (fc_valid && fc_plane == 3'(PLANE)) begin
+      if (low_edges >= 1 && low_edges > model.last_after_drop[PLANE])
+        model.last_after_drop[PLANE] = low_edges;
+      if (low_edges > 5)
+        error($sformatf("credit %0d edges after fe_ready was seen low", low_edges));
       if (low_edges >= 2) begin
         credits_low++;
         if (credits_low > model.credits_after_drop[PLANE])
           model.credits_after_drop[PLANE] = credits_low;
-        if (credits_low > 4)
+        if (credits_low > 2)
           error($sformatf("%0d credits after fe_ready fell", credits_low));
       end
       take_credit(fc_sof);
@@ -209,7 +221,8 @@ module dcx_fetch_engine
 
     // Next beat
     if (!holding) begin
-      if (bursts.size() > 0 && bursts[0].due <= cycle && !(settings.gap_rate > 0 && random(256) < settings.gap_rate)) begin
+      if (bursts.size() > 0 && bursts[0].due <= ready_cycles &&
+          !(settings.gap_rate > 0 && random(256) < settings.gap_rate)) begin
         burst    = bursts[0];
         column   = 2 * (burst.beat + sent_in_burst);
         next_valid = 1;

@@ -1041,6 +1041,7 @@ module dcx_tb;
     longint stalls;
     longint shorts;
     int after_drop;
+    int last_drop;
     u_watchdog.set_limit(30000);
     setup_head(0, WIDTH, H_TOTAL, LINES, V_TOTAL, background(0));
     setup_head(1, WIDTH, H_TOTAL, LINES, V_TOTAL, background(1));
@@ -1076,12 +1077,16 @@ module dcx_tb;
     stalls     = 0;
     shorts     = 0;
     after_drop = 0;
+    last_drop  = 0;
     for (int p = 0; p < PLANES; p++) begin
       stalls += model.stall_cycles[p];
       shorts += model.short_bursts[p];
       if (model.credits_after_drop[p] > after_drop)
         after_drop = model.credits_after_drop[p];
+      if (model.last_after_drop[p] > last_drop)
+        last_drop = model.last_after_drop[p];
     end
+    $display("backpressure: last credit %0d edges after fe_ready was first seen low", last_drop);
     $display("backpressure: %0d stalled beat cycles, %0d short bursts, up to %0d credits after fe_ready fell",
              stalls, shorts, after_drop);
     require(stalls > 0, "pl_ready never held a beat");
@@ -1430,6 +1435,88 @@ module dcx_tb;
   endtask
 
   // ==========================================================================
+  // protocol: the cases of the protocol model's counterexamples
+  // ==========================================================================
+
+  task automatic test_protocol();
+    logic [31:0] value;
+    int          last_frame;
+    u_watchdog.set_limit(40000);
+
+    // Heads 2 and 3 blank for 8 lines, longer than a fetch latency of 1,000
+    for (int h = 2; h < HEADS; h++) begin
+      setup_head(h, WIDTH, H_TOTAL, LINES, 16, background(h));
+      setup_slot(h, 0, 0, 0, WIDTH, LINES, ALPHA[0]);
+    end
+    setup_slot(3, 1, 1, 1, 126, 7, ALPHA[1]);
+    setup_plane(5, WIDTH, LINES, 1000);
+    setup_plane(6, WIDTH, LINES, 1000);
+    setup_plane(7, 126, 7, 30);
+    heads_on(4'h4);
+    pause(900);
+    heads_on(4'hC);
+    wait_raster(2);
+    wait_raster(3);
+    wait_phase(2, 0, 1);
+    void'(write_reg(0, A_PL_OWNER + 4 * 5, owner(2, 0)));
+    wait_phase(3, 0, 2);
+    void'(write_reg(0, A_PL_OWNER + 4 * 6, owner(3, 0)));
+    void'(write_reg(0, A_PL_OWNER + 4 * 7, owner(3, 1)));
+
+    fork
+      // A release taken while the first frame's beats are still owed: the
+      // plane stops after its last credit but keeps every owed beat. The slot
+      // holds the frame until it is shown and takes no request meanwhile.
+      begin
+        wait_state(5, PLANE_RUNNING);
+        void'(write_reg(0, A_PL_OWNER + 4 * 5, 32'h0));
+        void'(write_reg(0, A_PL_OWNER + 4 * 4, owner(2, 0)));
+        wait_state(5, PLANE_IDLE);
+        wait_slot_free(2, 0);
+      end
+
+      // A move taken the same way, with the heads' switch-off and BIST
+      // refused until it completes
+      begin
+        wait_state(6, PLANE_RUNNING);
+        void'(write_reg(0, A_PL_OWNER + 4 * 6, owner(2, 1)));
+        void'(write_reg(0, A_HEAD_CTRL, 32'h7));
+        void'(write_reg(0, A_HEAD_CTRL, 32'hB));
+        void'(write_reg(0, A_BIST_CTRL, 32'h08));
+        void'(write_reg(0, A_BIST_CTRL, 32'h10));
+        wait_state(6, PLANE_MOVING);
+        last_frame = model.plane[6].last_frame;
+        wait_state(6, PLANE_RUNNING);
+        wait_slot_free(3, 0);
+        wait_frames(2, 2);
+        require(model.slot[2][1].first_frame == last_frame + 1, "plane 6 did not continue with the next frame");
+      end
+
+      // A frame of an odd number of beats (126 x 7 pixels): its last beat has
+      // no partner in the line buffer, yet the frame shows whole and the slot
+      // empties at the release
+      begin
+        wait_state(7, PLANE_RUNNING);
+        wait_frames(3, 2);
+        wait_move_point(7);
+        void'(write_reg(0, A_PL_OWNER + 4 * 7, 32'h0));
+        wait_state(7, PLANE_IDLE);
+        wait_slot_free(3, 1);
+      end
+    join
+
+    ring_wait();
+    for (int p = 5; p < PLANES; p++) begin
+      read_now(0, A_PL_STATUS + 4 * p, value);
+      if (value[31:16] != 0)
+        fail($sformatf("plane %0d dropped %0d beats in its handover", p, value[31:16]));
+    end
+    wait_frames(3, 1);
+    check_heads(4'hC, 1);
+    ring_wait();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1518,6 +1605,7 @@ module dcx_tb;
       "bist":         test_bist();
       "regs":         test_regs();
       "arbiter":      test_arbiter();
+      "protocol":     test_protocol();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
