@@ -19,7 +19,8 @@ module dcx_tb;
   localparam int LINES   = 8;
   localparam int V_TOTAL = 13;
 
-  localparam logic [7:0] ALPHA [4] = '{8'hFF, 8'h90, 8'h5C, 8'hC3};
+  localparam logic [7:0] ALPHA [4]       = '{8'hFF, 8'h90, 8'h5C, 8'hC3};
+  localparam logic [7:0] MIXED_ALPHA [4] = '{8'h4B, 8'hE7, 8'h21, 8'hB5};
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -687,6 +688,7 @@ module dcx_tb;
     slots  = new[SLOTS];
     standard_heads(4'h1, SLOTS);
     for (int s = 0; s < SLOTS; s++) begin
+      void'(write_reg(1, A_SLOT_ALPHA + s, {24'h0, MIXED_ALPHA[s]}));
       setup_plane(s, WIDTH, LINES, 192);
       planes[s] = s;
       heads[s]  = 0;
