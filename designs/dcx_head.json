@@ -84,7 +84,8 @@
       "+test=backpressure",
       "+test=bist",
       "+test=regs",
-      "+test=arbiter"
+      "+test=arbiter",
+      "+test=protocol"
     ]
   },
   "spec": "doc/interface.rst",
