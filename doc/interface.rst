@@ -150,7 +150,7 @@ core logic is in reset and while the top's BIST runs.
 
 The top reads ``sof`` only as beats enter the ingress buffer, to find the start
 of a plane's stream. Beyond that point lines and frames are counted from
-``PL_SIZE`` and ``SLOT_SIZE``, and ``eol`` is not checked.
+``PL_SIZE`` and ``SLOT_SIZE``, and ``eol`` is not read.
 
 Beats are dropped (taken and discarded, and counted in ``PL_STATUS``) in these
 cases:
