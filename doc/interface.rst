@@ -66,7 +66,7 @@ The ports of ``amalfi_dcx`` are listed below. ``p`` is a plane from 0 to 7 and
    ``pl<p>_valid``                             in       clk       beat valid on plane link p
    ``pl<p>_data[63:0]``                        in       clk       two pixels, the first in bits 31:0
    ``pl<p>_sof``                               in       clk       first beat of a frame
-   ``pl<p>_eol``                               in       clk       last beat of a line
+   ``pl<p>_eol``                               in       clk       last beat of a line, not read
    ``pl<p>_ready``                             out      clk       the beat is taken when valid and ready are high
    ``px<h>_data[29:0]``                        out      clk       pixel of head h (R 29:20, G 19:10, B 9:0)
    ``px<h>_de``                                out      clk       active video
