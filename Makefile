@@ -11,7 +11,7 @@ BUILD_DIR    := build/$(LEVEL)
 STAMPS       := $(BUILD_DIR)/stamps
 LOGS         := $(BUILD_DIR)/logs
 LIB_DIR      := build/flow/lib
-SDC          ?= constraints/$(LEVEL).func.sdc
+SDC          := constraints/$(LEVEL).func.sdc
 RTL_FILES    := $(sort $(filter-out rtl/macro/%,$(wildcard rtl/*.sv rtl/*/*.sv)))
 
 export LEVEL THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR LIB_DIR SDC RTL_FILES
@@ -61,11 +61,12 @@ FLOW_COMMON := flow/common.tcl flow/checks.tcl $(LEVEL_FILES) $(SDC) $(KIT_FILES
 HEAD_VIEWS  := $(addprefix build/dcx_head/views/,dcx_head.lef dcx_head_WC.lib dcx_head_TC.lib \
                  dcx_head_BC.lib)
 
+# The top's floorplan first brings the head's views up to date
 ifeq ($(LEVEL),amalfi_dcx)
 FLOW_COMMON += $(HEAD_VIEWS)
-$(HEAD_VIEWS): head-views
+LEVEL_DEPENDS := head-views
 head-views:
-	$(MAKE) LEVEL=dcx_head views
+	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc views
 endif
 
 $(STAMPS) $(LOGS):
@@ -92,7 +93,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/1_synth | $(LOGS)
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
-$(STAMPS)/2_floorplan: $(BUILD_DIR)/1_synth.v FORCE | $(STAMPS)
+$(STAMPS)/2_floorplan: $(BUILD_DIR)/1_synth.v $(LEVEL_DEPENDS) FORCE | $(STAMPS)
 	@$(STAMP) $@ $(TOOLS) -- $< flow/floorplan.tcl flow/scan.tcl flow/pins.tcl $(FLOW_COMMON)
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/2_floorplan | $(LOGS)
@@ -166,7 +167,7 @@ $(BUILD_DIR)/$(LEVEL).place.png: $(STAMPS)/picture | $(LOGS)
 # ----------------------------------------------------------------------------
 
 ci-flow:
-	$(MAKE) LEVEL=dcx_head ci-check
+	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc ci-check
 
 ci-check: $(BUILD_DIR)/3_1_place_gp.odb | $(LOGS)
 	$(call openroad,ci_check,flow/ci_check.tcl)

@@ -76,13 +76,30 @@ proc check_supplies {} {
   return $open
 }
 
-# Endpoints that no constraint reaches.
+# Endpoints that no constraint reaches. The timer also lists endpoints that
+# only a set_max_delay bounds (the reset pins' synchronizers), which count as
+# constrained here, as in sign-off.
 proc check_unconstrained {} {
   tee -variable text -quiet { check_setup -verbose -unconstrained_endpoints }
   set count 0
-  if {[regexp {There (is|are) ([0-9]+) unconstrained endpoint} $text -> verb count]} {
-    puts "check: $count unconstrained endpoints"
-    puts [join [lrange [split $text \n] 0 30] \n]
+  foreach line [split $text \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      set pins [get_ports -quiet $name]
+    }
+    set bounded 0
+    foreach path_end [find_timing_paths -to $pins -path_delay max] {
+      if {[$path_end is_path_delay]} {
+        set bounded 1
+      }
+    }
+    if {!$bounded} {
+      puts "check: unconstrained endpoint $name"
+      incr count
+    }
   }
   return $count
 }

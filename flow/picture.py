@@ -19,8 +19,8 @@ view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 
-# Cell outlines as hollow frames, with the upper grid layers over them
-colors = {"OUTLINE": 0x3c5a78, "M6": 0xd08c2c, "M7": 0x2c9c4c, "M8": 0xb04040, "M9": 0x6040b0}
+# Cell outlines as hollow frames, with the grid's top layer over them
+colors = {"OUTLINE": 0x3c5a78, grid_layer: 0xd08c2c}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

@@ -15,6 +15,19 @@ foreach vt $vt_flavours {
 }
 lappend lefs {*}$macro_lefs
 
+# The grid's top layer only, over the cell outlines
+set grid_layer M1
+foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia]} {
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $grid_layer] getRoutingLevel]} {
+        set grid_layer [$layer getName]
+      }
+    }
+  }
+}
+
 # Six pixels a micron, kept to the die's aspect
 set die     [[ord::get_db_block] getDieArea]
 set width   [expr {int(6 * [ord::dbu_to_microns [$die dx]])}]
@@ -23,7 +36,7 @@ set picture $build_dir/$design.place.png
 file delete $picture
 
 exec klayout -b -r flow/picture.py -rd def_file=$def -rd lefs=[join $lefs " "] \
-  -rd picture=$picture -rd width=$width -rd height=$height
+  -rd picture=$picture -rd width=$width -rd height=$height -rd grid_layer=$grid_layer
 if {![file exists $picture]} {
   error "picture: $picture was not written"
 }

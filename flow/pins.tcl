@@ -26,6 +26,11 @@ proc bit_name {bus bit} {
   error "pins: no port for bit $bit of $bus"
 }
 
+proc port_exists {bus} {
+  set block [ord::get_db_block]
+  return [expr {[$block findBTerm $bus] ne "NULL" || [$block findBTerm "${bus}\[0\]"] ne "NULL"}]
+}
+
 proc bus_bits {bus low high} {
   set names {}
   for {set bit $low} {$bit <= $high} {incr bit} {

@@ -26,7 +26,8 @@ proc swap_scan_flops {} {
     # swapMaster needs equal pin lists, so the scan flop is a new instance
     # that takes over the name and the nets of the old one.
     set scan_master [$db findMaster SDFHx${drive}_$suffix]
-    set name [$inst getName]
+    set name  [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {CLK D QN} {
       lappend nets $pin [[$inst findITerm $pin] getNet]
@@ -39,6 +40,9 @@ proc swap_scan_flops {} {
       }
     }
     [$scan_flop findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} {
+      $group addInst $scan_flop
+    }
     incr swapped
   }
   puts "scan: $swapped flops swapped to SDFH"
@@ -152,9 +156,11 @@ proc output_net {inst pin chain} {
 
 # Chains 0 to count-2 take the flops clocked from core_clock in bands of
 # rising y, the last chain takes those clocked from ring_clock. Each chain runs
-# west to east, from scan_in[k] to scan_out[k], optionally through a lockup
-# latch at its input and then through scan_in[k] and scan_out[k] of each
-# hardened block in hops. No chain ends on the first stage of a synchronizer.
+# from scan_in[k] to scan_out[k], optionally through a lockup latch at its
+# input, and then through scan_in[k] and scan_out[k] of each hardened block in
+# hops. A level's own segment runs west to east, or east to west when it
+# hands over to hops, whose first is in the west. No chain ends on the first
+# stage of a synchronizer.
 proc stitch_scan_chains {count core_clock ring_clock lockup hops} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
@@ -176,15 +182,16 @@ proc stitch_scan_chains {count core_clock ring_clock lockup hops} {
     }
   }
 
+  set direction [expr {[llength $hops] > 0 ? "-decreasing" : "-increasing"}]
   set core [lsort -integer -index 2 $core]
   set bands [expr {$count - 1}]
   set chains {}
   for {set band 0} {$band < $bands} {incr band} {
     set first [expr {$band * [llength $core] / $bands}]
     set last  [expr {($band + 1) * [llength $core] / $bands - 1}]
-    lappend chains [lsort -integer -index 1 [lrange $core $first $last]]
+    lappend chains [lsort -integer $direction -index 1 [lrange $core $first $last]]
   }
-  lappend chains [lsort -integer -index 1 $ring]
+  lappend chains [lsort -integer $direction -index 1 $ring]
 
   set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
   set chain 0

@@ -164,10 +164,11 @@ set size_bits  [expr {[bus_width fl_size] / $slots}]
 # takes on to its north edge east of the head's planes.
 set north {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  lappend north [bit_name xb_valid $lane] \
-    {*}[bus_bits xb_slot [expr {2 * $lane}] [expr {2 * $lane + 1}]] \
-    [bit_name xb_sof $lane] [bit_name xb_eol $lane]
-  lappend north {*}[bus_bits xb_data [expr {64 * $lane}] [expr {64 * $lane + 63}]]
+  foreach {bus width} {xb_valid 1 xb_slot 2 xb_sof 1 xb_eol 1 xb_data 64} {
+    if {[port_exists $bus]} {
+      lappend north {*}[bus_bits $bus [expr {$width * $lane}] [expr {$width * $lane + $width - 1}]]
+    }
+  }
 }
 lappend north clk rst_n
 for {set slot 0} {$slot < $slots} {incr slot} {
