@@ -42,15 +42,18 @@ The design has two clocks and two resets. They are asynchronous to each other.
    ==============  ==========  =======================================================
 
 Both resets are asserted and released synchronously. Each level passes each
-reset through a two-stage synchronizer in every domain that uses it, so the
-logic enters reset at the second ``clk`` (or ``ring_clk``) edge after the pin
-falls, and leaves it at the second edge after the pin rises. In scan shift
-(``test_mode`` = 1) the synchronizers are bypassed.
+reset through a three-stage synchronizer in every domain that uses it. Counting
+the first rising edge of the clock after the pin changes as edge 1, the
+function's flip-flops take their reset values from edge 4 after the pin falls,
+and run again from edge 4 after the pin rises. In scan shift (``test_mode`` =
+1) the synchronizers are bypassed.
 
-A ready output is low from the edge at which the logic behind it enters reset,
-and stays low while that logic is in reset, so no port accepts a transfer while
-the logic behind it is in reset. A transfer completed one cycle before may be
-lost by the reset.
+A ready output is taken from the second stage of the synchronizer. It is low
+from edge 3 after the pin falls, one edge before the logic behind it is reset,
+and it can rise at edge 3 after the pin rises, so the first transfer completes
+at edge 4 at the earliest. No port therefore accepts a transfer while the logic
+behind it is in reset. A transfer completed just before the reset may be lost
+by it.
 
 3. Top-level ports
 ==================
@@ -306,14 +309,14 @@ A ring reset clears every node's delay line, so a packet in flight is lost. A
 write whose packet is cut by a ring reset may or may not have been done. The
 ring reset does not change any register. After its reset ends, a node takes a
 packet only once it has seen an idle cycle. A packet whose first byte enters
-``ring_in`` at the fourth ``ring_clk`` rising edge after ``ring_rst_n`` rises,
+``ring_in`` at the fifth ``ring_clk`` rising edge after ``ring_rst_n`` rises,
 or later, after at least one idle cycle, is taken.
 
 While a level's core logic is in reset, its node answers every access at once
 with DONE and RESET, and raises no request to the core side. A core reset must be
-held for at least 3 ``ring_clk`` cycles to be seen by the ring side, and a
+held for at least 4 ``ring_clk`` cycles to be seen by the ring side, and a
 shorter pulse can end an access in flight as LATE. A packet whose
-first byte enters ``ring_in`` at least 4 ``ring_clk`` cycles after ``rst_n``
+first byte enters ``ring_in`` at least 5 ``ring_clk`` cycles after ``rst_n``
 rises is taken normally.
 
 9. Top registers

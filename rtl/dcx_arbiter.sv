@@ -92,6 +92,8 @@ module dcx_arbiter
   logic [SIZE_W-1:0]  size [HALF];
   logic               source;
 
+  // A fill is a whole number of beats, so bit 0 of a level is always 0 and
+  // is not captured.
   always_comb begin
     for (int c = 0; c < HALF; c++) begin
       channel_head[c] = upper ? source_head[2*(c+HALF) +: 2] : source_head[2*c +: 2];
@@ -101,7 +103,7 @@ module dcx_arbiter
       size[c]         = '0;
       for (int i = 0; i < SLOTS; i++) begin
         source         = (channel_head[c] == 2'(i / S)) & (channel_slot[c] == 2'(i % S));
-        level[c]       = level[c] | ({LEVEL_W{source}} & fl_level[LEVEL_W*i +: LEVEL_W]);
+        level[c]       = level[c] | ({LEVEL_W{source}} & {fl_level[LEVEL_W*i+1 +: LEVEL_W-1], 1'b0});
         wait_cycles[c] = wait_cycles[c] | ({WAIT_W{source}} & fl_wait[WAIT_W*i +: WAIT_W]);
         size[c]        = size[c] | ({SIZE_W{source}} & fl_size[SIZE_W*i +: SIZE_W]);
       end
