@@ -204,10 +204,12 @@ module dcx_ring_master
           error($sformatf("%s data %08h while the core is in reset, expected %08h", what, data, expected));
       end
       default: begin
-        if (!status[0] || status[7:5] != 3'b000)
+        if (!(status inside {STATUS_DONE, STATUS_DONE | STATUS_RESET, STATUS_DONE | STATUS_REFUSED,
+                             STATUS_DONE | STATUS_BADADDR, STATUS_LATE}))
           error($sformatf("%s status %02h near a reset edge", what, status));
-        if (status == (STATUS_DONE | STATUS_RESET) && data != (packets[id].write ? packets[id].data : 32'h0))
-          error($sformatf("%s data %08h with RESET status", what, data));
+        if (status != STATUS_DONE && status != (STATUS_DONE | STATUS_REFUSED) &&
+            data != (packets[id].write ? packets[id].data : 32'h0))
+          error($sformatf("%s data %08h with status %02h", what, data, status));
       end
     endcase
   endfunction

@@ -20,6 +20,11 @@ module dcx_tb;
   localparam int V_TOTAL = 13;
 
   localparam logic [7:0] ALPHA [4]       = '{8'hFF, 8'h90, 8'h5C, 8'hC3};
+
+  // Synchronizer edges until the logic is reset or runs again, and the ring
+  // edge after a reset rises at which a packet is sure to be taken
+  localparam int RESET_EDGES = 4;
+  localparam int FIRST_EDGE  = 5;
   localparam logic [7:0] MIXED_ALPHA [4] = '{8'h4B, 8'hE7, 8'h21, 8'hB5};
 
   // ==========================================================================
@@ -203,25 +208,28 @@ module dcx_tb;
 
   logic   reset_first;
   logic   reset_second;
+  logic   reset_third;
   longint drain_begin;
   bit     all_low;
   longint low_begin;
   longint low_spans [$];
   longint low_ends [$];
+  longint taken_before [PLANES];
 
-  // The bench's own copy of the core reset synchronizer: the logic is in
-  // reset in every cycle that ends with reset_second low.
+  // The bench's own copy of the core reset synchronizer. Ready outputs are
+  // low from edge 3 after the pin falls up to edge 3 after it rises, so a
+  // transfer at an edge whose third stage still holds 0 is refused.
   always @(posedge clk) begin
     if (checks_on) begin
-      if (!reset_second && pl_ready != 8'h00)
+      if (!reset_third && pl_ready != 8'h00)
         fail($sformatf("cycle %0d: pl_ready %02h while the core is in reset", cycle, pl_ready));
-      if (reset_second && cycle >= drain_begin + 4 && cycle <= model.drain_end && pl_ready != 8'hFF)
+      if (reset_third && cycle >= drain_begin + 4 && cycle <= model.drain_end && pl_ready != 8'hFF)
         fail($sformatf("cycle %0d: pl_ready %02h in the drain window", cycle, pl_ready));
-      if (reset_second && cycle >= drain_begin + 4 && !model.top_bist)
+      if (reset_third && cycle >= drain_begin + 4 && !model.top_bist)
         for (int p = 0; p < PLANES; p++)
           if (model.plane[p].state == PLANE_IDLE && !pl_ready[p])
             fail($sformatf("cycle %0d: pl%0d_ready low for a plane without owner", cycle, p));
-      if (reset_second && pl_ready == 8'h00) begin
+      if (reset_third && pl_ready == 8'h00) begin
         if (!all_low)
           low_begin = cycle;
         all_low = 1;
@@ -234,6 +242,7 @@ module dcx_tb;
     end
     reset_first  <= rst_n;
     reset_second <= reset_first;
+    reset_third  <= reset_second;
   end
 
   always @(negedge clk)
@@ -487,7 +496,7 @@ module dcx_tb;
     #(period_ns * 0.3);
     rst_n   = 0;
     relaxed = 1;
-    repeat (3) @(posedge clk);
+    repeat (RESET_EDGES) @(posedge clk);
     #(period_ns * 0.1);
     model.core_reset(cycle);
     relaxed = 0;
@@ -508,7 +517,13 @@ module dcx_tb;
     @(posedge ring_clk);
     #4.5;
     rst_n = 1;
-    repeat (2) @(posedge clk);
+
+    // Beats taken from edge 4 on meet the running logic
+    repeat (RESET_EDGES - 1) @(posedge clk);
+    #(period_ns * 0.1);
+    for (int p = 0; p < PLANES; p++)
+      taken_before[p] = model.beats_taken[p];
+    @(posedge clk);
     #(period_ns * 0.1);
     drain_begin = cycle;
     model.core_release(cycle);
@@ -873,7 +888,7 @@ module dcx_tb;
     // Access in the first ring cycle after the reset
     core_reset_leave(1, 0, 0, A_ID, id);
     for (int p = 0; p < PLANES; p++)
-      owed[p] = model.beats_taken[p];
+      owed[p] = taken_before[p];
     u_ring.wait_done(id);
     if (u_ring.status_of(id) == STATUS_DONE && u_ring.data_of(id) != ID_TOP)
       fail($sformatf("first access after the reset read %08h", u_ring.data_of(id)));
@@ -944,10 +959,42 @@ module dcx_tb;
     wait_frames(3, 3);
     check_heads(4'h8, 1);
 
+    // A reset pulse shorter than 4 ring cycles while head 3's node waits for
+    // its answer: the access may end LATE, and any other answer must agree
+    // with the register's value before the reset
+    u_ring.wait_input_idle();
+    id = u_ring.send(1'b0, 4, A_H_TIMING, 32'h0, EXPECT_LOOSE);
+    while (!u_ring.packets[id].sent)
+      @(posedge ring_clk);
+    repeat (RING_DELAY * 4 + 7) @(posedge ring_clk);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n   = 0;
+    relaxed = 1;
+    repeat (RESET_EDGES) @(posedge clk);
+    #(period_ns * 0.1);
+    model.core_reset(cycle);
+    relaxed = 0;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    repeat (RESET_EDGES) @(posedge clk);
+    #(period_ns * 0.1);
+    drain_begin = cycle;
+    model.core_release(cycle);
+    u_ring.wait_done(id);
+    if (u_ring.status_of(id) == STATUS_DONE && u_ring.data_of(id) != pair(H_TOTAL, WIDTH))
+      fail($sformatf("access cut by a short reset read %08h", u_ring.data_of(id)));
+    $display("core_reset: access cut by a short reset answered %02h", u_ring.status_of(id));
+    repeat (8) @(posedge ring_clk);
+    void'(read_reg(4, A_H_TIMING));
+    void'(read_reg(4, A_ID));
+    ring_wait();
+
     // Second reset, with an access at the specified bound
     core_reset_enter();
     pause(200);
-    core_reset_leave(4, 1, 0, A_ID, id);
+    core_reset_leave(FIRST_EDGE, 1, 0, A_ID, id);
     void'(write_reg(0, A_PL_SIZE + 4 * 6, pair(8, 64)));
     void'(read_reg(0, A_PL_SIZE + 4 * 6));
     void'(read_reg(4, A_ID));
@@ -987,12 +1034,12 @@ module dcx_tb;
       @(posedge ring_clk);
     ring_reset_enter();
     repeat (12) @(posedge ring_clk);
-    ring_reset_leave(4, 0, 0, A_ID, 32'h0, EXPECT_MODEL, id);
+    ring_reset_leave(FIRST_EDGE, 0, 0, A_ID, 32'h0, EXPECT_MODEL, id);
     void'(write_reg(0, A_PL_SIZE + 4 * 7, pair(4, 32)));
     void'(read_reg(0, A_PL_SIZE + 4 * 7));
     ring_wait();
     require(u_ring.packets[cut].lost, "cut packet not lost");
-    require(u_ring.status_of(id) == STATUS_DONE, "packet at the 4th edge after the ring reset not taken");
+    require(u_ring.status_of(id) == STATUS_DONE, "packet at the bound after the ring reset not taken");
 
     // The cut write may or may not have been done
     id = u_ring.send(1'b0, 4, A_BG_COLOR, 32'h0, EXPECT_LOOSE);
@@ -1532,7 +1579,7 @@ module dcx_tb;
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1;
-    repeat (2) @(posedge clk);
+    repeat (RESET_EDGES) @(posedge clk);
     #(period_ns * 0.1);
     drain_begin = cycle;
     model.core_release(cycle);
@@ -1564,6 +1611,7 @@ module dcx_tb;
     relaxed      = 0;
     reset_first  = 0;
     reset_second = 0;
+    reset_third  = 0;
     drain_begin  = 0;
     all_low      = 0;
     low_begin    = 0;
