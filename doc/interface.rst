@@ -46,7 +46,8 @@ reset through a three-stage synchronizer in every domain that uses it. Counting
 the first rising edge of the clock after the pin changes as edge 1, the
 function's flip-flops take their reset values from edge 4 after the pin falls,
 and run again from edge 4 after the pin rises. In scan shift (``test_mode`` =
-1) the synchronizers are bypassed.
+1) the synchronizers are bypassed, so a reset pin acts at the next edge and a
+ready output follows it there.
 
 A ready output is taken from the second stage of the synchronizer. It is low
 from edge 3 after the pin falls, one edge before the logic behind it is reset,
@@ -121,6 +122,11 @@ The fetch engine must keep to these rules:
 * it may hold a beat while ``pl<p>_ready`` is low;
 * it drops ``fe_ready[p]`` when it cannot take more credits for plane p, and
   then still accepts up to 4 credits for p.
+
+The top gives at most 2 credits for plane p after ``fe_ready[p]`` falls, the
+last of them within 3 cycles of the fall. Software keeps a plane's
+``PL_SIZE`` equal to the ``SLOT_SIZE`` of its owner slot, and the outcome is
+undefined otherwise.
 
 4.3 Which plane gets the credit
 -------------------------------
@@ -202,7 +208,9 @@ counters.
    ``px<h>_vsync``    1 while ``vsync_first <= y <= vsync_last``
    =================  ===============================================================
 
-A head that is off holds all four outputs at 0.
+The outputs lag the counters by 3 + 2S cycles (7 at S = 2). A head that is
+off holds all four outputs at 0, from edge 5 after ``rst_n`` falls and within
+80 cycles of being switched off.
 
 6. Blending
 ===========
@@ -272,7 +280,7 @@ top, and hop 1 + h reaches head h. A packet that comes out with a hop other
 than 15 reached no node.
 
 The node that takes a read replaces bytes 2 to 5 with the register's value. A
-write passes its data through. The taking node writes the status byte:
+write passes its data through unchanged, whatever its status. The taking node writes the status byte:
 
 .. table:: Status byte
 
@@ -378,7 +386,8 @@ The write rules of the top are listed below. A refused write changes nothing.
 ==================
 
 The node of head h is hop 1 + h. Registers marked "frame" are applied at the
-next frame boundary. Every register is cleared by the core reset to the value
+next frame boundary, and a read returns the value last written. Fields not
+listed read 0, and the slot registers of slots S and above answer BADADDR. Every register is cleared by the core reset to the value
 given. Switching a head on or off clears ``CRC`` and ``FRAMES`` and keeps the
 others.
 
@@ -405,7 +414,9 @@ others.
 
 After reset bank b is given to slot ``b mod S``. A slot's banks form one
 circular buffer in bank order, so its capacity is 1,024 pixels per bank. A
-``BANK_MAP`` write is refused when it changes the banks of a live slot.
+``BANK_MAP`` write is refused when it changes the banks of a live slot. ``FRAMES[15:0]`` counts the boundary
+at which the head starts after switch-on. A head's BIST has passed when it is
+not busy and shows no fail.
 
 11. Resets of one domain alone
 ==============================
