@@ -11,6 +11,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Regions guide global placement only. The legalizer keeps every other cell
+# out of a region, including the anonymous logic of its own registers, so the
+# regions are removed before it runs.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------

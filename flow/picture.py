@@ -19,7 +19,7 @@ view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 
-# Cell outlines as hollow frames, with the grid's top layer over them
+# Cell outlines as hollow frames, with one grid layer over them
 colors = {"OUTLINE": 0x3c5a78, grid_layer: 0xd08c2c}
 layer = view.begin_layers()
 while not layer.at_end():

@@ -13,20 +13,13 @@ set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt $vt_flavours {
   lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-lappend lefs {*}$macro_lefs
-
-# The grid's top layer only, over the cell outlines
-set grid_layer M1
-foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
-  foreach box [$swire getWires] {
-    if {![$box isVia]} {
-      set layer [$box getTechLayer]
-      if {[$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $grid_layer] getRoutingLevel]} {
-        set grid_layer [$layer getName]
-      }
-    }
-  }
+# KLayout takes relative LEF paths from the DEF's folder
+foreach lef $macro_lefs {
+  lappend lefs [file normalize $lef]
 }
+
+# The cell outlines and the M6 straps, which carry the partitions' supply pins
+set grid_layer M6
 
 # Six pixels a micron, kept to the die's aspect
 set die     [[ord::get_db_block] getDieArea]
