@@ -17,11 +17,11 @@ RTL_FILES    := $(sort $(filter-out rtl/macro/%,$(wildcard rtl/*.sv rtl/*/*.sv))
 export LEVEL THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR LIB_DIR SDC RTL_FILES
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+STAMP    := flow/stamp.sh
 
 # A stage's whole output goes to its log, and its tail to the terminal on a
 # failure, since OpenROAD prints Tcl errors outside its own log.
 openroad = $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 || (tail -n 20 $(LOGS)/$(1).log; exit 1)
-STAMP    := flow/stamp.sh
 
 # Stages are redone when the content of their inputs changes, never on file
 # dates: each stage depends on a stamp of its inputs, which is rewritten only
@@ -148,11 +148,14 @@ $(BUILD_DIR)/views/$(LEVEL)_TC.lib: $(BUILD_DIR)/views/$(LEVEL)_WC.lib
 $(BUILD_DIR)/views/$(LEVEL)_BC.lib: $(BUILD_DIR)/views/$(LEVEL)_TC.lib
 	CORNER=BC $(call openroad,views_BC,flow/views.tcl)
 
-congestion: $(BUILD_DIR)/reports/congestion.rpt
+congestion: $(BUILD_DIR)/reports/3_place_routed.rpt
 
-$(BUILD_DIR)/reports/congestion.rpt: $(STAMPS)/3_place | $(LOGS)
+$(STAMPS)/congestion: $(BUILD_DIR)/3_place.odb FORCE | $(STAMPS)
+	@$(STAMP) $@ $(TOOLS) -- $< flow/congestion.tcl $(FLOW_COMMON)
+
+$(BUILD_DIR)/reports/3_place_routed.rpt: $(STAMPS)/congestion | $(LOGS)
 	$(call openroad,congestion,flow/congestion.tcl)
-	@grep -E "^summary:|Total |overflow" $(LOGS)/congestion.log | tail -4
+	@grep -E "^summary:|^Total " $(LOGS)/congestion.log | tail -2
 
 picture: $(BUILD_DIR)/$(LEVEL).place.png
 

@@ -76,7 +76,8 @@ opt -purge
 # Clock gates and flops
 # ----------------------------------------------------------------------------
 
-# The inserted gates get SE tied low here. The scan step ties it to scan_en.
+# The inserted gates get SE tied low here, and the scan step gives them the
+# test enable of the gates written in the RTL.
 clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE \
   -min_net_size $clock_gate_min_flops
 
