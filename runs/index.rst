@@ -1,0 +1,23 @@
+.. ============================================================================
+.. index.rst : table of implementation runs
+.. ============================================================================
+
+=================
+Amalfi-DCX runs
+=================
+
+Each run that decided something is listed below with its record. Slack is at
+the slow corner for setup and the fast corner for hold, in ps. Overflow is
+global-route overflow and DRC the router's violation count.
+
+.. table:: Runs
+
+   ====  ==========  ==================  ========  ========  ========  ========  =====  ===========  =======================
+   Run   Level       Stage reached       WNS       TNS       Hold      Overflow  DRC    Area um2     Record
+   ====  ==========  ==================  ========  ========  ========  ========  =====  ===========  =======================
+   01    both        synthesis           n/a       n/a       n/a       n/a       n/a    2,647 head   01_trial_synthesis.rst
+   02a   top         placement, failed   n/a       n/a       n/a       n/a       n/a    n/a          02_placement.rst
+   02b   dcx_head    placement           +80.8     0         -10.8     0         n/a    2,860.3      02_placement.rst
+   02c   amalfi_dcx  placement           +15.1     0         -27.2     0         n/a    2,920.7      02_placement.rst
+   02d   amalfi_dcx  trial global route  -68.9     -1,026    n/a       0         n/a    2,920.7      02_placement.rst
+   ====  ==========  ==================  ========  ========  ========  ========  =====  ===========  =======================
