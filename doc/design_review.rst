@@ -20,15 +20,26 @@ interface specification.
 
 Rows R1 to R12 come from that review. Rows R13 to R17 were found in the same
 way on the plan with the first fixes applied, and R14 and R15 replace the fixes
-of R9 and R7. A later change to the architecture is reviewed the same way and
-adds its rows here.
+of R9 and R7. Rows R18 to R23 are the counterexamples that model checking found
+in the credit and handover rules as first written. Their fixes are the rules
+P1 to P6 of the Amalfi-DCX credit and handover protocol, section 2, and its
+section 6 gives each trace in full.
+
+Later changes to the design are carried into the rows they touch. Two slots a
+head were built from the first synthesis (R2, R12), the frame markers are no
+longer stored past the ingress drop filter (R11), and both resets now pass
+through three-stage synchronizers (R5, R7, R15).
 
 2. Findings
 ===========
 
 Each finding is listed below with its failing case, its severity, the fix now
-in the design and the testbench run or check that covers it. The runs are
-those of the project's testbench.
+in the design and the run or check that covers it. The runs are those of the
+project's testbench, and a model is a Murphi run of ``make model``. The table
+names the covering run, not its result, and the model results are given in
+section 5 of the protocol document. No level had been routed when this table
+was brought up to date, so the checks on a routed level (R3, R12) have not
+run.
 
 .. table:: Review findings
 
@@ -43,10 +54,11 @@ those of the project's testbench.
           an acknowledge from behind the closed gate,                local reset with the gate open.
           and BIST and register reads hang with it.
 
-   R2     One head blends four full-screen planes (1,920  serious    L = (S + 1) / 2 crossbar lanes per head, each     ``four_planes``
-          active cycles in 2,200). It needs 4 pixels a               carrying one beat a cycle, and a write packer
-          cycle, one crossbar beat a cycle gives 2, and              that takes L beats a cycle.
-          a slot of one bank underruns within two lines.
+   R2     One head blends four full-screen planes (1,920  serious    L = (S + 1) / 2 crossbar lanes per head, each     ``four_planes``, with both
+          active cycles in 2,200). It needs 4 pixels a               carrying one beat a cycle, and a write packer     slots of one head loaded
+          cycle, one crossbar beat a cycle gives 2, and              that takes L beats a cycle. At the built S = 2 a
+          a slot of one bank underruns within two lines.             head blends at most two planes, and its one lane
+                                                                     gives 2 pixels a cycle against 1.75.
 
    R3     VDD and VSS bumps alternate on a 50 um grid,    serious    Each rail on its own 50 um pitch, with VSS        IR check of sign-off on
           which leaves each rail one bump per 5,000 um2.             offset by 25 um in both directions.               ``amalfi_dcx`` with the bumps
@@ -63,7 +75,7 @@ those of the project's testbench.
 
    R5     A packet starts in the ring cycle after         serious    Packets of 7 bytes with an idle cycle between     ``ring_reset``
           ``ring_rst_n`` rises. The synchronizer loses               them. A node leaving reset waits for an idle
-          the first bytes, the node takes a data byte as             cycle, and a packet that starts at the 4th edge
+          the first bytes, the node takes a data byte as             cycle, and a packet that starts at the 5th edge
           the header, and a write goes to a wrong                    after the rise, or later, is taken.
           address.
 
@@ -73,10 +85,10 @@ those of the project's testbench.
           above about 128 cycles underruns.
 
    R7     ``rst_n`` falls between edges, and              moderate   Ready outputs come from flip-flops that the       ``core_reset``
-          ``pl<p>_ready``, from a flip-flop with a                   first reset synchronizer stage clears, and are
-          synchronous reset, stays 1 for the next edge.              low from the edge at which the logic behind them
-          The display pipe counts a beat that the reset              enters reset. This replaced a ready gated by an
-          then drops.                                                asynchronously asserted reset (R15).
+          ``pl<p>_ready``, from a flip-flop with a                   second reset synchronizer stage clears, and are
+          synchronous reset, stays 1 for the next edge.              low one edge before the logic behind them enters
+          The display pipe counts a beat that the reset              reset (R15). This replaced a ready gated by an
+          then drops.                                                asynchronously asserted reset.
 
    R8     Plane moves from head 2 to head 1, and head 2   moderate   A head cannot be switched off while it has a      ``handover``
           is switched off before its frame boundary,                 live or reserved slot, decided at the top (R13).
@@ -91,35 +103,40 @@ those of the project's testbench.
    R10    The top's BIST starts while the heads display.  moderate   A top BIST start is refused while a plane is      ``bist``, with a start refused
           The ingress buffers switch to March data and               owned or pending, and a head BIST start while     while a slot is live
           the heads show it.                                         the head is off or has a live or reserved slot.
-                                                                     Ready outputs stay low while BIST runs.
+                                                                     Ready outputs stay low while BIST runs. The
+                                                                     top's BIST is also refused in the drain window
+                                                                     (R19).
 
-   R11    A beat with ``sof`` and ``eol`` is 66 bits,     moderate   A flip-flop side store for the two flags in the   ``backpressure``, with line
-          and the ingress macro holds 64.                            ingress wrapper.                                  widths that are not a multiple
-                                                                                                                       of 16 pixels
+   R11    A beat with ``sof`` and ``eol`` is 66 bits,     moderate   Replaced, because no marker is stored and the     ``backpressure``, which still
+          and the ingress macro holds 64.                            case no longer arises. The drop filter reads      checks short last bursts (line
+                                                                     ``sof`` before the buffer, ``eol`` is not read,   widths that are not a multiple
+                                                                     and the plane bus and crossbar lanes carry the    of 16 pixels)
+                                                                     64 data bits. The side store is removed.
 
    R12    (2,900 + 5,618) / (100 x 150) = 56.8% before    moderate   The outline is sized from the routed estimate     floorplan check on the routed
-          routing adds 8 to 24% of the cell area, so the             (about 103 x 155 um) and checked after routing.   head
-          first head outline was over 54%.
+          routing adds 8 to 24% of the cell area, so the             (105.6 x 158.2 um at S = 2) and checked after     head
+          first head outline was over 54%.                           routing.
 
    R13    A handover reserved nothing at its              serious    The destination slot is reserved when the         ``handover``
           destination. It could wait forever on a head               request is taken. Requests to a head that is off
-          switched off in the meantime, and two planes               or to a taken slot are refused, and switch-off
-          could be sent to one free slot.                            and BIST are refused while a slot is reserved.
-                                                                     All of it is decided in the top's ``clk``
-                                                                     domain, with ``HEAD_CTRL`` and ``BIST_CTRL``
-                                                                     moved to the top.
+          switched off in the meantime, and two planes               or to a taken or still live slot are refused
+          could be sent to one free slot.                            (R18), and switch-off and BIST are refused while
+                                                                     a slot is reserved (R21). All of it is decided
+                                                                     in the top's ``clk`` domain, with ``HEAD_CTRL``
+                                                                     and ``BIST_CTRL`` moved to the top.
 
    R14    After a core reset, an owed beat that carried   moderate   For 2,048 cycles after the reset every beat is    ``core_reset``
           ``sof`` ended the drop rule of R9, and up to               dropped and no credit is given, against the
-          320 stale pixels reached the next owner.                   fetch engine's bound of 1,024 cycles for every
-                                                                     beat of a credit.
+          320 stale pixels reached the next owner.                   fetch engine's bound of 1,024 cycles with
+                                                                     ``pl<p>_ready`` high for every beat of a credit.
 
    R15    An asynchronous reset assertion reached ports   serious    Both resets are asserted and released through     ``core_reset``, crossing check
-          that the running display pipe samples.                     two-flop synchronizers, and ready outputs are     of sign-off
-          ``pl<p>_ready`` could change inside the pipe's             cleared by the first synchronizer stage.
-          setup window, and the synchronous reset input
-          of the ``fc_valid`` flip-flop changed at an
-          arbitrary time.
+          that the running display pipe samples.                     three-stage synchronizers. Ready outputs are      of sign-off
+          ``pl<p>_ready`` could change inside the pipe's             cleared from the second stage and the logic from
+          setup window, and the synchronous reset input              the third. Clearing the ready outputs from the
+          of the ``fc_valid`` flip-flop changed at an                first stage, the first form of this fix, fails
+          arbitrary time.                                            the crossing check of sign-off, which lets a
+                                                                     synchronizer's first stage feed only the next.
 
    R16    Slack ignored blanking. Planes waiting in       serious    Each head reports the cycles until each slot's    ``arbiter``
           vertical blanking with empty slots won credits             next read (``fl_wait``), which is added to the
@@ -130,5 +147,58 @@ those of the project's testbench.
           state of flip-flops behind leaf gates that                 combined reset (the level reset or the local      off and on mid-stream
           were closed, because the local reset did not               head reset).
           open those gates.
-   =====  ==============================================  =========  ================================================  ==============================
 
+   R18    Plane 0 is released from a slot that still      serious    A slot that is still live, as the top sees        ``handover``, ``protocol`` (an
+          holds a frame not yet shown. Plane 1 is                    ``sl_live``, cannot be assigned (P1).             assignment while the slot
+          assigned to the slot before head 0's frame                                                                   holds its last frame), model
+          boundary and is accepted, because the slot is                                                                ``handover_live_slot``
+          neither owned nor reserved. Its first beat
+          joins plane 0's frame, or with other timing
+          reaches the slot after the head has released
+          it.
+
+   R19    Plane 1 has a credit owed when ``rst_n``        moderate   A top BIST start is refused while the drain       ``core_reset`` (a top BIST
+          falls. After the reset the top's BIST is                   window is open (P2).                              start in the window with beats
+          started, which no owned plane blocks, and                                                                    owed), ``bist``, model
+          holds ``pl<p>_ready`` low, so the owed beat                                                                  ``handover_bist_drain``
+          arrives after the drain window. Plane 1 is
+          assigned again, and the owed beat, which
+          carries ``sof``, starts its new stream.
+
+   R20    Every beat of a plane that was not running was  serious    Beats are dropped only in the drain window, for   ``protocol`` (a release and a
+          dropped, and a plane stops running when the                a plane without owner, and until the first        move taken while a frame's
+          last credit of its frame is granted in a move              ``sof`` after the plane starts to run. A plane    first beats are owed, none
+          or a release. Plane 0 gets the credit for line             that stops keeps its beats until the old slot is  dropped), model
+          0, a release is taken and the credit for line              done (P3).                                        ``handover_drop``
+          1 ends the frame. The beat of line 0 then
+          arrives and is dropped, the release never
+          completes and head 0 shows a frame without its
+          first line.
+
+   R21    Plane 0 runs on head 1 and a move to head 0 is  serious    A head is in use while one of its slots is owned  ``handover`` (a move to an
+          taken. Head 0's slot is reserved in the owner              or reserved in the owner table or is seen live.   empty head), ``protocol``,
+          table but not yet requested, so a refusal that             A reserved slot counts before its ``sl_active``   model ``handover_in_use``
+          looks at ``sl_active`` and ``sl_live`` lets                rises (P4).
+          ``HEAD_CTRL`` switch head 0 off. The new slot
+          is then requested at a head that is off, and
+          the move waits forever.
+
+   R22    A plane at a frame start is found eligible in   serious    The stop at a frame start is applied again at     model ``arbiter_stop``. The
+          stage 2, and a move is taken in the next                   the grant in stage 4, whatever request the plane  ``protocol`` and ``handover``
+          cycle. The owner table sees the plane stopped              holds in stages 3 and 4 (P5).                     runs check every credit and
+          with nothing outstanding and drops the old                                                                   pixel but do not force this
+          slot's ``sl_active``, while stage 4 grants the                                                               timing.
+          earlier request, the first credit of a new
+          frame. The head releases the empty slot at its
+          frame boundary, and the burst's first beat
+          reaches a slot that is not live.
+
+   R23    With the stale mask formed in stage 2 from the  serious    A plane granted in either of the two previous     credit monitor in every run,
+          grants of the two previous cycles, a plane is              cycles is left out at the compares after its      ``backpressure`` (``fe_ready``
+          granted in three cycles in a row, because the              grant, the last compare included (P6), so the     drops), models
+          later two requests were formed before the                  outstanding count behind every grant is exact.    ``arbiter_mask_stage2`` and
+          first grant. The beats credited to the slot                                                                  ``arbiter_no_mask``
+          exceed its capacity. Without any mask the same
+          overflow occurs, and up to 4 credits follow a
+          fall of ``fe_ready``.
+   =====  ==============================================  =========  ================================================  ==============================

@@ -40,8 +40,8 @@ and the limits files ``signoff/amalfi_dcx.limits.toml`` and
    ring clock            ``ring_clk``, 5.000 ns in ``func``, asynchronous to ``clk``
    resets                ``rst_n`` (core) and ``ring_rst_n`` (ring), active low
    modes                 ``func`` and ``shift``
-   planes per head       ``PLANES_PER_HEAD`` (S) in ``dcx_pkg``, 2 to 4, planned at 4
-   crossbar lanes        ``LANES`` (L) = (S + 1) / 2, 2 at S = 3 and 4
+   planes per head       ``PLANES_PER_HEAD`` (S) in ``dcx_pkg``, built at 2 (section 7.6)
+   crossbar lanes        ``LANES`` (L) = (S + 1) / 2, 1 at S = 2
    ingress buffer        ``fakeregfile_64x64`` in the wrapper ``dcx_ram_tp64x64``
    line-buffer bank      ``fakeram_256x128`` in the wrapper ``dcx_ram_sp256x128``
    ====================  =================================================================
@@ -59,11 +59,12 @@ The top level contains the units listed below.
    ========================  =====  ==============================================================
    Unit                      Count  Function
    ========================  =====  ==============================================================
-   ingress buffer            8      64-beat buffer of one plane with a side store for ``sof``
-                                    and ``eol``, ``pl<p>_ready`` and the beat drop rules
+   ingress buffer            8      64-beat buffer of one plane, ``pl<p>_ready`` and the drop
+                                    filter, the only reader of ``pl<p>_sof``
    crossbar slice            4      L lanes from the eight plane buses to one head
    deadline arbiter          1      credit loop, outstanding pixels and burst sizing per plane
-   owner table               1      ``PL_OWNER``, slot reservations and the handover sequence
+   owner table               1      ``PL_OWNER``, slot reservations, the handover sequence and
+                                    the reset drain window
    register block            1      the other top registers, including ``HEAD_CTRL`` and
                                     ``BIST_CTRL``
    ring node                 1      hop 0 of the ring
@@ -76,12 +77,19 @@ the free room of its slot. A credit therefore cannot overflow a line buffer. The
 ingress buffer is protected by ``pl<p>_ready`` alone and is not counted in
 credits.
 
+Frame markers are used only at the entry of the ingress buffer. The drop filter
+reads ``sof`` to find the start of a plane's stream, and the buffer, the plane
+bus and the crossbar lanes carry the 64 data bits alone. Beyond that point the
+arbiter counts lines and frames from ``PL_SIZE`` and each head from
+``SLOT_SIZE``. ``pl<p>_eol`` is a port of the display pipe's link and is not
+read.
+
 2.2 Arbiter loop
 ----------------
 
-The arbiter loop runs from the head's ``fl_level`` register to the ``fc_``
-port register. It is planned at 5 cycles, against the limit of 7, in the
-stages below.
+The arbiter loop runs from the head's ``fl_level`` register, which is the
+slot's fill counter itself, to the ``fc_`` port register. Each stage ends in the
+register listed below.
 
 .. table:: Arbiter loop
 
@@ -89,14 +97,18 @@ stages below.
    Cycle  Stage
    =====  ======================================================================
    0      head registers ``fl_level``, ``fl_wait`` and ``fl_size``
-   1      capture beside the arbiter, with each plane's owner slot selected and
-          ``fe_ready`` registered
-   2      slack and eligibility of each plane
-   3      slack comparison of the eligible planes
-   4      choice of the least slack, round robin among equals, grant and
-          outstanding update
+   1      capture beside the arbiter of half of the planes, alternating, with
+          each plane's owner slot selected, and ``fe_ready`` registered
+   2      slack, room check and eligibility of each plane
+   3      two compare levels, the best two planes of each group of four
+   4      last compare with the stale mask and the stop, grant, outstanding
+          and burst update
    5      ``fc_`` port register
    =====  ======================================================================
+
+The loop takes 5 cycles, and 6 for the half of the planes that is captured a
+cycle later, against the limit of 7. Capturing half of the planes in each cycle
+lets four slot multiplexers serve eight planes.
 
 Slack is the slot's fill plus the plane's outstanding pixels plus ``fl_wait``,
 the cycles until the slot's next read. At one pixel a cycle, pixels held and
@@ -106,29 +118,47 @@ empty slot would win credits from a plane on screen and make it underrun. The
 room check uses the fill alone, because waiting does not change the room in a
 slot.
 
-The plane granted in cycle t is left out of stages 3 and 4 in cycles t + 1 and
-t + 2, because the slack that those stages hold was formed before its grant.
-One plane therefore gets at most one credit in three cycles. That is 16 / 3 =
-5.3 pixels a cycle, well above the 2 pixels a cycle of its link.
+Stages 3 and 4 work on a slack and an outstanding count formed in stage 2,
+before the grants that they make. The plane granted in cycle t is removed from
+the last compare in cycle t + 1, where the runner-up of its group stands in,
+and from the entries of stage 3 in cycle t + 1, which reach the last compare in
+cycle t + 2. No plane is granted in the two cycles after its grant, and every
+grant rests on an outstanding count that holds the grants before it. A mask
+formed in stage 2 misses the grant of its own cycle and lets a plane through
+three times in a row (R23). One plane therefore gets at most one credit in three
+cycles, 16 / 3 = 5.3 pixels a cycle against the 2 of its link. The arbiter
+gives up to 16 pixels a cycle in all, against the 7.0 that full load takes
+(8 x 1,920 / 2,200).
 
-A drop of ``fe_ready[p]`` is seen by stage 2, and decisions already made in
-stages 2 to 4 and the port register can still put credits for p on the port
-for 4 cycles. With one credit in three cycles for a plane that is at most 2,
+A move or a release stops a plane once the last burst of its frame is
+credited. The stop is applied in stage 2 and again at the grant in stage 4,
+because a move can be taken between a plane's compare and its grant, and the
+owner table would then let the old slot go while a first credit of a new frame
+is on its way to it (R22).
+
+A fall of ``fe_ready[p]`` is registered in stage 1. Grants already past stage 2
+can still put credits for p on the port in the cycle of the fall and in the 3
+cycles after it. With one credit in three cycles for a plane that is at most 2,
 within the 4 that the fetch engine must accept.
 
 2.3 Crossbar
 ------------
 
-Each ingress buffer drives its plane bus from a register at its read port, and
-all eight buses run the length of the strip above the heads. The crossbar
-slice above each head has L lanes. In each cycle every lane takes one beat from
-a plane that its head owns and whose slot shows ``xb_ready``, and no plane is
-taken by two lanes in one cycle. The beats are registered in the slice and
-again at the head's north edge.
+Each ingress buffer drives its 64-bit plane bus from a register at its read
+port, and all eight buses run the length of the strip above the heads. The
+crossbar slice above each head has L lanes, one at S = 2. In each cycle every
+lane takes one beat from a plane that its head owns, whose slot shows
+``xb_ready`` and whose buffer holds more beats than are already on their way.
+With two lanes, lane 0 takes the first candidate after a round-robin pointer and
+lane 1 the last, so no plane is taken by two lanes in one cycle. The beats are
+registered in the slice, in a band of the strip just above the head, and again
+at the head's north edge.
 
-A head can take 2L pixels a cycle. At S = 4 that is 4, against the 3.5 pixels
-a cycle that four full-screen planes need over a line of 1,920 active pixels in
-2,200 cycles (4 x 1,920 / 2,200). At S = 2 it is 2 against 1.75.
+A head can take 2L pixels a cycle. At S = 2 one lane gives 2 pixels a cycle,
+which is what two full-screen planes use during active video, and 1.75 over a
+whole line of 1,920 active pixels in 2,200 cycles (2 x 1,920 / 2,200). The
+line buffers refill during blanking. At S = 3 and 4 two lanes give 4 against at
+most 3.5.
 
 ``xb_ready[s]`` is high while the slot has room for 4 more beats. When the head
 lowers it, at most 3 beats already chosen by the slice are still on their way,
@@ -146,7 +176,8 @@ The head partition contains the units listed below.
    ========================  =====  ==============================================================
    crossbar input stage      1      registers the L lanes
    write packer              1      joins two beats of a slot into one 128-bit word, first beat
-                                    in bits 63:0, and holds a write that loses to a read
+                                    in bits 63:0, and parks the second half of a word that loses
+                                    its bank to a read
    line-buffer bank          4      256 words of four pixels, with the bank scheduler
    slot read engine          S      one word every four cycles, two-word prefetch buffer, one
                                     pixel a cycle to the blender
@@ -163,10 +194,13 @@ The head partition contains the units listed below.
 --------------------------
 
 A line-buffer word holds four pixels. A bank (256 words, 1,024 pixels) is
-given to one slot, and a slot uses its banks as one circular buffer. Two slots
-do not share a bank. A slot's word goes to the bank that holds its write
-pointer. Reads have priority in a bank, and a write that loses waits in the
-packer. The load that one slot puts on a bank is shown below.
+given to one slot, and a slot uses its banks as one circular buffer in bank
+order. Two slots do not share a bank. After reset bank b is given to slot
+b mod S, so at S = 2 slot s holds banks s and s + 2 and 2,048 pixels. A slot's
+word goes to the bank that holds its write pointer. Reads have priority in a
+bank. A word that loses keeps its first half in place and parks its second half
+beside the bank, and it is written in the next cycle. The load that one slot
+puts on a bank is shown below.
 
 .. table:: Bank use by one slot
 
@@ -178,8 +212,14 @@ packer. The load that one slot puts on a bank is shown below.
    total                                                     3/4 at most
    ==========================================  ============  ==========
 
-A bank therefore has at least one free cycle in four, and the packer's held
-writes drain.
+A bank therefore has at least one free cycle in four. Reads of one slot are
+four cycles apart, so a parked half is always written before the slot's next
+word is complete.
+
+A stream can end on a lone beat, the last beat of a frame of an odd number of
+beats before a release. Once the slot is no longer requested every beat has
+arrived, and the packer writes that beat as a padded half word. The frame is
+shown whole, and the slot empties and can be released.
 
 2.6 Read engines and blender
 ----------------------------
@@ -221,12 +261,13 @@ multiplexer. The two macros are listed below.
    line-buffer bank  ``fakeram_256x128``    16 (4/head)   16.72 x 84.0  ``dcx_ram_sp256x128``
    ================  =====================  ============  ============  ======================
 
-The ingress macro has one write and one read port, both on ``clk``. A plane
-beat with ``sof`` and ``eol`` is 66 bits and the macro holds 64, so the
-ingress wrapper keeps the two flags in a flip-flop side store beside it. The
-platform's behavioural model of ``fakeregfile_64x64`` is a single-port memory
-that does not match the macro's abstract, and the project carries a model of
-its own in ``rtl/macro``.
+The ingress macro has one write and one read port, both on ``clk``, and a plane
+beat fills its 64-bit word. Its Liberty does not state that the read data holds
+between reads, so the buffer takes the read data only in the cycle after the
+read, into the plane bus register or into a 64-bit spare register that feeds it
+later. The platform's behavioural model of ``fakeregfile_64x64`` is a
+single-port memory that does not match the macro's abstract, and the project
+carries a model of its own in ``rtl/macro``.
 
 Outside BIST, a wrapper's chip and write enables stay low while its plane has
 no owner or its head is off. Both macros have a typical timing view only. They
@@ -254,32 +295,39 @@ The two clocks are asynchronous. Their periods in each mode are given below.
                                          node, scan chain 7
    ============  ==========  ==========  ==========================================
 
-Each crossing goes through a two-flop synchronizer (``dcx_sync``) or through
-the ring node's four-phase handshake, whose address and data words are held
-while its request is up. The configuration registers are in the ``clk``
+Each data crossing goes through a two-flop synchronizer (``dcx_sync``) or
+through the ring node's four-phase handshake, whose address and data words are
+held while its request is up. The configuration registers are in the ``clk``
 domain.
 
 4.2 Resets
 ----------
 
 Both resets are asserted and released synchronously. At each level, each reset
-pin passes through a two-flop synchronizer of plain flip-flops
+pin passes through a three-stage synchronizer of plain flip-flops
 (``dcx_reset_sync``) in every domain that uses it, and ``test_mode`` bypasses
-the synchronizers. An asynchronous assertion would reach ports that the running
-display pipe samples. A ready output could change inside the display pipe's
-setup window, and the synchronous reset input of the flip-flop that drives
-``fc_valid`` would change at an arbitrary time.
+the synchronizers. The logic takes its reset from the third stage. The ready
+outputs (``pl<p>_ready`` and ``xb_ready``) come from flip-flops whose next value
+is forced to 0 by the second stage. They are low one edge before the logic
+behind them enters reset, and the first transfer after the reset completes at
+the first edge at which that logic runs again. The edges are given in the
+interface specification, section 2.
 
-The ready outputs (``pl<p>_ready`` and ``xb_ready``) come from flip-flops whose
-next value is forced to 0 by the first synchronizer stage. They are therefore
-low from the edge at which the logic behind them enters reset. Flip-flops are
-reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset,
-and no asynchronous-reset cell is used.
+Two rules set this form. An asynchronous assertion would reach ports that the
+running display pipe samples, so a ready output could change inside the
+pipe's setup window and the synchronous reset input of the ``fc_valid``
+flip-flop would change at an arbitrary time (R15). The crossing check of
+sign-off accepts a synchronizer only when its first stage feeds nothing but the
+next, so the ready flip-flops take the second stage and the logic the third,
+which keeps the ready outputs one edge ahead. Flip-flops are reset
+synchronously, because no ASAP7 scan flip-flop has an asynchronous reset, and no
+asynchronous-reset cell is used.
 
-Each ring node keeps a ``ring_clk`` copy of its level's core reset. While it is
-asserted, an access raises no request and is answered at once with RESET.
-Either domain's reset returns the handshake to idle. The outcome of each reset
-alone is given in the interface specification, section 11.
+Each ring node keeps a ``ring_clk`` copy of its level's core reset, through a
+synchronizer of its own. While the copy is asserted, an access raises no
+request and is answered at once with RESET. Either domain's reset returns the
+handshake to idle. The outcome of each reset alone is given in the interface
+specification, section 11.
 
 4.3 Clock gates and the always-on group
 ---------------------------------------
@@ -291,10 +339,11 @@ behind it take their reset values. In a head, ``rst`` is the combined reset
 (the level reset ORed with the local head reset) at each gate, root and leaf.
 The cell's ``SE`` input is ``scan_en`` ORed with ``test_mode``.
 
-The top has a gate per plane ingress, open while the plane is owned, draining
-or in BIST, a gate per crossbar slice, open while its head is on, and gates for
-the arbiter and the BIST engine. Its reset synchronizers and the ring node run
-on the ungated clock, and its registers sit behind write-enable gates.
+The top has a gate per plane ingress, open while the plane is owned, holds
+beats or is under test, a gate per crossbar slice, open while its head is on,
+and gates for the arbiter, the owner table and the BIST engine. Its reset
+synchronizers and the ring node run on the ungated clock, and its registers sit
+behind write-enable gates.
 
 Each head has an always-on group on the ungated ``clk``, which holds its reset
 synchronizers, the ``clk`` side of its ring node, its configuration and status
@@ -317,10 +366,13 @@ flip-flops behind leaf gates that were closed are reset too. Switching clears
 ``CRC`` and ``FRAMES`` and keeps the other head registers, which are in the
 always-on group. A head that is off holds its pixel outputs at 0.
 
-A head can be switched off only when it has no live or reserved slot, and its
-BIST can be started only when it is on and has no live or reserved slot. The
-top decides both in its ``clk`` domain, where it also keeps the slot
-reservations. A handover cannot then wait on a head that is off.
+``HEAD_CTRL`` and the BIST starts are registers of the top, decided in its
+``clk`` domain, where the slot reservations are also kept. A head is in use
+while one of its slots is owned or reserved in the owner table or is live as the
+top sees it, and a reserved slot counts before its ``sl_active`` rises (R21). A
+head can be switched off only when it is not in use, and its BIST can be
+started only when it is on and not in use. A handover therefore cannot wait on
+a head that is off.
 
 4.5 Scan shift
 --------------
@@ -342,33 +394,45 @@ to return its pattern inverted.
 ===============================
 
 The top's owner table holds for each plane its owning head and slot, or none,
-and a pending request. The rules and their outcome are given in the interface
+and one pending request. The rules and their outcome are given in the interface
 specification, sections 9, 12 and 13. The reasons for them are these:
 
-* The destination slot is reserved when the request is taken. A request to a
-  head that is off or to a slot that is owned or reserved is refused, and the
-  head cannot be switched off or put into BIST while the reservation stands.
-  A request therefore cannot wait on a head that is switched off later, and
-  two planes cannot be sent to one free slot.
+* The destination slot is reserved in the owner table when the request is
+  taken. A request to a head that is off, or to a slot that is owned, reserved
+  or still live, is refused, and the head cannot be switched off or put into
+  BIST while the reservation stands. A request therefore cannot wait on a head
+  that is switched off later, two planes cannot be sent to one slot, and a slot
+  that still holds a released plane's last frame is not given away (R18).
 * Credits stop after the last burst of the current frame, and the old head
-  receives whole frames.
-* The old slot stays requested until every credited beat has been delivered,
-  and is released at a frame boundary at which its buffer is empty. A frame
-  that it still holds is shown first, and no beat reaches a released slot.
-* The new slot goes live at a frame boundary of the new head, not in the
-  middle of that head's frame.
+  receives whole frames. A plane that stops keeps its beats. Beats are dropped
+  only in the drain window, for a plane without owner, and until the first
+  ``sof`` after the plane starts to run (R20).
+* The old slot stays requested until every credited beat has left the ingress
+  buffer for the old head, and is released at a frame boundary at which its
+  buffer is empty. A frame that it still holds is shown first, and no beat
+  reaches a released slot.
+* Only then is the new slot requested (``sl_active``), and it goes live at a
+  frame boundary of the new head, not in the middle of that head's frame.
+  Requesting it when the move is taken also passes both protocol models, but
+  the new slot could then go live and underrun for up to a frame of the old
+  head before its first credit.
 * ``HEAD_CTRL``, ``BIST_CTRL`` and ``PL_OWNER`` are all in the top's ``clk``
   domain. Each refusal is decided on one clock, in the order of the ring
-  writes.
+  writes. The top's BIST is also refused in the reset drain window, because it
+  holds ``pl<p>_ready`` low and keeps owed beats from arriving in the window
+  (R19).
 
-The credit and handover protocol is model-checked with Murphi (rumur) before
-its RTL is written, at two heads and two planes. One model covers the
-messages (credit, beat, frame boundary, owner request and reservation), in
-which a message that a state does not expect is an error. A second follows the
-arbiter pipeline of section 2.2 cycle by cycle, since it reads the owner table
-at capture and writes the outstanding count at the grant. Both check
-ownership, data order, buffer bounds and deadlock. ``make model`` runs them
-outside CI, and every counterexample becomes a testbench case.
+The credit and handover protocol is model-checked with two Murphi models
+(rumur) at two heads and two planes. One covers the messages (credit, beat,
+frame boundary, owner request, reservation, reset and BIST), in which a message
+that a state does not expect is an error. The other follows the arbiter
+pipeline of section 2.2 cycle by cycle, since it reads the owner table at
+capture and writes the outstanding count at the grant. Both check ownership,
+data order, buffer bounds and deadlock. ``make model`` runs them outside CI,
+with a broken form of each rule that must fail. Their scope, results and
+findings are given in the Amalfi-DCX credit and handover protocol. Each finding
+is a row of the design review (R18 to R23), which names the testbench run that
+covers it.
 
 6. Floorplan
 ============
@@ -379,27 +443,38 @@ outside CI, and every counterexample becomes a testbench case.
 The head outline is sized so that the routed head is at 54% utilization
 (standard cells, taps and macros over the core) with an aspect of 1:1.5,
 taller than wide. Scan, the clock tree and repair add 8 to 24% to the
-synthesized cell area. The first estimate is derived below, and the floorplan
-script repeats the arithmetic from the synthesized area.
+synthesized cell area, and the floorplan step takes the middle of that range.
+The step derives the outline from the synthesized netlist as shown below, at
+S = 2.
 
 .. table:: Head outline
 
-   ====================================================  ============
+   ====================================================  ================
    Item                                                  Value
-   ====================================================  ============
-   standard cells after routing, synthesis + 8 to 24%    3,000 um2
+   ====================================================  ================
+   standard cells, synthesis buffers removed             2,545 um2
+   scan flip-flop swap                                   266 um2
+   after routing, (2,545 + 266) x 1.16                   3,261 um2
    four banks, 4 x 16.72 x 84.0                          5,618 um2
-   core at 54%, (3,000 + 5,618) / 0.54                   15,960 um2
-   width, (15,960 / 1.5) ^ 0.5                           103 um
-   height, 1.5 x 103                                     155 um
-   ====================================================  ============
+   taps and end caps                                     124 um2
+   core at 54%, (3,261 + 5,618 + 124) / 0.54             16,671 um2
+   core width, (16,671 / 1.5) ^ 0.5, on a 0.216 um grid  105.6 um
+   core height, 16,671 / 105.6, on a 0.54 um grid        158.2 um
+   die, with a 1.08 um margin on each side               107.8 x 160.4 um
+   ====================================================  ================
+
+The cell and scan figures are those that the floorplan step measured on the
+present netlist, whose synthesized area (about 2,640 um2 with buffers) is close
+to the 2,647 um2 of ``runs/01_trial_synthesis.rst``. No run record holds the
+outline yet. The floorplan check verifies the utilization on the placed and the
+routed head.
 
 The four banks stand along the south edge as two mirrored pairs. Banks 0 and 2
 are flipped (MY) so that their pins face east, and banks 1 and 3 keep their
 pins to the west. Each pair faces a channel that holds its address and data
-logic, (103 - 4 x 16.72) / 2 = 18 um wide against the least of 15 um. Banks 1
-and 2 stand back to back, and banks 0 and 3 are flush with the west and east
-edges. The 71 um above the banks hold the read engines, the blender, the timing
+logic, (105.6 - 4 x 16.72) / 2 = 19.4 um wide against the least of 15 um. Banks
+1 and 2 stand back to back, and banks 0 and 3 are flush with the west and east
+edges. The 74 um above the banks hold the read engines, the blender, the timing
 generator and the registers, next to the north pins.
 
 6.2 Top level
@@ -408,31 +483,32 @@ generator and the registers, next to the north pins.
 The top is a 2:1 rectangle. The four heads stand in a row along its south
 side, head 0 to head 3 from west to east, each under its pin group. The
 channels between the heads and between the row and the west, south and east
-edges are 10 um wide (12 at most) and carry only ring, test, clock and supply
-routes. The strip above the row holds the top's logic. The outline follows from
-the row, as shown below.
+edges are 10 um wide (12 at most). Their rows are removed, so they carry only
+ring, test, clock and supply routes. The strip above the row holds the top's
+logic. The outline follows from the row, as shown below.
 
 .. table:: Top outline
 
    ====================================================================  ===============
    Item                                                                  Value
    ====================================================================  ===============
-   width, four heads and five channels, 4 x 103 + 5 x 10                 462 um
-   height at 2:1                                                         231 um
-   strip above the heads, 231 - 155 - 10                                 66 um
+   width, 4 x 107.8 + 5 x 10, on a 0.216 um grid                         481.2 um
+   height, half the width, on a 0.54 um grid                             240.8 um
+   strip above the heads, 240.8 - 160.4 - 10                             70.5 um
    ingress buffers, 8 x 8.36 x 28.0                                      1,873 um2
-   top standard cells                                                    about 3,000 um2
-   plane bus wires, 8 buses of 67                                        536
-   horizontal tracks in the strip, 66 / 0.048 on M4 + 66 / 0.064 on M6   2,406
+   top standard cells at synthesis                                       about 2,500 um2
+   plane bus wires, 8 buses of 64 data and 2 stock bits                  528
+   tracks in the strip, 70.5 / 0.048 on M4 + 70.5 / 0.064 on M6          2,567
    ====================================================================  ===============
 
-Each ingress buffer stands in the strip under its plane's pins, with its pin
-edge facing at least 15 um of logic. Each crossbar slice stands above its
-head. The arbiter, the owner table, the register block and the ring node sit
-in the middle, under the fetch pins. The plane buses run east to west along
-the strip on M4 and M6, where they take under a quarter of the tracks, and
-do not pass over a head. They are registered at both ends, because the crossbar
-crosses the top both ways.
+Each ingress buffer stands at the north of the strip under its plane's pins,
+with its pin edge facing at least 15 um of logic. The registers of each
+crossbar slice are held in a 20 um band of the strip right above their head, and
+their logic follows them. The arbiter, the owner table, the register block and
+the ring node sit in the middle, under the fetch pins. The plane buses run east
+to west along the strip on M4 and M6, where they take about a fifth of the
+tracks, and do not pass over a head. They are registered at both ends, because
+the crossbar crosses the top both ways.
 
 6.3 Pins
 --------
@@ -440,7 +516,7 @@ crosses the top both ways.
 All wide interfaces are on the top's north edge in the display pipe's pin
 order, because the display pipe abuts there. Pins on the north and south edges
 are on M5 and those on the west and east edges on M4. The edges and their
-order are given below.
+order are given below, with the head's counts at S = 2.
 
 .. table:: Pin edges
 
@@ -453,8 +529,8 @@ order are given below.
                                  head 1 and head 2 groups.
    ``amalfi_dcx``  south         middle: ring, ``ring_clk``, ``ring_rst_n``, scan       38
                                  and test ports
-   ``dcx_head``    north         west to east: the L lanes, ``clk`` and ``rst_n``,      302
-                                 each slot's ``xb_ready``, ``sl_*`` and ``fl_*``,       at S = 4
+   ``dcx_head``    north         west to east: the L lanes, ``clk`` and ``rst_n``,      169
+                                 each slot's ``xb_ready``, ``sl_*`` and ``fl_*``,
                                  ``sl_frame``, ``hd_*``, then ``px_*``
    ``dcx_head``    west          above the banks: ``ring_clk``, ``ring_rst_n``,         21
                                  ``ring_in_*``, ``scan_en``, ``test_mode``,
@@ -462,11 +538,13 @@ order are given below.
    ``dcx_head``    east          above the banks: ``ring_out_*``, ``scan_out``          17
    ==============  ============  =====================================================  =======
 
-Each head's pixel pins are at the east end of its north edge, under the top's
-``px<h>`` pins, which follow that head's two planes. The ring and the chains
-enter a head on the west and leave on the east, and hop from head to head
-across a channel. The top's north edge has 0.67 um a pin and the head's 0.34 um,
-which is 14 and 7 M5 tracks a pin.
+A lane brings 67 pins (``xb_valid``, ``xb_slot`` and ``xb_data``) and a slot 31,
+so the head's north edge holds 67L + 31S + 40 pins. Each head's pixel pins are
+at the east end of its north edge, under the top's ``px<h>`` pins, which follow
+that head's two planes. The ring and the chains enter a head on the west and
+leave on the east, and hop from head to head across a channel. Each of the
+top's head groups spreads 169 pins over the head's 107.8 um, 0.64 um a pin, and
+the head's north edge has 0.61 um a pin. That is 13 and 12 M5 tracks a pin.
 
 6.4 Routing layers and power grid
 ---------------------------------
@@ -487,10 +565,10 @@ The layers of each level are given below.
 
 The VDD bumps stand on a 50 um pitch in both directions, and the VSS bumps on
 the same pitch offset by 25 um in both directions. Each rail then has one bump
-per 2,500 um2, about 43 over the die. A checkerboard on a 50 um grid would give
-each rail only one bump per 5,000 um2, which puts the top's drop over its
-share. Each bump is entered in sign-off as source points on the M9 straps
-under its pad.
+per 2,500 um2, which gives 50 VDD and 36 VSS bumps over the die. A checkerboard
+on a 50 um grid would give each rail only one bump per 5,000 um2, which puts
+the top's drop over its share. Each bump is entered in sign-off as source points
+on the M9 straps under its pad.
 
 7. Budgets
 ==========
@@ -518,7 +596,7 @@ from the bumps, and the current of a head passes only the head's straps. For IR
 each bank is counted at 4 mW and each ingress buffer at 2 mW, their power at
 full access, which is more than they draw at full load. That is 16 mW a head
 and 16 mW at the top, 80 mW in all. The bank band along the south of the die
-then carries 64 mW / (462 x 84 um) = 1.7 W/mm2 from the banks alone.
+then carries 64 mW / (481.2 x 84 um) = 1.6 W/mm2 from the banks alone.
 
 7.2 Timing
 ----------
@@ -543,7 +621,8 @@ from the mean clock arrival at the port registers, are listed below.
    ================================================  =====  ========  ========  ===============================
 
 ``pl<p>_ready`` has no figure in the specification and takes the tighter of
-the two output budgets of the north edge.
+the two output budgets of the north edge. ``pl<p>_eol`` is not read but keeps
+the budget of its link.
 
 Each head input goes straight to a flip-flop and each output comes straight
 from one, and a head port path spends little of its time inside the head. Each
@@ -563,7 +642,7 @@ north pins. The head budgets and the top's part of each path are given below.
    ``xb_ready``                                              output 0.500 ns       slice above the head
    ``fl_*``, ``sl_live``, ``sl_frame``, ``hd_bist_*``        output 0.500 ns       capture registers beside the arbiter, up to
                                                                                    about 200 um
-   ``px_*``                                                  output 0.500 ns       0.100 ns of route, 66 um up the strip and
+   ``px_*``                                                  output 0.500 ns       0.100 ns of route, 70 um up the strip and
                                                              (0.400 + 0.100)       along the pin group, then 0.400 ns outside
    ring ports, ``scan_in[7]``, ``scan_out[7]``               2.500 ns each way     across a 10 um channel to the next head
    ``scan_in[6:0]``, ``scan_out[6:0]``                       0.500 ns each way     across a 10 um channel to the next head
@@ -585,74 +664,83 @@ assumes.
 -----------
 
 The room check of the interface specification (section 4.3) keeps 32 pixels
-of margin for the delay of the fill report. A beat leaves the plane's
-outstanding count when the crossbar delivers it, and reaches the fill that
-stage 2 sees only after the head's input register, the fill update, the
-``fl_level`` register and the capture register. The margin allows 8 cycles for
-that path, which covers the two further stages that the loop limit permits.
-It counts the head's whole intake of 2L pixels a cycle rather than the 2 that
-one slot can take, so that it does not depend on how the lanes share the
-beats. That gives 8 x 2 x 2 = 32 pixels at L = 2.
+(16 beats) of margin for the delay of the fill report. The check misses the
+beats that have left the plane's outstanding count but are not yet in the fill
+that stage 2 reads. A slot takes at most one beat a cycle, so a report delay of
+n cycles misses n + 1 beats, and the margin covers a delay of up to 15 cycles.
+The stale mask of section 2.2 keeps the outstanding count exact, and without it
+two stale grants would take the whole margin. As built, a beat reaches the
+head's ``fl_level`` one cycle after it leaves the outstanding count, and the
+capture adds one or two, so the delay is 2 or 3 cycles.
 
-The fetch latency that full load tolerates follows from a slot of one bank
-drained at one pixel a cycle. The round trip from a drop in the slot's fill to
-the arrival of the burst that it causes must fit in what the slot may hold, as
-shown below.
+The fetch latency that full load tolerates follows from a slot of two banks,
+the default at S = 2, drained at one pixel a cycle. The round trip from a drop
+in the slot's fill to the arrival of the burst that it causes must fit in what
+the slot may hold, as shown below.
 
 .. table:: Fetch latency at full load
 
    ====================================================================  ==========
    Term                                                                  Cycles
    ====================================================================  ==========
-   slot of one bank, at one pixel a cycle                                1,024
+   slot of two banks, at one pixel a cycle                               2,048
    room margin, one burst (16) and the report margin (32)                -48
    arbiter loop at its limit                                             -7
    wait for a grant behind the seven other planes                        -7
    burst of 8 beats on the link                                          -8
    ingress buffer, plane bus, slice and head input registers             -6
-   fetch latency tolerated, credit to the first beat                     948
+   fetch latency tolerated, credit to the first beat                     1,972
    ====================================================================  ==========
 
 The interface specification supports a fetch latency of up to 512 cycles at
-full load (section 4.5), which leaves 948 - 512 = 436 cycles of margin. The
-fetch engine's bound of 1,024 cycles for every beat of a credit (section 4.2)
-is a bound for correctness, used by the drain window below. A fetch engine that
-takes that long is handled correctly but can underrun a slot of one bank. A
-slot of two banks, as at S = 2, tolerates 1,024 cycles more.
+full load (section 4.5), which leaves 1,972 - 512 = 1,460 cycles of margin.
+The fetch engine's bound of 1,024 cycles for every beat of a credit, counted
+over cycles with ``pl<p>_ready`` high (section 4.2), is a bound for
+correctness, used by the drain window below. A fetch engine at that bound does
+not underrun a slot of two banks. A slot left with one bank by a ``BANK_MAP``
+write tolerates 1,024 cycles less, 948.
 
 7.4 Resets and the ring
 -----------------------
 
 After a core reset no credit is given and every plane keeps ``pl<p>_ready``
 high and drops every beat for 2,048 cycles. The fetch engine presents every
-beat of a credit within 1,024 cycles, so the last beat owed from before the
-reset arrives inside the window with 2,048 - 1,024 = 1,024 cycles to spare.
-Waiting for a beat with ``sof`` is not enough, because an owed beat can itself
-carry ``sof``.
+beat of a credit within 1,024 cycles in which ``pl<p>_ready`` is high, so the
+last beat owed from before the reset arrives inside the window with
+2,048 - 1,024 = 1,024 cycles to spare. Waiting for a beat with ``sof`` is not
+enough, because an owed beat can itself carry ``sof``. The top's BIST would
+hold ``pl<p>_ready`` low and stretch the fetch engine's bound past the window,
+which is why it is refused while the window is open.
 
-A ring node delays the byte stream by D = 16 ring cycles. It launches its
-``clk``-side access once byte 5, the last data byte, is held, when the header
-is 5 stages into the delay line. It merges the answer (read data into bytes 2
-to 5, the status into byte 6) as the header reaches the end of the line, so an
-access has D - 6 ring cycles. The handshake takes the times below.
+A ring node delays the byte stream by D = 16 ring cycles. Counting from the
+ring edge t0 at which the header enters the node's input register, the node
+launches its ``clk``-side access once byte 5 is held and writes the answer
+(read data into bytes 2 to 5, the status into byte 6) behind the header as it
+leaves, at t0 + D. Each crossing below counts two flip-flops and one cycle of
+phase.
 
-.. table:: Ring handshake
+.. table:: Ring access as built
 
    ======================================================================  ==============
-   Step                                                                    Time
+   Step                                                                    Ring edge
    ======================================================================  ==============
-   request into ``clk``, two flip-flops and up to one cycle of phase       3 ns
-   register access and acknowledge flip-flop                               3 ns
-   acknowledge into ``ring_clk``, two flip-flops and one cycle of phase    3 ring cycles
-   answer held, from the launch                                            4 ring cycles
-   request and acknowledge back to idle, from the launch                   8 ring cycles
+   header in the input register                                            t0
+   request raised, access fields held                                      t0 + 6
+   request into ``clk`` (3 ns), register access and acknowledge (3 ns)     t0 + 7 to 8
+   answer captured in ``ring_clk``                                         t0 + 11
+   request low seen in ``clk``, acknowledge dropped (4 ns)                 t0 + 11 to 12
+   handshake idle in ``ring_clk``                                          t0 + 13
+   next packet's request, header at t0 + 8 at the earliest                 t0 + 14
+   answer written behind the header                                        t0 + 16
+   next packet's answer captured, at the earliest                          t0 + 17
    ======================================================================  ==============
 
-An access therefore needs D of at least 6 + 4 = 10. D = 16 leaves 6 ring cycles
-(30 core cycles) for a slower register access before the node reports LATE. A
-full handshake takes at most 8 ring cycles, the shortest spacing of two packets
-(7 bytes and an idle cycle). A packet therefore does not find the handshake of
-the one before it still busy. Five nodes give 80 ring cycles from ``ring_in``
+The answer must be captured by t0 + D - 1, so D must be at least 12. The
+handshake is idle before the next packet can launch. The next packet's answer
+can overwrite the node's single answer register from t0 + 17, after the answer
+of this packet has left, so one answer register suffices for D up to 17.
+D = 16 leaves 4 ring cycles (20 core cycles) for a slower register access
+before the node reports LATE. Five nodes give 80 ring cycles from ``ring_in``
 to ``ring_out``, and the top adds no register between ``u_head3`` and
 ``ring_out``.
 
@@ -664,19 +752,19 @@ The first packet taken after each reset is derived below, counting the
    ==================  ================================================================  ==========
    Reset               Edges                                                             First byte
    ==================  ================================================================  ==========
-   ``ring_rst_n``      1 and 2: the synchronizer releases the node. 3: the idle cycle    4th edge
-                       is sampled. 4: byte 0 is sampled.
-   ``rst_n``           1 and 2: the ``ring_clk`` copy of the core reset is released.     4th edge
-                       The node decides between RESET and an access at launch, 6
-                       cycles after byte 0.
+   ``ring_rst_n``      1 to 3: the synchronizer releases the node. 4: the node is live   5th edge
+                       and the idle cycle is sampled. 5: byte 0 is sampled.
+   ``rst_n``           1 to 3: the ``ring_clk`` copy of the core reset is released.      5th edge
+                       The node decides between RESET and an access at launch, 5
+                       edges after byte 0.
    ==================  ================================================================  ==========
 
 The node's input register and its record of the previous cycle sample the
 ring even in reset. An idle cycle sampled in the last reset cycle therefore
-counts, and a rise that the synchronizer takes one edge late still leaves the
-4th edge valid. The core reset's copy has 6 more cycles of margin, because the
-decision waits for the launch. Each head sees the packet 16 cycles after the
-node before it.
+counts, and a release that the synchronizer takes one edge late still leaves
+the 5th edge valid. The core reset's copy has at least 6 edges of margin,
+because the decision waits for the launch. Each head sees the packet 16 cycles
+after the node before it.
 
 7.5 BIST
 --------
@@ -728,31 +816,41 @@ The cell plan is 21,000 cells a head and 16,000 at the top, 4 x 21,000 +
 16,000 = 100,000 placed and 21,000 + 16,000 = 37,000 unique. The cell limit
 of each level's sign-off is twice its plan.
 
-``PLANES_PER_HEAD`` is set from the first synthesis. The head is synthesized at
-S = 4, and its count plus 16% (the middle of the 8 to 24% that scan, the clock
-tree and repair add) is compared with the plan of 21,000. S stays at 4 when it
-fits. Otherwise the head is synthesized at S = 3 and then at S = 2, and the
-largest S that fits is built. If none fits, S = 2 is built and the outline is
-sized from its area. The top is held to its 16,000 cells in the same way at the
-chosen S. Each value keeps one pixel a cycle per head. The counts measured at
-the first synthesis and the value chosen are recorded in the run records in
-``runs/``.
+``PLANES_PER_HEAD`` was set from the first synthesis, which is recorded with
+its counts in ``runs/01_trial_synthesis.rst`` and summarized below. Each value
+keeps one pixel a cycle per head.
+
+.. table:: Slots per head at the first synthesis
+
+   =====  ==========  ==========  ================================================
+   S      Head cells  Top cells   Against the plan
+   =====  ==========  ==========  ================================================
+   2      19,356      22,983      head 8% under, top 44% over
+   3      25,139      not run     head 20% over
+   4      31,716      28,000      head 51% over, top 75% over
+   =====  ==========  ==========  ================================================
+
+S = 2 comes nearest the plan at both levels and is built. Four heads and that
+top make 100,407 placed cells before scan, the clock tree and repair. The top
+then lost the frame markers past the drop filter and gained the spare read
+register of each ingress buffer, which brings it to about 18,000 cells at
+synthesis. No run record holds that figure yet.
 
 8. Planes per head in verification
 ==================================
 
 The RTL and the testbench are written for each S from 2 to 4. Widths, loops
 and slot checks follow the package constant, and the testbench reads it. Only
-the built value is simulated, synthesized and signed off, and each testbench
-run exercises that value alone.
+the built value, S = 2, is simulated, synthesized and signed off.
 
-At the built S, ``full_load`` and ``partial`` load two slots of a head, and
-``four_planes`` loads all S slots of one head with full-screen planes. The
-lanes and the packer run at their full rate only there. A refused request for
-slot S or above exists only at S = 2 and 3, and a single lane only at S = 2.
-These cases are exercised only by a build at that value, which reruns every
-testbench run and the whole sign-off. At S = 4 a slot holds more than one bank
-only after a ``BANK_MAP`` write.
+At S = 2, ``full_load`` and ``partial`` load both slots of a head, and
+``four_planes`` loads both slots of one head with full-screen planes at their
+own plane alphas, so the lane and the packer run at their full rate. The single
+lane and the refusal of a request for slot 2 or 3 are exercised. Every slot
+holds two banks from reset, so its circular buffer crosses banks in every run,
+and a slot of one bank arises only after a ``BANK_MAP`` write. The second lane
+and slots 2 and 3 are exercised only by a build at S = 3 or 4, which reruns
+every testbench run and the whole sign-off.
 
 9. Flow and sign-off
 ====================
@@ -776,4 +874,4 @@ CI runs the command's lock, design and testbench checks, the flow through
 global placement with the command's early check on each level, and the
 project's check of the placed design against the floorplan and scan targets.
 ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs
-the command and the scripts above. It runs outside CI.
+the command and the scripts above. It runs outside CI, as does ``make model``.
