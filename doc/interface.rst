@@ -11,9 +11,9 @@ Amalfi-DCX interface specification
 
 Amalfi-DCX is the display crossbar of the cockpit SoC. It takes eight plane
 streams from the display pipe, buffers each in an ingress buffer, routes every
-plane to the head partition that owns it, blends up to four planes in each head
-and drives four displays (cluster, center, passenger, head-up) at one pixel per
-core cycle each. A deadline arbiter hands out fetch credits, one per cycle, to
+plane to the head partition that owns it, blends up to S planes in each head
+(two as built) and drives four displays (cluster, center, passenger, head-up)
+at one pixel per core cycle each. A deadline arbiter hands out fetch credits, one per cycle, to
 the plane whose head is nearest underrun. A configuration ring on its own clock
 reaches every register and starts the memory BIST of each level.
 
@@ -459,8 +459,8 @@ Move a running plane from (h0, s0) to (h1, s1):
    or tested.
 2. Credits for the plane continue until the last burst of the current frame
    has been credited, then stop.
-3. Once every credited beat has been delivered to head h0, slot (h0, s0) is no
-   longer requested. Head h0 releases it at its first frame boundary at which
+3. Once every credited beat has left the ingress buffer for head h0, slot
+   (h0, s0) is no longer requested. Head h0 releases it at its first frame boundary at which
    the slot's buffer is empty, so a frame still held is shown first.
 4. In the same cycle slot (h1, s1) is requested. It goes live at head h1's next
    frame boundary, the plane's beats then go to (h1, s1), and the next credit

@@ -20,7 +20,8 @@ if its stream starts at a frame and every beat arrives once and in order. A
 plane moves between slots by the handover of the interface specification,
 section 12.
 
-Two Murphi models check this protocol before the RTL is written. The messages
+Two Murphi models check this protocol. They were written alongside the first
+RTL, and findings F4 to F6 changed that RTL afterwards. The messages
 model (``model/murphi/handover.m``) treats each credit, beat, frame boundary,
 ring write and reset as one atomic event, in any order, and a message that its
 receiver does not expect is an error. The arbiter model
@@ -380,10 +381,13 @@ bounds are therefore tight in the model, not only safe.
 7. Testbench cases
 ==================
 
-Each counterexample becomes a case of the top-level testbench, driven through
-the ports by ring writes, the fetch engine model and the head timing. The
-cases are listed below. Each also checks every pixel against the reference
-model.
+Each counterexample is a case for the top-level testbench, driven through the
+ports by ring writes, the fetch engine model and the head timing, and checked
+pixel by pixel against the reference model. The cases are listed below. The
+bench's protocol, handover, core_reset and bist runs hold them, except the
+sweeps of ``slot_still_live`` and ``move_at_frame_end`` over the write time and
+the ``credit_spacing`` case, which are not in the bench. Only the models cover
+those timings.
 
 .. table:: Testbench cases from the counterexamples
 

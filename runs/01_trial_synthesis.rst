@@ -41,4 +41,9 @@ The top is 44% over its planned 16,000 cells, with 4,003 flip-flops and 67
 clock gates. No logic was added to reach a size, and none was taken out to
 meet one. A breakdown of the top's cells by unit has not been made yet.
 
+Later RTL changes moved these counts. With the frame markers no longer
+carried past the ingress filter and the ingress read data taken into a spare
+register, the flow's synthesis gives 18,185 cells (2,491 um2, 3,454
+flip-flops) at the top and 19,348 at the head (run 02).
+
 Not run: S = 3 at the top. The S = 3 head area was not recorded.
