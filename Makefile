@@ -4,6 +4,7 @@
 
 LEVEL     ?= dcx_head
 THREADS   ?= 4
+PNR_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -14,7 +15,7 @@ LIB_DIR      := build/flow/lib
 SDC          := constraints/$(LEVEL).func.sdc
 RTL_FILES    := $(sort $(filter-out rtl/macro/%,$(wildcard rtl/*.sv rtl/*/*.sv)))
 
-export LEVEL THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR LIB_DIR SDC RTL_FILES
+export LEVEL THREADS PNR_THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR LIB_DIR SDC RTL_FILES
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAMP    := flow/stamp.sh
@@ -23,13 +24,22 @@ STAMP    := flow/stamp.sh
 # failure, since OpenROAD prints Tcl errors outside its own log.
 openroad = $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 || (tail -n 20 $(LOGS)/$(1).log; exit 1)
 
+# Stages from the clock tree on run on PNR_THREADS. Placement keeps THREADS,
+# so that a change of the routing thread count leaves the placed database.
+PNR_OPENROAD := openroad -no_init -no_splash -exit -threads $(PNR_THREADS)
+openroad_pnr = THREADS=$(PNR_THREADS) $(PNR_OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 || (tail -n 20 $(LOGS)/$(1).log; exit 1)
+PNR_TOOLS := "yosys=$(shell yosys -V)" "openroad=$(shell openroad -version 2>/dev/null)" \
+             PNR_THREADS=$(PNR_THREADS) SDC=$(SDC)
+
 # Stages are redone when the content of their inputs changes, never on file
 # dates: each stage depends on a stamp of its inputs, which is rewritten only
 # when a hash or a setting in it differs.
 TOOLS := "yosys=$(shell yosys -V)" "openroad=$(shell openroad -version 2>/dev/null)" \
          THREADS=$(THREADS) SDC=$(SDC)
 
-.PHONY: all synth floorplan gplace place views congestion picture ci-flow ci-check head-views FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco final views congestion picture ci-flow ci-check \
+        head-views signoff model ci ci-function-head ci-function-top ci-early-head ci-early-top \
+        ci-synth-top ci-reset-x FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -56,8 +66,12 @@ KIT_FILES := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
 # Level inputs
 # ----------------------------------------------------------------------------
 
-LEVEL_FILES := $(sort $(wildcard flow/$(LEVEL)/*.tcl))
+# Placement reads the level's settings, floorplan and grid. The later stages'
+# level scripts are stamped with their own stage only.
+LEVEL_FILES := $(sort $(filter-out flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/eco.tcl, \
+                 $(wildcard flow/$(LEVEL)/*.tcl)))
 FLOW_COMMON := flow/common.tcl flow/checks.tcl $(LEVEL_FILES) $(SDC) $(KIT_FILES)
+PNR_COMMON  := flow/pnr.tcl $(FLOW_COMMON)
 HEAD_VIEWS  := $(addprefix build/dcx_head/views/,dcx_head.lef dcx_head_WC.lib dcx_head_TC.lib \
                  dcx_head_BC.lib)
 
@@ -129,18 +143,86 @@ $(BUILD_DIR)/3_place.odb: $(STAMPS)/3_place | $(LOGS)
 	@grep "^summary:" $(LOGS)/3_place.log
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+# The top's tree allows for the head's measured insertion delay
+ifeq ($(LEVEL),amalfi_dcx)
+BLOCK_CLOCKS := build/dcx_head/views/dcx_head_WC.clock
+endif
+
+$(STAMPS)/4_cts: $(BUILD_DIR)/3_place.odb FORCE | $(STAMPS)
+	@$(STAMP) $@ $(PNR_TOOLS) -- $< flow/cts.tcl flow/$(LEVEL)/clock.tcl $(BLOCK_CLOCKS) $(PNR_COMMON)
+
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/4_cts | $(LOGS)
+	$(call openroad_pnr,4_cts,flow/cts.tcl)
+	@grep -E "^summary:|^clock:.*insertion" $(LOGS)/4_cts.log
+
+# ----------------------------------------------------------------------------
+# Routing, ECO and final database
+# ----------------------------------------------------------------------------
+
+grt: $(BUILD_DIR)/5_1_grt.odb
+route: $(BUILD_DIR)/5_2_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
+final: $(BUILD_DIR)/final.gds
+
+$(STAMPS)/5_1_grt: $(BUILD_DIR)/4_cts.odb FORCE | $(STAMPS)
+	@$(STAMP) $@ $(PNR_TOOLS) -- $< flow/global_route.tcl $(PNR_COMMON)
+
+$(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt | $(LOGS)
+	$(call openroad_pnr,5_1_grt,flow/global_route.tcl)
+	@grep -E "^summary:|^Total " $(LOGS)/5_1_grt.log
+
+$(STAMPS)/5_2_route: $(BUILD_DIR)/5_1_grt.odb FORCE | $(STAMPS)
+	@$(STAMP) $@ $(PNR_TOOLS) -- $< flow/detail_route.tcl $(PNR_COMMON)
+
+$(BUILD_DIR)/5_2_route.odb: $(STAMPS)/5_2_route | $(LOGS)
+	$(call openroad_pnr,5_2_route,flow/detail_route.tcl)
+	@grep -E "^summary:|^route:" $(LOGS)/5_2_route.log
+
+$(STAMPS)/5_3_eco: $(BUILD_DIR)/5_2_route.odb FORCE | $(STAMPS)
+	@$(STAMP) $@ $(PNR_TOOLS) -- $< flow/eco.tcl flow/$(LEVEL)/eco.tcl $(PNR_COMMON)
+
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/5_3_eco | $(LOGS)
+	$(call openroad_pnr,5_3_eco,flow/eco.tcl)
+	@grep -E "^summary:|^eco:" $(LOGS)/5_3_eco.log
+
+# The top's GDS takes in the head's
+ifeq ($(LEVEL),amalfi_dcx)
+BLOCK_GDS := build/dcx_head/final.gds
+endif
+
+$(STAMPS)/final: $(BUILD_DIR)/5_3_eco.odb FORCE | $(STAMPS)
+	@$(STAMP) $@ $(PNR_TOOLS) -- $< flow/finish.tcl flow/stream.py $(BLOCK_GDS) $(PNR_COMMON)
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds &: $(STAMPS)/final | $(LOGS)
+	$(call openroad_pnr,final,flow/finish.tcl)
+	@grep -E "^summary:|^fill:|^stream:" $(LOGS)/final.log
+
+# ----------------------------------------------------------------------------
 # Views of the placed block and layout picture
 # ----------------------------------------------------------------------------
+
+# Hand-off views come from the final database. VIEW_STAGE=3_place gives
+# ideal-clock views of the placed level for early checks of the top.
+VIEW_STAGE ?= final
+export VIEW_STAGE
+VIEW_INPUTS := $(BUILD_DIR)/$(VIEW_STAGE).odb $(if $(filter final,$(VIEW_STAGE)),$(BUILD_DIR)/final.gds)
 
 views: $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_TC.lib \
        $(BUILD_DIR)/views/$(LEVEL)_BC.lib
 
-$(STAMPS)/views: $(BUILD_DIR)/3_place.odb FORCE | $(STAMPS)
-	@$(STAMP) $@ $(TOOLS) -- $< flow/views.tcl $(FLOW_COMMON)
+$(STAMPS)/views: $(VIEW_INPUTS) FORCE | $(STAMPS)
+	@$(STAMP) $@ $(TOOLS) VIEW_STAGE=$(VIEW_STAGE) -- $(VIEW_INPUTS) flow/views.tcl $(PNR_COMMON)
 
-# One session a corner. The slow session also writes the abstract.
+# One session a corner. The slow session also writes the abstract and, for
+# the final database, the netlist, SPEF and constraints.
 $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_WC.lib &: $(STAMPS)/views | $(LOGS)
 	CORNER=WC $(call openroad,views_WC,flow/views.tcl)
+	@grep "^clock:" $(LOGS)/views_WC.log || true
 
 $(BUILD_DIR)/views/$(LEVEL)_TC.lib: $(BUILD_DIR)/views/$(LEVEL)_WC.lib
 	CORNER=TC $(call openroad,views_TC,flow/views.tcl)
@@ -157,13 +239,17 @@ $(BUILD_DIR)/reports/3_place_routed.rpt: $(STAMPS)/congestion | $(LOGS)
 	$(call openroad,congestion,flow/congestion.tcl)
 	@grep -E "^summary:|^Total " $(LOGS)/congestion.log | tail -2
 
-picture: $(BUILD_DIR)/$(LEVEL).place.png
+# The placed picture, or with PICTURE_STAGE=final the routed one
+PICTURE_STAGE ?= 3_place
+export PICTURE_STAGE
 
-$(STAMPS)/picture: $(BUILD_DIR)/3_place.odb FORCE | $(STAMPS)
+picture: $(BUILD_DIR)/$(LEVEL).$(PICTURE_STAGE).png
+
+$(STAMPS)/picture_$(PICTURE_STAGE): $(BUILD_DIR)/$(PICTURE_STAGE).odb FORCE | $(STAMPS)
 	@$(STAMP) $@ $(TOOLS) -- $< flow/picture.tcl flow/picture.py
 
-$(BUILD_DIR)/$(LEVEL).place.png: $(STAMPS)/picture | $(LOGS)
-	$(call openroad,picture,flow/picture.tcl)
+$(BUILD_DIR)/$(LEVEL).$(PICTURE_STAGE).png: $(STAMPS)/picture_$(PICTURE_STAGE) | $(LOGS)
+	$(call openroad,picture_$(PICTURE_STAGE),flow/picture.tcl)
 
 # ----------------------------------------------------------------------------
 # CI: the head through global placement
@@ -175,3 +261,67 @@ ci-flow:
 ci-check: $(BUILD_DIR)/3_1_place_gp.odb | $(LOGS)
 	$(call openroad,ci_check,flow/ci_check.tcl)
 	@grep "^ci-flow:" $(LOGS)/ci_check.log
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels, head first
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CORES ?= 8
+
+# Every check runs, and the target fails at the end if any of them failed.
+signoff:
+	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc final views
+	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc PICTURE_STAGE=final picture
+	$(MAKE) LEVEL=amalfi_dcx SDC=constraints/amalfi_dcx.func.sdc final
+	$(MAKE) LEVEL=amalfi_dcx SDC=constraints/amalfi_dcx.func.sdc PICTURE_STAGE=final picture
+	@status=0; \
+	signoff run signoff/dcx_head.toml --out build/signoff/dcx_head -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/amalfi_dcx.toml --out build/signoff/amalfi_dcx -j $(SIGNOFF_CORES) || status=1; \
+	for level in dcx_head amalfi_dcx; do \
+	  checks/run.sh floorplan $$level routed build/$$level/final.odb || status=1; \
+	  checks/run.sh slvt $$level build/$$level/final.odb || status=1; \
+	  checks/run.sh gated $$level build/$$level/final.odb || status=1; \
+	done; \
+	bash checks/reset_x.sh || status=1; \
+	exit $$status
+
+model:
+	model/murphi/run.sh build/model
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+# The parts run side by side on the machine's 15 cores: two function runs
+# of four cores each, and the layout parts on THREADS.
+CI_CORES ?= 4
+
+ci:
+	$(MAKE) -j 5 ci-function-head ci-function-top ci-early-head ci-early-top ci-reset-x
+
+ci-function-head:
+	signoff run signoff/dcx_head.toml --only lock,design,bench,mutants \
+	  --out build/ci/dcx_head-function -j $(CI_CORES)
+
+ci-function-top:
+	signoff run signoff/amalfi_dcx.toml --only lock,design,bench,mutants \
+	  --out build/ci/amalfi_dcx-function -j $(CI_CORES)
+
+ci-early-head:
+	$(MAKE) ci-flow
+	checks/run.sh floorplan dcx_head global build/dcx_head/3_1_place_gp.odb
+	signoff run signoff/dcx_head.toml --early build/dcx_head/3_1_place_gp.odb \
+	  --out build/ci/dcx_head-early
+
+ci-synth-top:
+	$(MAKE) LEVEL=amalfi_dcx SDC=constraints/amalfi_dcx.func.sdc synth
+
+# The top's early check reads the head's Liberty, written here from the
+# head's placed database with ideal clocks.
+ci-early-top: ci-early-head ci-synth-top
+	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc VIEW_STAGE=3_place views
+	signoff run signoff/amalfi_dcx.toml --early build/amalfi_dcx/1_synth.v \
+	  --out build/ci/amalfi_dcx-early
+
+ci-reset-x:
+	bash checks/reset_x.sh

@@ -19,8 +19,12 @@ view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 
-# Cell outlines as hollow frames, with one grid layer over them
+# Cell outlines as hollow frames, with one grid layer over them. A routed
+# level shows its signal layers in pale colours below them.
 colors = {"OUTLINE": 0x3c5a78, grid_layer: 0xd08c2c}
+pale = [0xc8d8c0, 0xd8c8d8, 0xc0d0e0, 0xe0d8b8, 0xd0c0c0, 0xc8c8c8]
+for index, name in enumerate(globals().get("route_layers", "").split()):
+    colors.setdefault(name, pale[index % len(pale)])
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

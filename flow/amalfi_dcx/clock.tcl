@@ -1,0 +1,152 @@
+# ============================================================================
+# clock.tcl : amalfi_dcx clock tree settings and head clock pins
+# ============================================================================
+
+# Ingress buffer clock pins, hung on the register tree after it is built
+set macro_clock_pins {fakeregfile_64x64 {wclk rclk}}
+
+set cts_options {
+  -root_buf BUFx12_ASAP7_75t_L
+  -buf_list BUFx12_ASAP7_75t_L
+  -balance_levels
+  -sink_clustering_enable
+  -apply_ndr none
+}
+
+# ----------------------------------------------------------------------------
+# Head clock pins
+# ----------------------------------------------------------------------------
+
+# Each head's registers must see the clock when the top's do, so its clock pin
+# is reached early by the head's own insertion delay, as measured on the
+# routed head. The pins are off the tree while it is built, and then hang on
+# the clock's root net, whose long wires to the heads get repeaters. A head
+# that is still early gets buffers ahead of its pin, and heads that are late
+# are met by delaying the top's own tree behind buffers at its root.
+set head_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "dcx_head"} {
+    continue
+  }
+  foreach pin_name {clk ring_clk} {
+    set iterm [$inst findITerm $pin_name]
+    lappend head_pins $iterm
+    $iterm disconnect
+  }
+}
+
+proc head_insertion {clock corner} {
+  global head_views
+  set channel [open $head_views/dcx_head_$corner.clock]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  foreach line $lines {
+    lassign $line name insertion
+    if {$name eq $clock} {
+      return $insertion
+    }
+  }
+  error "no insertion delay of $clock in $head_views/dcx_head_$corner.clock"
+}
+
+# Each head pin's offset from the top's mean, as {iterm offset} pairs
+proc head_offsets {} {
+  global head_pins
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set offsets {}
+  foreach iterm $head_pins {
+    set clock [[$iterm getMTerm] getName]
+    set pin [get_pins [[$iterm getInst] getName]/$clock]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set arrival [sta::time_sta_ui [dict get $times $clock WC]]
+    set mean [mean_clock_arrival $clock WC]
+    lappend offsets [list $iterm [expr {$arrival + [head_insertion $clock WC] - $mean}]]
+  }
+  return $offsets
+}
+
+proc report_head_offsets {offsets} {
+  foreach entry $offsets {
+    lassign $entry iterm offset
+    puts [format "clock: %s/%s %.1f ps from the top's mean (WC)" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $offset]
+  }
+}
+
+# Each head pin gets a BUFx12 of its own on the root net, beside the tree's
+# root buffer, and repair_clock_nets puts repeaters on its long wire. A BUFx4
+# adds about 20 ps at the slow corner.
+proc attach_block_clocks {} {
+  global head_pins
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  foreach iterm $head_pins {
+    set root [[$block findBTerm [[$iterm getMTerm] getName]] getNet]
+    set tree_load [lindex [top_tree_loads $root] 0]
+    lassign [[$tree_load getInst] getLocation] x y
+    set feed [buffer_ahead $root {} [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      BUFx12_ASAP7_75t_L head_feed]
+    $iterm connect [[$feed findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
+  repair_clock_nets
+  set step 20.0
+  set tolerance 10.0
+
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set offsets [head_offsets]
+    report_head_offsets $offsets
+    set changed 0
+
+    # Early heads
+    foreach entry $offsets {
+      lassign $entry iterm offset
+      if {$offset < -$tolerance} {
+        lassign [$iterm getAvgXY] found x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        for {set count 0} {$count < round(-$offset / $step)} {incr count} {
+          clock_buffer_ahead [$iterm getNet] [list $iterm] $location
+        }
+        incr changed
+      }
+    }
+
+    # Late heads, by the latest of each clock
+    set late {}
+    foreach entry $offsets {
+      lassign $entry iterm offset
+      set clock [[$iterm getMTerm] getName]
+      if {![dict exists $late $clock] || $offset > [dict get $late $clock]} {
+        dict set late $clock $offset
+      }
+    }
+    dict for {clock offset} $late {
+      if {$offset <= $tolerance} {
+        continue
+      }
+      set root [[$block findBTerm $clock] getNet]
+      for {set count 0} {$count < round($offset / $step)} {incr count} {
+        set loads [top_tree_loads $root]
+        lassign [[[lindex $loads 0] getInst] getLocation] x y
+        clock_buffer_ahead $root $loads [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  report_head_offsets [head_offsets]
+}
+
+# The loads of a clock's root net that feed the top's own tree
+proc top_tree_loads {root} {
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && ![string match head_feed* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}

@@ -1,0 +1,106 @@
+# ============================================================================
+# eco.tcl : timing ECO on the routed database
+# ============================================================================
+
+source flow/common.tcl
+source flow/pnr.tcl
+
+load_design 5_2_route
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach corner {WC BC} {
+  read_spef -corner $corner $build_dir/5_2_route.spef
+}
+
+source flow/$level/eco.tcl
+
+proc eco_needed {} {
+  global eco_hold_margin
+  set setup [worst_setup_slack]
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slews [sta::max_slew_violation_count]
+  puts [format "eco: setup %.1f ps hold %.1f ps slew violations %d" $setup $hold $slews]
+  return [expr {$setup < 0 || $hold < $eco_hold_margin || $slews > 0}]
+}
+
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+if {![eco_needed]} {
+  puts "eco: nothing to repair, the routed database is kept"
+  report_stage 5_3_eco
+  save_stage 5_3_eco
+  exit
+}
+
+set before [cell_snapshot]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+if {[llength [info procs eco_edits]]} {
+  eco_edits
+}
+
+# Only new and resized cells move in legalization. The others are locked
+# around it, since the router would otherwise reroute their neighbours too.
+set block [ord::get_db_block]
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq $master} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [llength $changed] new or resized cells, [dict size $rerouted] nets rerouted"
+
+global_route -end_incremental
+global_connect
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+
+extract_routed $build_dir/5_3_eco.spef
+eco_needed
+report_stage 5_3_eco
+report_clocks 5_3_eco
+save_stage 5_3_eco
