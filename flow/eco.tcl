@@ -95,12 +95,10 @@ puts "eco: [llength $changed] new or resized cells, [dict size $rerouted] nets r
 global_route -end_incremental
 global_connect
 
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
 
+save_stage 5_3_eco
 extract_routed $build_dir/5_3_eco.spef
 eco_needed
 report_stage 5_3_eco
 report_clocks 5_3_eco
-save_stage 5_3_eco

@@ -14,11 +14,10 @@ read_constraints
 # Fill
 # ----------------------------------------------------------------------------
 
+# Filler only: decap cells added after routing can break spacing to wires.
 set fill_cells {}
 foreach vt $vt_flavours {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fill_cells
 check_placement -verbose
@@ -79,14 +78,15 @@ if {$gaps > 0} {
 # Final database and netlist
 # ----------------------------------------------------------------------------
 
-extract_routed $build_dir/final.spef
-report_stage final
-report_clocks final
-
+# Extraction drops the router's patches, so the database and DEF are written
+# first.
 save_stage final
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
-write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final_pg.v
+
+extract_routed $build_dir/final.spef
+report_stage final
+report_clocks final
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -94,12 +94,31 @@ proc attach_block_clocks {} {
   set step 20.0
   set tolerance 10.0
 
-  for {set pass 0} {$pass < 3} {incr pass} {
+  # Late heads first, by the latest of each clock, then early ones
+  for {set pass 0} {$pass < 5} {incr pass} {
     set offsets [head_offsets]
     report_head_offsets $offsets
-    set changed 0
+    set late {}
+    foreach entry $offsets {
+      lassign $entry iterm offset
+      set clock [[$iterm getMTerm] getName]
+      if {$offset > $tolerance && (![dict exists $late $clock] || $offset > [dict get $late $clock])} {
+        dict set late $clock $offset
+      }
+    }
+    dict for {clock offset} $late {
+      set root [[$block findBTerm $clock] getNet]
+      for {set count 0} {$count < round($offset / $step)} {incr count} {
+        set loads [top_tree_loads $root]
+        lassign [[[lindex $loads 0] getInst] getLocation] x y
+        clock_buffer_ahead $root $loads [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+    }
+    if {[dict size $late]} {
+      continue
+    }
 
-    # Early heads
+    set early 0
     foreach entry $offsets {
       lassign $entry iterm offset
       if {$offset < -$tolerance} {
@@ -108,32 +127,10 @@ proc attach_block_clocks {} {
         for {set count 0} {$count < round(-$offset / $step)} {incr count} {
           clock_buffer_ahead [$iterm getNet] [list $iterm] $location
         }
-        incr changed
+        incr early
       }
     }
-
-    # Late heads, by the latest of each clock
-    set late {}
-    foreach entry $offsets {
-      lassign $entry iterm offset
-      set clock [[$iterm getMTerm] getName]
-      if {![dict exists $late $clock] || $offset > [dict get $late $clock]} {
-        dict set late $clock $offset
-      }
-    }
-    dict for {clock offset} $late {
-      if {$offset <= $tolerance} {
-        continue
-      }
-      set root [[$block findBTerm $clock] getNet]
-      for {set count 0} {$count < round($offset / $step)} {incr count} {
-        set loads [top_tree_loads $root]
-        lassign [[[lindex $loads 0] getInst] getLocation] x y
-        clock_buffer_ahead $root $loads [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      }
-      incr changed
-    }
-    if {$changed == 0} {
+    if {$early == 0} {
       break
     }
   }
