@@ -18,10 +18,13 @@ package dcx_model_pkg;
   localparam int DRAIN       = 2048;
   localparam int FETCH_BOUND = 1024;
 
-  // Events seen at the pixel outputs are dated back by up to this many cycles
-  // before they are set against a ring access, because the output latency of
-  // a head is fixed but not stated.
-  localparam int OUTPUT_LATENCY_MAX = 64;
+  // Pixel outputs lag the head's counters by a fixed latency. A head may
+  // read pixels of a slot ahead of its raster by an amount that is not
+  // stated, so pixels seen at the outputs may trail the head's reads by up
+  // to DISPLAY_LAG_MAX.
+  localparam int OUTPUT_LATENCY  = 3 + 2 * PLANES_PER_HEAD;
+  localparam int SWITCH_OFF_MAX  = 80;
+  localparam int DISPLAY_LAG_MAX = 64;
 
   // ==========================================================================
   // Ring status byte
@@ -225,7 +228,8 @@ package dcx_model_pkg;
     EXPECT_MODEL,       // as the model answers
     EXPECT_RESET,       // the node's core logic is in reset
     EXPECT_LOOSE,       // near a reset edge: any taken answer, checked by the sequence
-    EXPECT_ANY          // in the first cycles after a ring reset: may be lost in part or whole
+    EXPECT_ANY,         // in the first cycles after a ring reset: may be lost in part or whole
+    EXPECT_LATE         // the core clock stood still while the node held the access
   } expect_t;
 
   typedef enum int {PLANE_IDLE, PLANE_ASSIGNING, PLANE_RUNNING, PLANE_MOVING, PLANE_RELEASING} plane_state_t;
@@ -790,7 +794,7 @@ package dcx_model_pkg;
     function void head_boundary(int h, int frame_number, longint seen);
       longint internal_first;
       staged_t kept [$];
-      internal_first = seen - OUTPUT_LATENCY_MAX;
+      internal_first = seen - OUTPUT_LATENCY;
       head_frame[h] = frame_number;
 
       // Staged registers
@@ -880,7 +884,7 @@ package dcx_model_pkg;
     // may be loaded a few cycles after the last pixel leaves the head.
     function bit crc_acceptable(int h, logic [31:0] value, longint first, longint last);
       for (int n = frames_ended[h]; n >= 1 && n > frames_ended[h] - 15; n--) begin
-        if (frame_end[h][n % 16] <= last + OUTPUT_LATENCY_MAX && frame_crc[h][n % 16] == value)
+        if (frame_end[h][n % 16] <= last + OUTPUT_LATENCY && frame_crc[h][n % 16] == value)
           return 1;
         if (frame_end[h][n % 16] < first - 8)
           return 0;
@@ -910,7 +914,7 @@ package dcx_model_pkg;
       for (int n = head_frame[h]; n >= 0 && n > head_frame[h] - 15; n--) begin
         if (n == 0)
           return value == 0;
-        if (boundary_seen[h][n % 16] <= last + OUTPUT_LATENCY_MAX && int'(value) == n)
+        if (boundary_seen[h][n % 16] <= last + OUTPUT_LATENCY && int'(value) == n)
           return 1;
         if (boundary_seen[h][n % 16] < first)
           return 0;
@@ -921,19 +925,22 @@ package dcx_model_pkg;
     // A requested slot goes live at a frame boundary and its plane's first
     // credit follows at once, so the boundary just before that credit is the
     // one at which the slot went live. Called at the first active pixel of
-    // each frame, long after the credit of a slot that went live there.
-    function void resolve_live(int h, int frame_number);
+    // each frame, and with this_frame at every line start for the slots
+    // credited since the frame's boundary.
+    function void resolve_live(int h, int frame_number, bit this_frame);
       longint seen;
       longint previous;
       for (int s = 0; s < SLOTS; s++) begin
         if (!slot[h][s].active || slot[h][s].live || slot[h][s].first_credit < 0)
           continue;
         seen = boundary_seen[h][frame_number % 16];
+        if (this_frame && slot[h][s].first_credit < seen - OUTPUT_LATENCY)
+          continue;
         slot[h][s].live       = 1;
         slot[h][s].live_frame = frame_number;
         if (slot[h][s].first_credit <= drain_end + 200)
           continue;
-        if (slot[h][s].first_credit < seen - OUTPUT_LATENCY_MAX)
+        if (slot[h][s].first_credit < seen - OUTPUT_LATENCY)
           error($sformatf("slot %0d.%0d: plane %0d first credited at cycle %0d, before frame boundary %0d (seen at %0d); ready from cycle %0d",
                           h, s, slot[h][s].plane, slot[h][s].first_credit, frame_number, seen, slot[h][s].ready_time));
         else if (slot[h][s].first_credit > seen + 200)
@@ -943,7 +950,7 @@ package dcx_model_pkg;
                           h, s, seen, slot[h][s].request_time));
         if (frame_number >= 2) begin
           previous = boundary_seen[h][(frame_number - 1) % 16];
-          if (previous - OUTPUT_LATENCY_MAX > slot[h][s].ready_time && previous > drain_end + OUTPUT_LATENCY_MAX)
+          if (previous - OUTPUT_LATENCY > slot[h][s].ready_time && previous > drain_end + OUTPUT_LATENCY)
             error($sformatf("slot %0d.%0d went live at frame boundary %0d, one later than the boundary at cycle %0d",
                             h, s, frame_number, previous));
         end
@@ -1015,6 +1022,9 @@ package dcx_model_pkg;
         end
         h = plane[p].head;
         s = plane[p].slot;
+        if (pl_size[p] != head_reg[h][A_SLOT_SIZE + s])
+          error($sformatf("bench sequence: plane %0d starts a frame with PL_SIZE %08h in slot %0d.%0d of SLOT_SIZE %08h",
+                          p, pl_size[p], h, s, head_reg[h][A_SLOT_SIZE + s]));
         plane[p].frame++;
         plane[p].frames_started++;
         plane[p].last_sof = now;

@@ -107,7 +107,7 @@ module dcx_credit_monitor
     for (int h = 0; h < HEADS; h++)
       for (int s = 0; s < SLOTS; s++)
         if (model.slot[h][s].credited - model.slot[h][s].consumed >
-            BANK_PIXELS * model.slot_banks(h, s) + OUTPUT_LATENCY_MAX + 16 && !overflow_seen) begin
+            BANK_PIXELS * model.slot_banks(h, s) + DISPLAY_LAG_MAX + 16 && !overflow_seen) begin
           overflow_seen = 1;
           model.error($sformatf("cycle %0d: %0d pixels credited to slot %0d.%0d and not yet shown, over its %0d",
                                 cycle, model.slot[h][s].credited - model.slot[h][s].consumed, h, s,

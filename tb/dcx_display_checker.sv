@@ -126,7 +126,9 @@ module dcx_display_checker
     v_total  = (model.head_next(HEAD, A_V_TIMING) >> 16) & 32'hFFF;
     start    = cycle - longint'(v_total - v_active) * h_total;
     model.head_start(HEAD, start);
-    if (start < model.switch_begin[HEAD] || start > model.switch_end[HEAD] + OUTPUT_LATENCY_MAX + 8)
+
+    // The bound of a switch-off is applied to a switch-on as well
+    if (start < model.switch_begin[HEAD] || start > model.switch_end[HEAD] + SWITCH_OFF_MAX)
       error($sformatf("raster started at cycle %0d, switch-on taken in cycles %0d..%0d", start,
                       model.switch_begin[HEAD], model.switch_end[HEAD]));
     for (longint t = model.switch_begin[HEAD]; t < start; t++) begin
@@ -184,10 +186,16 @@ module dcx_display_checker
       model.note_boundary(HEAD, frame_number, cycle);
     end
 
+    // A slot credited since this frame's boundary is found live at the next
+    // line start, so that a rectangle in the blanking after the boundary
+    // counts its pixels there
+    if (x == 0 && !zero_allowed)
+      model.resolve_live(HEAD, frame_number, 1'b1);
+
     // Frame start
     if (x == 0 && y == 0) begin
       if (!zero_allowed)
-        model.resolve_live(HEAD, frame_number);
+        model.resolve_live(HEAD, frame_number, 1'b0);
       crc       = '1;
       last_live = 0;
       any_live  = 0;
@@ -208,7 +216,11 @@ module dcx_display_checker
       hsync_ok |= px_hsync == (x >= old_h_sync[11:0] && x <= old_h_sync[27:16]);
       vsync_ok |= px_vsync == (y >= old_v_sync[11:0] && y <= old_v_sync[27:16]);
     end
-    exact   = expect_de ? expected_pixel() : 30'h0;
+
+    // A slot takes pixels in blanking as well, where the output shows 0
+    exact = expected_pixel();
+    if (!expect_de)
+      exact = 30'h0;
     data_ok = px_data == exact;
 
     if (!(px_de == expect_de && hsync_ok && vsync_ok && data_ok) && !(zero_allowed && all_zero)) begin
@@ -275,7 +287,7 @@ module dcx_display_checker
         if (!model.head_on[HEAD]) begin
           mode       = MODE_STOPPING;
           synced     = 0;
-          stop_until = model.switch_end[HEAD] + OUTPUT_LATENCY_MAX + 8;
+          stop_until = model.switch_end[HEAD] + SWITCH_OFF_MAX;
         end
         else if (px_de) begin
           synchronize();
@@ -292,7 +304,7 @@ module dcx_display_checker
       MODE_RUNNING: begin
         if (!model.head_on[HEAD]) begin
           mode       = MODE_STOPPING;
-          stop_until = model.switch_end[HEAD] + OUTPUT_LATENCY_MAX + 8;
+          stop_until = model.switch_end[HEAD] + SWITCH_OFF_MAX;
           model.raster_valid[HEAD] = 0;
           check_cycle(1);
         end

@@ -203,12 +203,20 @@ module dcx_ring_master
         if (data != expected)
           error($sformatf("%s data %08h while the core is in reset, expected %08h", what, data, expected));
       end
+      EXPECT_LATE: begin
+        expected = packets[id].write ? packets[id].data : 32'h0;
+        if (status != STATUS_LATE)
+          error($sformatf("%s status %02h with the core clock stopped, expected %02h", what, status, STATUS_LATE));
+        if (data != expected)
+          error($sformatf("%s data %08h with the core clock stopped, expected %08h", what, data, expected));
+      end
       default: begin
         if (!(status inside {STATUS_DONE, STATUS_DONE | STATUS_RESET, STATUS_DONE | STATUS_REFUSED,
                              STATUS_DONE | STATUS_BADADDR, STATUS_LATE}))
           error($sformatf("%s status %02h near a reset edge", what, status));
-        if (status != STATUS_DONE && status != (STATUS_DONE | STATUS_REFUSED) &&
-            data != (packets[id].write ? packets[id].data : 32'h0))
+        if (packets[id].write && data != packets[id].data)
+          error($sformatf("%s changed the write data to %08h with status %02h", what, data, status));
+        if (!packets[id].write && status != STATUS_DONE && data != 32'h0)
           error($sformatf("%s data %08h with status %02h", what, data, status));
       end
     endcase

@@ -411,7 +411,7 @@ module dcx_tb;
   // taken by the given node
   function automatic bit phase_clear(int h, int node, int packets);
     int needed;
-    needed = 100 + 40 * packets + int'((RING_DELAY * (node + 1) + 2) * model.ring_ratio) + OUTPUT_LATENCY_MAX;
+    needed = 100 + 40 * packets + int'((RING_DELAY * (node + 1) + 2) * model.ring_ratio) + OUTPUT_LATENCY;
     return model.raster_valid[h] && cycles_to_boundary(h) >= needed;
   endfunction
 
@@ -491,6 +491,7 @@ module dcx_tb;
   // Resets
   // ==========================================================================
 
+  // The outputs of a head are judged again from the values of edge 5
   task automatic core_reset_enter();
     @(posedge clk);
     #(period_ns * 0.3);
@@ -499,6 +500,8 @@ module dcx_tb;
     repeat (RESET_EDGES) @(posedge clk);
     #(period_ns * 0.1);
     model.core_reset(cycle);
+    @(posedge clk);
+    #(period_ns * 0.1);
     relaxed = 0;
   endtask
 
@@ -901,7 +904,7 @@ module dcx_tb;
     void'(write_reg(1, A_H_TIMING, pair(H_TOTAL, WIDTH)));
     void'(write_reg(1, A_V_TIMING, pair(5, 3)));
     void'(write_reg(1, A_SLOT_POS + 2 % SLOTS, pair(0, 2000)));
-    void'(write_reg(1, A_SLOT_SIZE + 2 % SLOTS, pair(4, 16)));
+    void'(write_reg(1, A_SLOT_SIZE + 2 % SLOTS, pair(32, 64)));
     setup_plane(3, 64, 32, 20);
     u_ring.wait_input_idle();
     pause(200);
@@ -974,8 +977,10 @@ module dcx_tb;
     repeat (RESET_EDGES) @(posedge clk);
     #(period_ns * 0.1);
     model.core_reset(cycle);
+    @(posedge clk);
+    #(period_ns * 0.1);
     relaxed = 0;
-    repeat (4) @(posedge clk);
+    repeat (3) @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1;
     repeat (RESET_EDGES) @(posedge clk);
@@ -1302,9 +1307,12 @@ module dcx_tb;
         void'(write_reg(1 + h, bad_head[i], 32'h1234_5678));
         void'(read_reg(1 + h, bad_head[i]));
       end
-    for (int addr = A_SLOT_POS; addr < A_CRC; addr++)
-      if (head_access(addr) == REG_NONE)
-        void'(write_reg(1, addr, 32'h0000_0001));
+    for (int h = 0; h < HEADS; h++)
+      for (int addr = A_SLOT_POS; addr < A_CRC; addr++)
+        if (head_access(addr) == REG_NONE) begin
+          void'(write_reg(1 + h, addr, 32'h0000_0001));
+          void'(read_reg(1 + h, addr));
+        end
     foreach (hops[i]) begin
       void'(u_ring.send(1'b0, hops[i], A_ID, 32'hCAFE_0000 + i));
       void'(u_ring.send(1'b1, hops[i], A_HEAD_CTRL, 32'hF));
@@ -1497,6 +1505,7 @@ module dcx_tb;
       setup_head(h, WIDTH, H_TOTAL, LINES, 16, background(h));
       setup_slot(h, 0, 0, 0, WIDTH, LINES, ALPHA[0]);
     end
+    setup_slot(2, 1, 0, 0, WIDTH, LINES, ALPHA[1]);
     setup_slot(3, 1, 1, 1, 126, 7, ALPHA[1]);
     setup_plane(5, WIDTH, LINES, 1000);
     setup_plane(6, WIDTH, LINES, 1000);
