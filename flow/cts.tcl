@@ -6,6 +6,15 @@ source flow/common.tcl
 source flow/pnr.tcl
 
 load_design 3_place
+
+# Scan enable and test mode are held by case analysis in the functional
+# constraints, so the earlier repairs left their nets unbuffered, and scan
+# enable reaches every flop. They are buffered here with the case analysis
+# lifted, since the shift mode switches them.
+read_constraints
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
 read_constraints
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -48,7 +48,8 @@ set before [cell_snapshot]
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# Buffer removal crashed here on a routed head (in stitchTrees), so it is skipped.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 if {[llength [info procs eco_edits]]} {
   eco_edits

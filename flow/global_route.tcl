@@ -25,7 +25,7 @@ report_stage 5_1_grt_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 6 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_incremental.rpt

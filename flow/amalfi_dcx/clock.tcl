@@ -8,7 +8,6 @@ set macro_clock_pins {fakeregfile_64x64 {wclk rclk}}
 set cts_options {
   -root_buf BUFx12_ASAP7_75t_L
   -buf_list BUFx12_ASAP7_75t_L
-  -balance_levels
   -sink_clustering_enable
   -apply_ndr none
 }
@@ -76,7 +75,7 @@ proc report_head_offsets {offsets} {
 
 # Each head pin gets a BUFx12 of its own on the root net, beside the tree's
 # root buffer, and repair_clock_nets puts repeaters on its long wire. A BUFx4
-# adds about 20 ps at the slow corner.
+# adds about 25 ps at the slow corner.
 proc attach_block_clocks {} {
   global head_pins
   set_propagated_clock [all_clocks]
@@ -91,11 +90,11 @@ proc attach_block_clocks {} {
   }
   estimate_parasitics -placement
   repair_clock_nets
-  set step 20.0
+  set step 25.0
   set tolerance 10.0
 
   # Late heads first, by the latest of each clock, then early ones
-  for {set pass 0} {$pass < 5} {incr pass} {
+  for {set pass 0} {$pass < 6} {incr pass} {
     set offsets [head_offsets]
     report_head_offsets $offsets
     set late {}

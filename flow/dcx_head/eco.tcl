@@ -3,4 +3,4 @@
 # ============================================================================
 
 set eco_setup_margin 5
-set eco_hold_margin  8
+set eco_hold_margin  6
