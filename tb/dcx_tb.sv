@@ -40,6 +40,10 @@ module dcx_tb;
   longint      cycle;
   logic        checks_on;
   logic        relaxed;
+  logic        clk_hold;
+  logic        clock_phase;
+  logic        scan_en;
+  logic        test_mode;
 
   logic [7:0]  pl_valid;
   logic [63:0] pl_data [PLANES];
@@ -136,8 +140,8 @@ module dcx_tb;
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
   );
@@ -209,6 +213,7 @@ module dcx_tb;
   logic   reset_first;
   logic   reset_second;
   logic   reset_third;
+  logic   reset_done;
   longint drain_begin;
   bit     all_low;
   longint low_begin;
@@ -218,18 +223,22 @@ module dcx_tb;
 
   // The bench's own copy of the core reset synchronizer. Ready outputs are
   // low from edge 3 after the pin falls up to edge 3 after it rises, so a
-  // transfer at an edge whose third stage still holds 0 is refused.
+  // transfer at an edge whose third stage still holds 0 is refused. In test
+  // mode the ready outputs follow the pin at the next edge, as the first
+  // stage does. test_mode changes only while rst_n has long been high.
+  assign reset_done = test_mode ? reset_first : reset_third;
+
   always @(posedge clk) begin
     if (checks_on) begin
-      if (!reset_third && pl_ready != 8'h00)
+      if (!reset_done && pl_ready != 8'h00)
         fail($sformatf("cycle %0d: pl_ready %02h while the core is in reset", cycle, pl_ready));
-      if (reset_third && cycle >= drain_begin + 4 && cycle <= model.drain_end && pl_ready != 8'hFF)
+      if (reset_done && cycle >= drain_begin + 4 && cycle <= model.drain_end && pl_ready != 8'hFF)
         fail($sformatf("cycle %0d: pl_ready %02h in the drain window", cycle, pl_ready));
-      if (reset_third && cycle >= drain_begin + 4 && !model.top_bist)
+      if (reset_done && cycle >= drain_begin + 4 && !model.top_bist)
         for (int p = 0; p < PLANES; p++)
           if (model.plane[p].state == PLANE_IDLE && !pl_ready[p])
             fail($sformatf("cycle %0d: pl%0d_ready low for a plane without owner", cycle, p));
-      if (reset_third && pl_ready == 8'h00) begin
+      if (reset_done && pl_ready == 8'h00) begin
         if (!all_low)
           low_begin = cycle;
         all_low = 1;
@@ -550,6 +559,151 @@ module dcx_tb;
   endtask
 
   // ==========================================================================
+  // Stopped core clock and test mode
+  // ==========================================================================
+
+  // The core clock stops at a swept offset after a read reaches the node and
+  // runs again once the read has left, so the read may end DONE or LATE and
+  // its answer may be left half done. The clock then stops again under a
+  // second read, which can get no answer and must end LATE.
+  task automatic stopped_clock_reads(int node);
+    int first_id;
+    int second_id;
+    int late;
+    int done;
+    late = 0;
+    done = 0;
+    for (int offset = 0; offset < 60; offset += 3) begin
+      ring_wait();
+      first_id = u_ring.send(1'b0, node, A_ID, 32'h0, EXPECT_LOOSE);
+      while (!u_ring.packets[first_id].sent)
+        @(posedge ring_clk);
+      while (u_ring.ring_cycle < u_ring.packets[first_id].entry_ring + RING_DELAY * node)
+        @(posedge ring_clk);
+      #(offset);
+      clk_hold = 1;
+      u_ring.wait_done(first_id);
+      clk_hold = 0;
+      pause(4);
+      second_id = u_ring.send(1'b0, node, A_ID, 32'h0, EXPECT_LATE);
+      clk_hold  = 1;
+      u_ring.wait_done(second_id);
+      clk_hold = 0;
+
+      if (u_ring.status_of(first_id) == STATUS_LATE)
+        late++;
+      else if (u_ring.status_of(first_id) == STATUS_DONE) begin
+        done++;
+        if (u_ring.data_of(first_id) != (node == 0 ? ID_TOP : ID_HEAD))
+          fail($sformatf("node %0d read %08h before the core clock stopped", node, u_ring.data_of(first_id)));
+      end
+      pause(20);
+    end
+    $display("core_reset: node %0d answered %0d reads LATE and %0d DONE when the core clock stopped", node, late,
+             done);
+    require(late > 0 && done > 0, $sformatf("clock stops at node %0d did not span its answer", node));
+  endtask
+
+  // A core reset held long falls at a swept offset around the arrival of a
+  // read at the node. The read ends DONE or RESET, never LATE, because only a
+  // stopped clock or a short pulse leave an access unanswered.
+  task automatic reset_under_read(int node);
+    int     id;
+    int     unused;
+    int     reset_answers;
+    longint arrival;
+    reset_answers = 0;
+    for (int offset = 0; offset < 80; offset += 4) begin
+      ring_wait();
+      id = u_ring.send(1'b0, node, A_ID, 32'h0, EXPECT_LOOSE);
+      while (!u_ring.packets[id].sent)
+        @(posedge ring_clk);
+      arrival = u_ring.packets[id].entry_ring + RING_DELAY * node;
+      while (u_ring.ring_cycle < arrival - 4)
+        @(posedge ring_clk);
+      #(offset);
+      core_reset_enter();
+      u_ring.wait_done(id);
+      if (u_ring.status_of(id) == (STATUS_DONE | STATUS_RESET))
+        reset_answers++;
+      else if (u_ring.status_of(id) != STATUS_DONE)
+        fail($sformatf("node %0d answered %02h to a read met by a core reset", node, u_ring.status_of(id)));
+      else if (u_ring.data_of(id) != (node == 0 ? ID_TOP : ID_HEAD))
+        fail($sformatf("node %0d read %08h when a core reset met the read", node, u_ring.data_of(id)));
+      core_reset_leave(0, 1'b0, 0, 0, unused);
+    end
+    $display("core_reset: node %0d answered RESET to %0d of 20 reads met by a core reset", node, reset_answers);
+    require(reset_answers > 0 && reset_answers < 20, $sformatf("core resets at node %0d did not span its answer", node));
+  endtask
+
+  // In test mode the synchronizers are bypassed, so each reset pin acts at
+  // the next edge of its clock and pl_ready follows the core reset there.
+  // The clock gates are open in test mode, so a head that is off may run
+  // its raster. The pixel outputs are not judged until a functional reset.
+  task automatic test_mode_resets();
+    int     id;
+    longint base;
+    ring_wait();
+    @(negedge clk);
+    test_mode = 1;
+    relaxed   = 1;
+    pause(4);
+
+    // Core reset
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    #(period_ns * 0.6);
+    if (pl_ready != 8'hFF)
+      fail($sformatf("test mode: pl_ready %02h before the first edge after rst_n fell", pl_ready));
+    @(posedge clk);
+    #(period_ns * 0.1);
+    if (pl_ready != 8'h00)
+      fail($sformatf("test mode: pl_ready %02h at the first edge after rst_n fell", pl_ready));
+    model.core_reset(cycle);
+    repeat (2) @(posedge ring_clk);
+    void'(u_ring.send(1'b0, 0, A_ID, 32'h0, EXPECT_RESET));
+    void'(u_ring.send(1'b1, 4, A_BG_COLOR, 32'h0000_0789, EXPECT_RESET));
+    ring_wait();
+
+    // Release, with a read entering at the second ring edge
+    u_ring.wait_input_idle();
+    @(posedge ring_clk);
+    #1;
+    base = u_ring.ring_cycle;
+    id   = u_ring.send(1'b0, 0, A_ID, 32'h0, EXPECT_MODEL, base + 2);
+    @(posedge ring_clk);
+    #4.5;
+    rst_n = 1;
+    #(period_ns * 0.1);
+    if (pl_ready != 8'h00)
+      fail($sformatf("test mode: pl_ready %02h before the first edge after rst_n rose", pl_ready));
+    @(posedge clk);
+    #(period_ns * 0.1);
+    if (pl_ready != 8'hFF)
+      fail($sformatf("test mode: pl_ready %02h at the first edge after rst_n rose", pl_ready));
+    drain_begin = cycle;
+    model.core_release(cycle);
+    void'(read_reg(4, A_ID));
+    ring_wait();
+    require(u_ring.status_of(id) == STATUS_DONE, "test mode: read at the second ring edge after rst_n rose not taken");
+
+    // Ring reset, with a read of the last node entering at the second edge
+    ring_reset_enter();
+    repeat (3) @(posedge ring_clk);
+    ring_reset_leave(2, 1'b0, 4, A_ID, 32'h0, EXPECT_MODEL, id);
+    void'(read_reg(0, A_ID));
+    void'(read_reg(2, A_ID));
+    ring_wait();
+    require(u_ring.status_of(id) == STATUS_DONE,
+            "test mode: read at the second ring edge after ring_rst_n rose not taken");
+
+    @(negedge clk);
+    test_mode = 0;
+    pause(10);
+  endtask
+
+  // ==========================================================================
   // Standard set-ups
   // ==========================================================================
 
@@ -700,11 +854,18 @@ module dcx_tb;
     int planes [];
     int heads [];
     int slots [];
+    logic [31:0] bank_map;
     u_watchdog.set_limit(22000);
     planes = new[SLOTS];
     heads  = new[SLOTS];
     slots  = new[SLOTS];
     standard_heads(4'h1, SLOTS);
+
+    // Banks rotated, so the last bank serves slot 0
+    bank_map = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      bank_map[3*bank +: 3] = {1'b1, 2'((bank + 4 * SLOTS - (BANKS - 1)) % SLOTS)};
+    void'(write_reg(1, A_BANK_MAP, bank_map));
     for (int s = 0; s < SLOTS; s++) begin
       void'(write_reg(1, A_SLOT_ALPHA + s, {24'h0, MIXED_ALPHA[s]}));
       setup_plane(s, WIDTH, LINES, 192);
@@ -720,6 +881,8 @@ module dcx_tb;
     ring_wait();
     require(model.active_cycles[0] >= 3 * WIDTH * LINES, "head 0 measured too few pixels");
     require(model.correct_pixels[0] == model.active_cycles[0], "head 0 showed wrong pixels");
+    void'(read_reg(1, A_BANK_MAP));
+    ring_wait();
     $display("head 0 with %0d planes: %0d correct of %0d active cycles measured", SLOTS, model.correct_pixels[0],
              model.active_cycles[0]);
   endtask
@@ -853,7 +1016,7 @@ module dcx_tb;
     bit          owed_first;
     longint      credited;
     int          capacity;
-    u_watchdog.set_limit(40000);
+    u_watchdog.set_limit(70000);
     standard_heads(4'h3, 2);
     setup_plane(0, WIDTH, LINES, 700);
     setup_plane(1, WIDTH, LINES, 64);
@@ -995,6 +1158,17 @@ module dcx_tb;
     void'(read_reg(4, A_H_TIMING));
     void'(read_reg(4, A_ID));
     ring_wait();
+
+    // Core clock stopped under a ring access, then core resets under one
+    stopped_clock_reads(1);
+    stopped_clock_reads(0);
+    reset_under_read(1);
+    reset_under_read(0);
+
+    // Resets in test mode. Clock gates are open there, so the registers
+    // may be overwritten and only constants are read back. The functional
+    // reset that follows clears them.
+    test_mode_resets();
 
     // Second reset, with an access at the specified bound
     core_reset_enter();
@@ -1346,11 +1520,12 @@ module dcx_tb;
     void'(read_reg(1, A_BANK_MAP));
 
     // Frame registers changed while the head shows a plane
-    wait_phase(0, 1, 4);
+    wait_phase(0, 1, 5);
     void'(write_reg(1, A_BG_COLOR, 32'h1555_2AAA));
     void'(write_reg(1, A_SLOT_ALPHA, 32'h0000_0077));
     void'(write_reg(1, A_SLOT_POS, pair(0, 0)));
     void'(write_reg(1, A_H_SYNC, pair(140, 129)));
+    void'(write_reg(1, A_V_SYNC, pair(12, 6)));
     ring_wait();
     wait_frames(0, 2);
     check_heads(4'h1, 1);
@@ -1378,6 +1553,13 @@ module dcx_tb;
     void'(read_reg(0, A_PL_OWNER));
     void'(read_reg(0, A_PL_OWNER + 4));
     check_plane_status(1);
+
+    // Sync pulses in active video
+    wait_phase(0, 1, 2);
+    void'(write_reg(1, A_H_SYNC, pair(123, 60)));
+    void'(write_reg(1, A_V_SYNC, pair(5, 3)));
+    ring_wait();
+    wait_frames(0, 2);
 
     // A plane of zero size, in a slot of zero size, gets no credit
     wait_phase(0, 1, 2);
@@ -1415,6 +1597,139 @@ module dcx_tb;
   endtask
 
   // ==========================================================================
+  // Slack order of two planes released together
+  // ==========================================================================
+
+  // Cycles from the raster of head h to the pixel (x, y), the same offset
+  // from the head's counters for every head
+  function automatic int countdown(int h, int x, int y);
+    int h_total;
+    int v_total;
+    int distance;
+    h_total  = model.head_app[h][A_H_TIMING][27:16];
+    v_total  = model.head_app[h][A_V_TIMING][27:16];
+    distance = y * h_total + x - (model.raster_y[h] * h_total + model.raster_x[h]);
+    if (distance < 0)
+      distance += h_total * v_total;
+    return distance;
+  endfunction
+
+  function automatic longint held_of(int p);
+    return model.plane[p].credited - model.plane[p].consumed;
+  endfunction
+
+  // Releases plane p alone until it has been credited
+  task automatic credit_alone(int p);
+    longint credits;
+    int     guard;
+    credits = model.credits[p];
+    guard   = 0;
+    fetch[p].hold_off = 0;
+    while (model.credits[p] == credits && guard < 40) begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      guard++;
+    end
+    fetch[p].hold_off = 1;
+    require(guard < 40, $sformatf("plane %0d got no credit when released alone", p));
+    pause(12);
+  endtask
+
+  // Raises fe_ready of both planes in one cycle and returns the plane of the
+  // first credit that follows
+  task automatic release_pair(int first, int second, output int winner);
+    longint first_credits;
+    longint second_credits;
+    int     guard;
+    @(posedge clk);
+    #(period_ns * 0.25);
+    first_credits  = model.credits[first];
+    second_credits = model.credits[second];
+    fetch[first].hold_off  = 0;
+    fetch[second].hold_off = 0;
+    guard = 0;
+    while (model.credits[first] == first_credits && model.credits[second] == second_credits && guard < 40) begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      guard++;
+    end
+    fetch[first].hold_off  = 1;
+    fetch[second].hold_off = 1;
+    require(guard < 40, $sformatf("planes %0d and %0d got no credit when released together", first, second));
+    winner = (model.credits[first] != first_credits) ? first : second;
+    pause(10);
+  endtask
+
+  // Plane 3 on head 3 and plane 2 on head 2 wait for their first pixels with
+  // nothing delivered, so each slack is its pixels credited plus its wait
+  // and is known exactly. Their fe_ready rise in one cycle, and the first
+  // credit must go to the lower slack. Plane 3's first pixel comes 4 cycles
+  // earlier, so with equal credits it must win.
+  task automatic countdown_trials();
+    localparam int LINE     = 0;
+    localparam int COLUMN   = 24;
+    localparam int LEAD     = 4;
+    localparam int P_WIDTH  = 64;
+    localparam int P_LINES  = 7;
+    localparam int LATENCY  = 360;
+    int     column_b;
+    int     wait_a;
+    int     wait_b;
+    longint difference;
+    int     winner;
+    int     decided;
+    int     close;
+
+    // Heads switched on together may still differ in phase
+    column_b = COLUMN + LEAD + countdown(3, COLUMN, LINE) - countdown(2, COLUMN, LINE);
+    require(column_b >= 0 && column_b + P_WIDTH <= H_TOTAL, "heads 2 and 3 too far apart in phase");
+    fetch[2].hold_off = 1;
+    fetch[3].hold_off = 1;
+    setup_plane(2, P_WIDTH, P_LINES, LATENCY);
+    setup_plane(3, P_WIDTH, P_LINES, LATENCY);
+    wait_phase(3, 1 + 3, 8);
+    setup_slot(3, 0, COLUMN, LINE, P_WIDTH, P_LINES, ALPHA[0]);
+    setup_slot(2, 0, column_b, LINE, P_WIDTH, P_LINES, ALPHA[0]);
+    void'(write_reg(0, A_PL_OWNER + 4 * 3, owner(3, 0)));
+    void'(write_reg(0, A_PL_OWNER + 4 * 2, owner(2, 0)));
+    ring_wait();
+    wait_frames(3, 1);
+    pause(40);
+    require(model.head_frame[2] == model.head_frame[3], "heads 2 and 3 not at the same frame");
+
+    decided = 0;
+    close   = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      for (int round = 0; round < 4 && (held_of(3) - held_of(2) >= 32 || held_of(2) - held_of(3) >= 32); round++)
+        credit_alone(held_of(3) < held_of(2) ? 3 : 2);
+      wait_a = countdown(3, COLUMN, LINE) - OUTPUT_LATENCY;
+      wait_b = countdown(2, column_b, LINE) - OUTPUT_LATENCY;
+      if (model.beats_taken[2] != 0 || model.beats_taken[3] != 0 || wait_a < 60 || wait_b < 60)
+        break;
+      difference = held_of(3) + wait_a - held_of(2) - wait_b;
+      release_pair(3, 2, winner);
+      if (difference != 0) begin
+        decided++;
+        if (difference < 8 && difference > -8)
+          close++;
+        if ((difference < 0) != (winner == 3))
+          fail($sformatf("cycle %0d: first credit to plane %0d, slack of plane 3 minus plane 2 was %0d", cycle,
+                         winner, difference));
+      end
+    end
+    $display("arbiter: %0d releases decided by slack, %0d of them by less than 8", decided, close);
+    require(close >= 8, "too few releases with a close slack");
+
+    // Both planes are released, then credited up to the end of their frame.
+    // The releases are taken while no credit can start a frame.
+    void'(write_reg(0, A_PL_OWNER + 4 * 2, 32'h0));
+    void'(write_reg(0, A_PL_OWNER + 4 * 3, 32'h0));
+    ring_wait();
+    fetch[2].hold_off = 0;
+    fetch[3].hold_off = 0;
+  endtask
+
+  // ==========================================================================
   // arbiter: a plane on screen while the others start in blanking
   // ==========================================================================
 
@@ -1423,13 +1738,26 @@ module dcx_tb;
     int heads [];
     int slots [];
     int count;
-    u_watchdog.set_limit(60000);
+    u_watchdog.set_limit(90000);
     standard_heads(4'hF, SLOTS);
-    for (int p = 0; p < PLANES; p++)
-      setup_plane(p, WIDTH, LINES, 512);
     heads_on(4'hF);
     for (int h = 0; h < HEADS; h++)
       wait_raster(h);
+    countdown_trials();
+    for (int p = 2; p < 4; p++)
+      wait_state(p, PLANE_IDLE);
+    for (int h = 2; h < HEADS; h++)
+      wait_slot_free(h, 0);
+    check_heads(4'hC, 1);
+
+    // Full-screen slots again, each written clear of its head's boundary
+    for (int h = 2; h < HEADS; h++) begin
+      wait_phase(h, 1 + h, 3);
+      setup_slot(h, 0, 0, 0, WIDTH, LINES, ALPHA[0]);
+    end
+    ring_wait();
+    for (int p = 0; p < PLANES; p++)
+      setup_plane(p, WIDTH, LINES, 512);
     assign_group('{0}, '{0}, '{0});
     wait_frames(0, 2);
 
@@ -1618,6 +1946,10 @@ module dcx_tb;
     ring_rst_n   = 0;
     checks_on    = 0;
     relaxed      = 0;
+    clk_hold     = 0;
+    clock_phase  = 0;
+    scan_en      = 0;
+    test_mode    = 0;
     reset_first  = 0;
     reset_second = 0;
     reset_third  = 0;
@@ -1643,8 +1975,13 @@ module dcx_tb;
     u_credits.connect(model);
     u_ring.connect(model);
 
+    // clk_hold stops the core clock low and keeps its edges on their grid
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      forever begin
+        #(period_ns / 2.0);
+        clock_phase = ~clock_phase;
+        clk         = clock_phase && !clk_hold;
+      end
       begin
         #1.3;
         forever #2.5 ring_clk = ~ring_clk;
