@@ -165,16 +165,18 @@ module dcx_arbiter
   // the last grant, so equal slack goes to the next plane in turn. In every
   // compare the side with the lower plane numbers wins a tie.
   localparam int KEY_W   = SUM_W + 1;
-  localparam int ENTRY_W = KEY_W + 4;
+  localparam int ENTRY_W = KEY_W + 5;
   localparam int GROUPS  = PLANES / 4;
 
-  // An entry is {ready, key, plane}.
+  // An entry is {ready, key, plane}. The plane is one-hot within its group
+  // and zero when the entry is not ready, so stage 4 can use it as the grant.
   function automatic logic first_wins(logic [ENTRY_W-1:0] first, logic [ENTRY_W-1:0] second);
-    return first[ENTRY_W-1] & (~second[ENTRY_W-1] | (first[ENTRY_W-2:3] <= second[ENTRY_W-2:3]));
+    return first[ENTRY_W-1] & (~second[ENTRY_W-1] | (first[ENTRY_W-2:4] <= second[ENTRY_W-2:4]));
   endfunction
 
   logic [PLANES-1:0]  after;
   logic [PLANES-1:0]  winner_q;
+  logic [PLANES-1:0]  ready;
   logic [ENTRY_W-1:0] entry [PLANES];
   logic [ENTRY_W-1:0] best [GROUPS];
   logic [ENTRY_W-1:0] runner [GROUPS];
@@ -185,7 +187,8 @@ module dcx_arbiter
   // does not hold that grant yet.
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
-      entry[p] = {eligible_q[p] & ~winner_q[p], slack_q[p], ~after[p], 3'(p)};
+      ready[p] = eligible_q[p] & ~winner_q[p];
+      entry[p] = {ready[p], slack_q[p], ~after[p], {3'd0, ready[p]} << (p % 4)};
     end
   end
 
@@ -223,8 +226,8 @@ module dcx_arbiter
     end
 
     always_ff @(posedge arbiter_clk) begin
-      best_q[g]   <= {rst_n & best[g][ENTRY_W-1], best[g][ENTRY_W-2:0]};
-      runner_q[g] <= {rst_n & runner[g][ENTRY_W-1], runner[g][ENTRY_W-2:0]};
+      best_q[g]   <= {rst_n & best[g][ENTRY_W-1], best[g][ENTRY_W-2:4], {4{rst_n}} & best[g][3:0]};
+      runner_q[g] <= {rst_n & runner[g][ENTRY_W-1], runner[g][ENTRY_W-2:4], {4{rst_n}} & runner[g][3:0]};
     end
   end
 
@@ -233,9 +236,12 @@ module dcx_arbiter
   // --------------------------------------------------------------------------
 
   // The plane granted in the previous cycle is stale as well. Where it is the
-  // best of its group, the runner-up stands in for it.
-  logic [ENTRY_W-1:0] contender [GROUPS];
-  logic [ENTRY_W-1:0] chosen;
+  // best of its group, the runner-up stands in for it. Only one group can be
+  // hit, so the three possible last compares run in parallel with the hit
+  // test and the hit picks the result.
+  logic [GROUPS-1:0] stale;
+  logic [3:0]        contender [GROUPS];
+  logic              low_wins;
 
   // A move can stop a plane between its compare and its grant, so the stop at
   // a frame start is applied again here. Otherwise the owner could release
@@ -246,15 +252,23 @@ module dcx_arbiter
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      contender[g] = winner_q[best_q[g][2:0]] ? runner_q[g] : best_q[g];
+      stale[g]     = |(winner_q[4*g +: 4] & best_q[g][3:0]);
+      contender[g] = stale[g] ? runner_q[g][3:0] : best_q[g][3:0];
     end
-    chosen = first_wins(contender[0], contender[1]) ? contender[0] : contender[1];
-    grant  = '0;
-    grant[chosen[2:0]] = chosen[ENTRY_W-1] & ~stopped[chosen[2:0]];
+
+    case (stale)
+      2'b01:   low_wins = first_wins(runner_q[0], best_q[1]);
+      2'b10:   low_wins = first_wins(best_q[0], runner_q[1]);
+      default: low_wins = first_wins(best_q[0], best_q[1]);
+    endcase
+
+    grant = {low_wins ? 4'd0 : contender[1], low_wins ? contender[0] : 4'd0} & ~stopped;
   end
 
   logic start_q;
 
+  // The round-robin point follows the grant one cycle late. It only orders
+  // equal slack, and the plane just granted is masked for two cycles anyway.
   always_ff @(posedge arbiter_clk) begin
     if (!rst_n) begin
       winner_q <= '0;
@@ -263,9 +277,9 @@ module dcx_arbiter
     end else begin
       winner_q <= grant;
       start_q  <= |(grant & frame_start);
-      if (|grant) begin
+      if (|winner_q) begin
         for (int x = 0; x < PLANES; x++) begin
-          after[x] <= |(grant & ((PLANES'(1) << x) - PLANES'(1)));
+          after[x] <= |(winner_q & ((PLANES'(1) << x) - PLANES'(1)));
         end
       end
     end
@@ -343,12 +357,11 @@ module dcx_arbiter
   // every credited beat has been delivered.
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
-      quiet[p] = frame_start[p] & ~eligible_q[p] & (outstanding[p] == 11'd0);
-      for (int g = 0; g < GROUPS; g++) begin
-        if ((best_q[g][ENTRY_W-1] && best_q[g][2:0] == 3'(p)) || (runner_q[g][ENTRY_W-1] && runner_q[g][2:0] == 3'(p))) begin
-          quiet[p] = 1'b0;
-        end
-      end
+      quiet[p] = frame_start[p]
+               & ~eligible_q[p]
+               & (outstanding[p] == 11'd0)
+               & ~best_q[p / 4][p % 4]
+               & ~runner_q[p / 4][p % 4];
     end
   end
 

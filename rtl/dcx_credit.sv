@@ -65,11 +65,17 @@ module dcx_credit (
   // Outstanding beats
   // --------------------------------------------------------------------------
 
+  logic [10:0] kept;
+
+  // The grant comes late from the last compare, so it only selects between
+  // two sums formed beforehand.
+  assign kept = outstanding - {10'd0, delivered};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + (grant ? {7'd0, burst} : 11'd0) - {10'd0, delivered};
+      outstanding <= grant ? kept + {7'd0, burst} : kept;
     end
   end
 
