@@ -33,29 +33,65 @@ module dcx_ingress (
 );
 
   // --------------------------------------------------------------------------
+  // Link register
+  // --------------------------------------------------------------------------
+
+  // Beats are registered at the pins and filtered and written one cycle
+  // later, so the plane inputs reach nothing but these flops.
+  logic        link_valid;
+  logic        link_sof;
+  logic [63:0] link_data;
+  logic        link_clk;
+
+  dcx_clock_gate u_link_gate (
+    .clk     (clk),
+    .en      (pl_valid & pl_ready),
+    .rst     (~rst_n),
+    .test_en (test_en),
+    .gclk    (link_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    link_valid <= pl_valid & pl_ready;
+  end
+
+  always_ff @(posedge link_clk) begin
+    link_sof  <= pl_sof;
+    link_data <= pl_data;
+  end
+
+  // --------------------------------------------------------------------------
   // Drop filter
   // --------------------------------------------------------------------------
 
+  // The owner and drain state is delayed along with the beat, so each beat
+  // is judged by the state of the cycle in which the pins took it.
   logic accept_q;
   logic drain_q;
+  logic link_accept;
+  logic link_drain;
   logic wait_sof;
   logic drop;
   logic write;
   logic drop_beat;
 
-  assign drop      = drain_q | ~accept_q | (wait_sof & ~pl_sof);
-  assign write     = pl_valid & pl_ready & ~drop;
-  assign drop_beat = pl_valid & pl_ready & drop;
+  assign drop      = link_drain | ~link_accept | (wait_sof & ~link_sof);
+  assign write     = link_valid & ~drop;
+  assign drop_beat = link_valid & drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accept_q <= 1'b0;
-      drain_q  <= 1'b1;
-      wait_sof <= 1'b1;
+      accept_q    <= 1'b0;
+      drain_q     <= 1'b1;
+      link_accept <= 1'b0;
+      link_drain  <= 1'b1;
+      wait_sof    <= 1'b1;
     end else begin
-      accept_q <= accept;
-      drain_q  <= drain;
-      if (!accept_q) begin
+      accept_q    <= accept;
+      drain_q     <= drain;
+      link_accept <= accept_q;
+      link_drain  <= drain_q;
+      if (!link_accept) begin
         wait_sof <= 1'b1;
       end else if (write) begin
         wait_sof <= 1'b0;
@@ -69,9 +105,10 @@ module dcx_ingress (
 
   logic [6:0] count;
 
-  // Two beats can still land after the flop is computed, so stop at 62.
+  // Three beats can still land after the flop is computed, one of them from
+  // the link register, so stop at 61.
   always_ff @(posedge clk) begin
-    pl_ready <= rst_n_early & ~bist_busy & (count <= 7'd62);
+    pl_ready <= rst_n_early & ~bist_busy & (count <= 7'd61);
   end
 
   // --------------------------------------------------------------------------
@@ -83,7 +120,7 @@ module dcx_ingress (
 
   dcx_clock_gate u_buffer_gate (
     .clk     (clk),
-    .en      (accept_q | ~empty | bist_busy),
+    .en      (link_accept | ~empty | bist_busy),
     .rst     (~rst_n),
     .test_en (test_en),
     .gclk    (buffer_clk)
@@ -113,8 +150,8 @@ module dcx_ingress (
   logic       advance;
   logic       read;
 
-  // write comes late from the pins and read late from the slices, so both
-  // only select between precomputed counts.
+  // read comes late from the slices, so it only selects between
+  // precomputed counts.
   logic [6:0] count_up;
   logic [6:0] count_down;
 
@@ -160,7 +197,7 @@ module dcx_ingress (
     .clk        (buffer_clk),
     .wen        (write),
     .waddr      (write_addr),
-    .wdata      (pl_data),
+    .wdata      (link_data),
     .ren        (read),
     .raddr      (read_addr),
     .rdata      (rdata),
