@@ -1729,6 +1729,66 @@ module dcx_tb;
     fetch[3].hold_off = 0;
   endtask
 
+  // Releases plane p until it has been credited this many pixels in all
+  task automatic credit_until(int p, longint pixels);
+    int guard;
+    guard = 0;
+    fetch[p].hold_off = 0;
+    while (model.plane[p].credited < pixels && guard < 4000) begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      guard++;
+    end
+    fetch[p].hold_off = 1;
+    require(guard < 4000, $sformatf("plane %0d not credited %0d pixels", p, pixels));
+    pause(12);
+  endtask
+
+  // Plane 4 on head 1 lies in the blanking after the boundary and plane 5 in
+  // lines 0 and 1. Both go live at one boundary with nothing credited, so
+  // just after it their slacks are their waits, and plane 4, whose first
+  // pixel comes first, must win.
+  task automatic blanking_start_release();
+    localparam int C_LINE  = 11;
+    localparam int C_LINES = 2;
+    localparam int D_LINES = 2;
+    int wait_c;
+    int wait_d;
+    int winner;
+
+    fetch[4].hold_off = 1;
+    fetch[5].hold_off = 1;
+    setup_plane(4, H_TOTAL, C_LINES, 16);
+    setup_plane(5, WIDTH, D_LINES, 16);
+    wait_phase(1, 2, 8);
+    setup_slot(1, 0, 0, C_LINE, H_TOTAL, C_LINES, ALPHA[0]);
+    setup_slot(1, 1, 0, 0, WIDTH, D_LINES, ALPHA[1]);
+    void'(write_reg(0, A_PL_OWNER + 4 * 4, owner(1, 0)));
+    void'(write_reg(0, A_PL_OWNER + 4 * 5, owner(1, 1)));
+    ring_wait();
+    wait_frames(1, 1);
+    pause(30);
+
+    wait_c = countdown(1, 0, C_LINE) - OUTPUT_LATENCY;
+    wait_d = countdown(1, 0, 0) - OUTPUT_LATENCY;
+    require(wait_c > 60 && wait_c + 60 < wait_d, "planes 4 and 5 released too late after the boundary");
+    release_pair(4, 5, winner);
+    if (winner != 4)
+      fail($sformatf("cycle %0d: first credit to plane 5 of slack %0d, plane 4 of slack %0d starts in the blanking",
+                     cycle, wait_d, wait_c));
+
+    // One frame each, then both are released
+    fork
+      credit_until(4, H_TOTAL * C_LINES);
+      credit_until(5, WIDTH * D_LINES);
+    join
+    void'(write_reg(0, A_PL_OWNER + 4 * 4, 32'h0));
+    void'(write_reg(0, A_PL_OWNER + 4 * 5, 32'h0));
+    ring_wait();
+    fetch[4].hold_off = 0;
+    fetch[5].hold_off = 0;
+  endtask
+
   // ==========================================================================
   // arbiter: a plane on screen while the others start in blanking
   // ==========================================================================
@@ -1744,16 +1804,19 @@ module dcx_tb;
     for (int h = 0; h < HEADS; h++)
       wait_raster(h);
     countdown_trials();
-    for (int p = 2; p < 4; p++)
+    blanking_start_release();
+    for (int p = 2; p < 6; p++)
       wait_state(p, PLANE_IDLE);
-    for (int h = 2; h < HEADS; h++)
-      wait_slot_free(h, 0);
-    check_heads(4'hC, 1);
+    for (int h = 1; h < HEADS; h++)
+      for (int s = 0; s < 2; s++)
+        wait_slot_free(h, s);
+    check_heads(4'hE, 1);
 
     // Full-screen slots again, each written clear of its head's boundary
-    for (int h = 2; h < HEADS; h++) begin
-      wait_phase(h, 1 + h, 3);
-      setup_slot(h, 0, 0, 0, WIDTH, LINES, ALPHA[0]);
+    for (int h = 1; h < HEADS; h++) begin
+      wait_phase(h, 1 + h, 2 * 3);
+      for (int s = 0; s < 2; s++)
+        setup_slot(h, s, 0, 0, WIDTH, LINES, ALPHA[s]);
     end
     ring_wait();
     for (int p = 0; p < PLANES; p++)
