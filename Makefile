@@ -39,7 +39,7 @@ TOOLS := "yosys=$(shell yosys -V)" "openroad=$(shell openroad -version 2>/dev/nu
 
 .PHONY: all synth floorplan gplace place cts grt route eco final views congestion picture ci-flow ci-check \
         head-views signoff model ci ci-function-head ci-function-top ci-early-head ci-early-top \
-        ci-synth-top ci-reset-x FORCE
+        ci-synth-top ci-reset-x libs FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -296,8 +296,13 @@ model:
 # of four cores each, and the layout parts on THREADS.
 CI_CORES ?= 4
 
+# The kit libraries are unpacked first, since both levels' synthesis would
+# otherwise write them at once. -k lets every part report.
 ci:
-	$(MAKE) -j 5 ci-function-head ci-function-top ci-early-head ci-early-top ci-reset-x
+	$(MAKE) libs
+	$(MAKE) -k -j 5 ci-function-head ci-function-top ci-early-head ci-early-top ci-reset-x
+
+libs: $(SYNTH_LIBS)
 
 ci-function-head:
 	signoff run signoff/dcx_head.toml --only lock,design,bench,mutants \
