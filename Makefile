@@ -75,9 +75,13 @@ PNR_COMMON  := flow/pnr.tcl $(FLOW_COMMON)
 HEAD_VIEWS  := $(addprefix build/dcx_head/views/,dcx_head.lef dcx_head_WC.lib dcx_head_TC.lib \
                  dcx_head_BC.lib)
 
-# The top's floorplan first brings the head's views up to date
+# The top's floorplan first brings the head's views up to date. Placement is
+# stamped on the head's abstract, and the stages from the tree on on its
+# timing models too, so that a late timing change of the head leaves the
+# top's placement.
 ifeq ($(LEVEL),amalfi_dcx)
-FLOW_COMMON += $(HEAD_VIEWS)
+FLOW_COMMON += build/dcx_head/views/dcx_head.lef
+PNR_COMMON  += $(HEAD_VIEWS)
 LEVEL_DEPENDS := head-views
 head-views:
 	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc views

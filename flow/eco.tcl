@@ -46,14 +46,15 @@ if {![eco_needed]} {
 
 set before [cell_snapshot]
 
+# Level edits by hand come ahead of the repairs, which then time them
 global_route -start_incremental
+if {[llength [info procs eco_edits]]} {
+  eco_edits
+}
 repair_design
 # Buffer removal crashed here on a routed head (in stitchTrees), so it is skipped.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
-if {[llength [info procs eco_edits]]} {
-  eco_edits
-}
 
 # Only new and resized cells move in legalization. The others are locked
 # around it, since the router would otherwise reroute their neighbours too.
@@ -78,18 +79,21 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires and are routed again
+# Nets whose pins changed or moved are routed again. The database drops the
+# wires of nets whose connections changed, and those of moved cells go here.
 set rerouted {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
       dict set rerouted [$net getName] $net
     }
   }
 }
 dict for {name net} $rerouted {
-  odb::dbWire_destroy [$net getWire]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 puts "eco: [llength $changed] new or resized cells, [dict size $rerouted] nets rerouted"
 

@@ -4,3 +4,32 @@
 
 set eco_setup_margin 5
 set eco_hold_margin  6
+
+# ----------------------------------------------------------------------------
+# Bank clock pins
+# ----------------------------------------------------------------------------
+
+# Each bank's clock pin is its gate's only load, which the tree builder skips,
+# and the ICGx1 drove it at 385 to 452 ps of slew against the 320 ps limit. A
+# BUFx12 beside the pin drives it. The resizer's insert_buffer needs the
+# names given, or it crashes naming them.
+proc eco_edits {} {
+  set index 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    set driver [driver_inst [$pin getNet]]
+    if {![string match ICG* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$pin getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$pin getNet] getName]] \
+      -load_pins [get_pins [$inst getName]/clk] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name bank_clock_buffer_$index -net_name bank_clock_$index
+    incr index
+  }
+  puts "eco: $index bank clock pins buffered"
+}
