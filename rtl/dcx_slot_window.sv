@@ -55,14 +55,24 @@ module dcx_slot_window
     .gclk    (apply_clk)
   );
 
-  // lines_ahead counts the lines from the boundary to the plane's first line
+  // lines_ahead counts the lines from the boundary to the plane's first line.
+  // A plane that starts in the blanking below the boundary is reached in the
+  // same frame, any other in the next.
+  logic             starts_below;
+  logic [COORD_W:0] lines_same_frame;
+  logic [COORD_W:0] lines_next_frame;
+
+  assign starts_below     = (slot_pos[23:12] >= v_timing[11:0]);
+  assign lines_same_frame = {1'b0, slot_pos[23:12]} - {1'b0, v_timing[11:0]};
+  assign lines_next_frame = {1'b0, v_timing[23:12]} - {1'b0, v_timing[11:0]} + {1'b0, slot_pos[23:12]};
+
   always_ff @(posedge apply_clk) begin
     x_first     <= slot_pos[11:0];
     y_first     <= slot_pos[23:12];
     x_last      <= {1'b0, slot_pos[11:0]} + {1'b0, slot_size[11:0]} - 13'd1;
     y_last      <= {1'b0, slot_pos[23:12]} + {1'b0, slot_size[23:12]} - 13'd1;
     empty       <= (slot_size[11:0] == 12'd0) | (slot_size[23:12] == 12'd0);
-    lines_ahead <= {1'b0, v_timing[23:12]} - {1'b0, v_timing[11:0]} + {1'b0, slot_pos[23:12]};
+    lines_ahead <= starts_below ? lines_same_frame : lines_next_frame;
   end
 
   // ==========================================================================
