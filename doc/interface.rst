@@ -47,7 +47,9 @@ the first rising edge of the clock after the pin changes as edge 1, the
 function's flip-flops take their reset values from edge 4 after the pin falls,
 and run again from edge 4 after the pin rises. In scan shift (``test_mode`` =
 1) the synchronizers are bypassed, so a reset pin acts at the next edge and a
-ready output follows it there.
+ready output follows it there. Every clock gate is open in test mode, so a head that is
+off can drive its pixel outputs there. The pixel outputs are defined in
+functional mode only.
 
 A ready output is taken from the second stage of the synchronizer. It is low
 from edge 3 after the pin falls, one edge before the logic behind it is reset,
@@ -123,8 +125,8 @@ The fetch engine must keep to these rules:
 * it drops ``fe_ready[p]`` when it cannot take more credits for plane p, and
   then still accepts up to 4 credits for p.
 
-The top gives at most 2 credits for plane p after ``fe_ready[p]`` falls, the
-last of them within 3 cycles of the fall. Software keeps a plane's
+The top gives at most 2 credits for plane p after the first ``clk`` edge that
+samples ``fe_ready[p]`` low, the last of them at the third edge after it. Software keeps a plane's
 ``PL_SIZE`` equal to the ``SLOT_SIZE`` of its owner slot, and the outcome is
 undefined otherwise.
 
@@ -222,7 +224,10 @@ and ``y0 <= y < y0 + h``, from ``SLOT_POS`` and ``SLOT_SIZE``). It then
 supplies its next pixel, with 2-bit alpha ``A`` and colours ``c``, and with the
 plane alpha ``PA`` from ``SLOT_ALPHA``. Pixels are taken at every raster
 position inside the rectangle, blanking included, so a plane that extends past
-the active area still uses exactly ``w * h`` pixels a frame.
+the active area still uses exactly ``w * h`` pixels a frame. A rectangle must lie
+wholly above the frame boundary line (``y0 + h <= v_active``) or wholly below
+it (``y0 >= v_active``). The pixel order of one that crosses it is not
+defined.
 
 .. code-block:: text
 
