@@ -186,7 +186,7 @@ report_clocks 4_1_cts_tree
 # reads hold inside a block 4 to 6 ps worse than the block alone.
 set hold_margin 6.0
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # The resizer leaves hold misses into the scan lockup latches, whose setup
 # reads zero slack from time borrowing. Their inputs get buffers by hand, about

@@ -16,13 +16,56 @@ foreach corner {WC BC} {
 
 source flow/$level/eco.tcl
 
+# Ports that switch and meet logic with no buffer or inverter between: an
+# input whose net reaches another cell, or an output whose driver is another
+# cell and also drives other pins. Scan stitching after placement ties chain ends
+# straight to the scan outputs, and the reset inputs reach their first
+# synchronizer stages directly. Inputs held by case analysis are left.
+proc is_buffer {iterm} {
+  return [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+}
+
+proc unbuffered_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set logic 0
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+        if {![is_buffer $iterm]} {
+          incr logic
+        }
+      }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports [$bterm getName]]]]
+      if {$logic > 0 && $value eq "X"} {
+        lappend ports $bterm
+      }
+    } elseif {$loads > 0 && $driver ne "" && ![is_buffer $driver]} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
 proc eco_needed {} {
   global eco_hold_margin
   set setup [worst_setup_slack]
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slews [sta::max_slew_violation_count]
-  puts [format "eco: setup %.1f ps hold %.1f ps slew violations %d" $setup $hold $slews]
-  return [expr {$setup < 0 || $hold < $eco_hold_margin || $slews > 0}]
+  set ports [llength [unbuffered_ports]]
+  puts [format "eco: setup %.1f ps hold %.1f ps slew violations %d unbuffered ports %d" \
+    $setup $hold $slews $ports]
+  return [expr {$setup < 0 || $hold < $eco_hold_margin || $slews > 0 || $ports > 0}]
 }
 
 proc cell_snapshot {} {
@@ -46,8 +89,18 @@ if {![eco_needed]} {
 
 set before [cell_snapshot]
 
-# Level edits by hand come ahead of the repairs, which then time them
+# Port buffers and level edits by hand come ahead of the repairs, which then
+# time them. The resizer's insert_buffer needs the names given, or it crashes
+# naming them.
 global_route -start_incremental
+set index 0
+foreach bterm [unbuffered_ports] {
+  set net [$bterm getNet]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -buffer_name port_buffer_$index -net_name port_net_$index
+  incr index
+}
+puts "eco: $index ports buffered"
 if {[llength [info procs eco_edits]]} {
   eco_edits
 }

@@ -12,6 +12,11 @@ set cts_options {
   -apply_ndr none
 }
 
+# Hold buffers allowed, as a share of the instances. The eight register
+# files need 50 ps of hold on every data, mask, address and enable input at
+# every corner, and the first tree used up 20% (5,073 buffers, RSZ-0060).
+set hold_buffer_percent 35
+
 # ----------------------------------------------------------------------------
 # Head clock pins
 # ----------------------------------------------------------------------------

@@ -13,3 +13,6 @@ set cts_options {
   -sink_clustering_enable
   -apply_ndr none
 }
+
+# Hold buffers allowed, as a share of the instances
+set hold_buffer_percent 20

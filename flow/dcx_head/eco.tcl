@@ -11,8 +11,7 @@ set eco_hold_margin  6
 
 # Each bank's clock pin is its gate's only load, which the tree builder skips,
 # and the ICGx1 drove it at 385 to 452 ps of slew against the 320 ps limit. A
-# BUFx12 beside the pin drives it. The resizer's insert_buffer needs the
-# names given, or it crashes naming them.
+# BUFx12 beside the pin drives it.
 proc eco_edits {} {
   set index 0
   foreach inst [[ord::get_db_block] getInsts] {
