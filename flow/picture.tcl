@@ -7,7 +7,16 @@ source flow/common.tcl
 set stage $::env(PICTURE_STAGE)
 load_design $stage
 
-set def $build_dir/$stage.def
+# Filler and tap cells would cover a routed level's picture, so they stay out
+# of the picture's own DEF.
+if {$stage eq "final"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(FILLER|TAPCELL)} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+set def $build_dir/$stage.picture.def
 write_def $def
 
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
