@@ -18,9 +18,12 @@ source flow/$level/eco.tcl
 
 # Ports that switch and meet logic with no buffer or inverter between: an
 # input whose net reaches another cell, or an output whose driver is another
-# cell and also drives other pins. Scan stitching after placement ties chain ends
-# straight to the scan outputs, and the reset inputs reach their first
-# synchronizer stages directly. Inputs held by case analysis are left.
+# cell and also drives other pins, or is a hardened block. Scan stitching
+# after placement ties chain ends straight to the scan outputs, and the
+# reset inputs reach their first synchronizer stages directly. At the top a
+# head's scan output drove the long wire to its port unbuffered (1.6 ns of
+# slew), since the head's model sets no limit. Inputs held by case analysis
+# are left.
 proc is_buffer {iterm} {
   return [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
 }
@@ -50,7 +53,8 @@ proc unbuffered_ports {} {
       if {$logic > 0 && $value eq "X"} {
         lappend ports $bterm
       }
-    } elseif {$loads > 0 && $driver ne "" && ![is_buffer $driver]} {
+    } elseif {$driver ne "" && ![is_buffer $driver] &&
+              ($loads > 0 || [[[$driver getInst] getMaster] isBlock])} {
       lappend ports $bterm
     }
   }
