@@ -84,6 +84,13 @@ arbiter counts lines and frames from ``PL_SIZE`` and each head from
 ``SLOT_SIZE``. ``pl<p>_eol`` is a port of the display pipe's link and is not
 read.
 
+Each plane link is registered at the pins (valid, data and ``sof``) before the
+drop filter and the buffer's write port. The 450 ps input budget then leaves a
+whole cycle to the filter and write address, and the register file's write
+pins, which need about 50 ps of hold, are fed from a flip-flop and not from a
+port with no minimum delay. ``pl<p>_ready`` falls when 61 beats are held,
+because three beats can be on their way when it is computed.
+
 2.2 Arbiter loop
 ----------------
 
@@ -129,6 +136,11 @@ three times in a row (R23). One plane therefore gets at most one credit in three
 cycles, 16 / 3 = 5.3 pixels a cycle against the 2 of its link. The arbiter
 gives up to 16 pixels a cycle in all, against the 7.0 that full load takes
 (8 x 1,920 / 2,200).
+
+The round-robin point that orders planes of equal slack follows the grant one
+cycle late, from the registered grant. It only breaks ties, and a plane just
+granted is masked for two cycles anyway, so the late update keeps the order
+fair and takes the pointer logic out of stage 4.
 
 A move or a release stops a plane once the last burst of its frame is
 credited. The stop is applied in stage 2 and again at the grant in stage 4,
@@ -688,12 +700,12 @@ the slot may hold, as shown below.
    arbiter loop at its limit                                             -7
    wait for a grant behind the seven other planes                        -7
    burst of 8 beats on the link                                          -8
-   ingress buffer, plane bus, slice and head input registers             -6
-   fetch latency tolerated, credit to the first beat                     1,972
+   pin, ingress buffer, plane bus, slice and head input registers        -7
+   fetch latency tolerated, credit to the first beat                     1,971
    ====================================================================  ==========
 
 The interface specification supports a fetch latency of up to 512 cycles at
-full load (section 4.5), which leaves 1,972 - 512 = 1,460 cycles of margin.
+full load (section 4.5), which leaves 1,971 - 512 = 1,459 cycles of margin.
 The fetch engine's bound of 1,024 cycles for every beat of a credit, counted
 over cycles with ``pl<p>_ready`` high (section 4.2), is a bound for
 correctness, used by the drain window below. A fetch engine at that bound does
