@@ -88,8 +88,8 @@ Each plane link is registered at the pins (valid, data and ``sof``) before the
 drop filter and the buffer's write port. The 450 ps input budget then leaves a
 whole cycle to the filter and write address, and the register file's write
 pins, which need about 50 ps of hold, are fed from a flip-flop and not from a
-port with no minimum delay. ``pl<p>_ready`` falls when 61 beats are held,
-because three beats can be on their way when it is computed.
+port with no minimum delay. ``pl<p>_ready`` falls when more than 61 beats are
+held, because three beats can be on their way when it is computed.
 
 2.2 Arbiter loop
 ----------------
