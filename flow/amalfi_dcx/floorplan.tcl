@@ -48,11 +48,16 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 
 # Head 0 to 3 from west to east, each under its own pin group. The exact
-# place keeps the channels at 10 um.
+# place keeps the channels at 10 um, rounded to the 48 nm pitch of the M4 and
+# M5 tracks. Off that grid the heads' pins are off the top's tracks, and the
+# router found no access point on four head clock pins (DRT-0073).
+set track_pitch 0.048
 set head_x {}
 foreach head $heads {
   set x [expr {$head_channel + [llength $head_x] * ($head_width + $head_channel)}]
-  place_macro -macro_name [$head getName] -location [list $x $head_channel] \
+  set x [expr {round($x / $track_pitch) * $track_pitch}]
+  set y [expr {round($head_channel / $track_pitch) * $track_pitch}]
+  place_macro -macro_name [$head getName] -location [list $x $y] \
     -orientation R0 -exact
   $head setPlacementStatus FIRM
   lappend head_x $x
