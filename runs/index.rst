@@ -20,7 +20,8 @@ global-route overflow and DRC the router's violation count.
    02b   dcx_head    placement           +80.8     0         -10.8     0         n/a    2,860.3      02_placement.rst
    02c   amalfi_dcx  placement           +15.1     0         -27.2     0         n/a    2,920.7      02_placement.rst
    02d   amalfi_dcx  trial global route  -68.9     -1,026    n/a       0         n/a    2,920.7      02_placement.rst
-   03a   dcx_head    clock tree          +36.2     0         +4.6      n/a       n/a    3,275.2      03_head_route_signoff.rst
-   03b   dcx_head    detailed route      +26.8     0         -4.1      0         0      3,284.5      03_head_route_signoff.rst
-   03c   dcx_head    ECO, GDS, sign-off  +26.4     0         +1.4      0         0      3,298.3      03_head_route_signoff.rst
+   03a   dcx_head    clock tree          +36.2     0         +4.6      n/a       n/a    3,275.2      03_clock_tree_and_route.rst
+   03b   dcx_head    detailed route      +26.8     0         -4.1      0         0      3,284.5      03_clock_tree_and_route.rst
+   03c   dcx_head    ECO and GDS         +26.4     0         +1.4      0         0      3,298.3      03_clock_tree_and_route.rst
+   04    dcx_head    whole sign-off      pass      0         +2.9      0         0      3,298.3      04_head_signoff.rst
    ====  ==========  ==================  ========  ========  ========  ========  =====  ===========  =======================

@@ -1,42 +1,19 @@
 .. ============================================================================
-.. 03_head_route_signoff.rst : head to GDS and its first whole sign-off
+.. 04_head_signoff.rst : first whole sign-off of the head
 .. ============================================================================
 
-=================================================
-Run 03: head routed to GDS, first whole sign-off
-=================================================
+=====================================
+Run 04: first whole sign-off of head
+=====================================
 
-The head was taken from its placed database through clock tree, global route,
-detailed route, a scripted ECO for hold, fill and GDS (``make LEVEL=dcx_head
-final``, eight threads), and then ``signoff run signoff/dcx_head.toml``
-whole, with the top's bench run through the head instances. The RTL of this
-run is the one before the fix of ``fl_wait`` for planes that start below the
-frame boundary (commit 1e55135), so the bench's arbiter run fails on it.
+The head's final database of run 03 (clock tree, routing, ECO and GDS) was
+signed off whole with ``signoff run signoff/dcx_head.toml``, with the top's
+bench run through the head instances. The RTL of that database is the one
+before the fix of ``fl_wait`` for planes that start below the frame boundary
+(commit 1e55135), so the bench's arbiter run fails on it.
 
-1. Stages
-=========
-
-The flow's stage summaries are listed below (slow corner for setup, fast for
-hold).
-
-.. table:: Head stages
-
-   ================  ========  ========  ==========  ===========  ========
-   Stage             WNS ps    Hold ps   Cells       Area um2     Util
-   ================  ========  ========  ==========  ===========  ========
-   clock tree        +36.2     +4.6      22,208      3,275.2      53.6%
-   global route      +21.5     +3.6      22,336      3,284.5      53.7%
-   detailed route    +26.8     -4.1      22,336      3,284.5      53.7%
-   ECO (hold)        +26.4     +1.4      22,516      3,298.3      53.8%
-   ================  ========  ========  ==========  ===========  ========
-
-Global routing had no overflow, with M3 the busiest layer at 30% of its
-resource. Detailed routing ended with 0 violations. The clock tree of ``clk``
-has 489 ps of insertion at the slow corner with a spread of 70 ps over 3,402
-registers, and ``ring_clk`` 157 ps over 259 registers.
-
-2. Sign-off
-===========
+1. Verdict
+==========
 
 The verdict was ``SIGNOFF FAIL dcx_head: 21 passed; failed: bench, coverage,
 gatesim, crossings, clocks, electrical, record``. Slack, parasitics, corners,
@@ -60,7 +37,7 @@ structure, size, sdc, constrained and exceptions passed.
 The power and IR figures rest on the typical-only SRAM views and the
 requirement's 4 mW a bank, so they are estimates.
 
-3. Misses and their fixes
+2. Misses and their fixes
 =========================
 
 * ``bench``, ``gatesim`` and ``coverage``: the arbiter run fails (plane 4
@@ -79,5 +56,8 @@ requirement's 4 mW a bank, so they are estimates.
 * ``record``: ``runs/signoff.csv`` has no row yet. It is written with
   ``--record`` from a run on the final design.
 
-Not run: the top's sign-off, flat timing across the levels, scan shift and
-BIST simulations of the final netlists, idle and partial-load power.
+The project's scan shift and BIST simulations (``checks/scan_shift.sh``,
+``checks/bist_netlist.sh``) passed on this final head netlist under the top's
+placed netlist: every chain shifted its traced length, and all 24 macros
+passed BIST. Not run: the top's sign-off, flat timing across the levels, idle
+and partial-load power.
