@@ -79,12 +79,18 @@ HEAD_VIEWS  := $(addprefix build/dcx_head/views/,dcx_head.lef dcx_head_WC.lib dc
 # stamped on the head's abstract, and the stages from the tree on on its
 # timing models too, so that a late timing change of the head leaves the
 # top's placement.
+# The head keeps its own thread counts whatever the top's are, since they
+# are part of its stamps.
+HEAD_THREADS     ?= 4
+HEAD_PNR_THREADS ?= 8
+
 ifeq ($(LEVEL),amalfi_dcx)
 FLOW_COMMON += build/dcx_head/views/dcx_head.lef
 PNR_COMMON  += $(HEAD_VIEWS)
 LEVEL_DEPENDS := head-views
 head-views:
-	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc views
+	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc THREADS=$(HEAD_THREADS) \
+	  PNR_THREADS=$(HEAD_PNR_THREADS) views
 endif
 
 $(STAMPS) $(LOGS):
@@ -276,8 +282,10 @@ SIGNOFF_CORES ?= 8
 # Each sign-off run adds its figures to runs/signoff.csv, which the record
 # check wants committed.
 signoff:
-	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc final views
-	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc PICTURE_STAGE=final picture
+	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc THREADS=$(HEAD_THREADS) \
+	  PNR_THREADS=$(HEAD_PNR_THREADS) final views
+	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc THREADS=$(HEAD_THREADS) \
+	  PNR_THREADS=$(HEAD_PNR_THREADS) PICTURE_STAGE=final picture
 	$(MAKE) LEVEL=amalfi_dcx SDC=constraints/amalfi_dcx.func.sdc final
 	$(MAKE) LEVEL=amalfi_dcx SDC=constraints/amalfi_dcx.func.sdc PICTURE_STAGE=final picture
 	@status=0; \
