@@ -1,10 +1,10 @@
 .. ============================================================================
-.. 04_head_signoff.rst : first whole sign-off of the head
+.. 04_head_signoff.rst : whole sign-off runs of the head
 .. ============================================================================
 
-=====================================
-Run 04: first whole sign-off of head
-=====================================
+==================================
+Run 04: whole sign-off of the head
+==================================
 
 The head's final database of run 03 (clock tree, routing, ECO and GDS) was
 signed off whole with ``signoff run signoff/dcx_head.toml``, with the top's
@@ -61,3 +61,33 @@ The project's scan shift and BIST simulations (``checks/scan_shift.sh``,
 placed netlist: every chain shifted its traced length, and all 24 macros
 passed BIST. Not run: the top's sign-off, flat timing across the levels, idle
 and partial-load power.
+
+3. Second run
+=============
+
+The head was rebuilt from the RTL with the slot-window fix, with its ports
+buffered by the ECO, and signed off whole again. The verdict was ``SIGNOFF
+FAIL dcx_head: 26 passed; failed: clocks``. Bench, coverage, mutants, gate
+simulation, equivalence, rtl, crossings, electrical, slack, DRC, LVS, IR and
+power passed. The figures of this run are recorded in ``runs/signoff.csv``.
+
+.. table:: Head sign-off, second run
+
+   ==========================  ===============  ===========================
+   Figure                      Value            Limit
+   ==========================  ===============  ===========================
+   hold slack, worst corner    +1.9 ps          not negative
+   utilization                 53.56%           54% (project target)
+   static IR drop              0.309%           0.48%
+   power at full load          22.70 mW         none (17.82 mW in macros)
+   clock skew                  69.7 ps          none
+   port register skew          52.0 ps          50 ps
+   DRC violations              0                0
+   placed cells                22,128           none
+   ==========================  ===============  ===========================
+
+The one miss is the port register skew. Two scan lockup latches on leaves of
+the ungated clock come late (``scan_lockup_0`` at 525.1 ps against a mean of
+473.1 ps for the port registers), because the tree holds each branch within
+15 ps of the mean of all registers and not of the port registers. It stands in
+``signoff/pending``. The power and IR figures are estimates, as above.

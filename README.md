@@ -17,31 +17,32 @@ one hardened head partition, `dcx_head`.
 
 ## Status
 
-The design is **not signed off**. The head partition is routed to GDS and has
-had its first whole sign-off run (run 04): 21 checks pass, among them setup
-and hold slack at every corner, DRC, LVS, IR drop and power, and the misses
-are listed in that record. Its database predates the last RTL fix (commit
-1e55135), so the head is being rebuilt. The top is placed and clock-tree built
-against the routed head's views, but misses setup by 205 ps after global route
-and has not been routed (run 03). Head figures come from run 04, top figures
-from run 03, and the function figures from the bench at commit 1e55135.
+The design is **not signed off**. The head partition is routed to GDS from
+the current RTL, and its whole sign-off run passes 26 checks (run 04, second
+run), among them bench, coverage, mutants, gate simulation, equivalence,
+crossings, setup and hold slack at every corner, DRC, LVS, IR drop and power.
+Its one miss is the port register skew, 52.0 ps against 50 ps, which stands in
+`signoff/pending`. The top is placed and clock-tree built against the routed
+head's views, but misses setup by 205 ps after global route and has not been
+routed (run 03). Head figures come from run 04 at commit 7ce1190, and top
+figures from run 03.
 
 The table below lists every target of the requirements against its measured
 figure.
 
 | Target | Limit | Head | Top | Run |
 |---|---|---|---|---|
-| Setup slack, slow corner | not negative | +26.4 ps routed, sign-off slack passes | -204.7 ps at global route | runs 03, 04 |
-| Hold slack, fast corner | not negative | +2.9 ps | -8.1 ps at global route | runs 03, 04 |
+| Setup slack, every corner | not negative | sign-off slack passes | -204.7 ps at global route | runs 03, 04 |
+| Hold slack, every corner | not negative | +1.9 ps | -8.1 ps at global route | runs 03, 04 |
 | Throughput at full load | 1,000 pixels per 1,000 cycles | 1,000 | 1,000 | bench `test=full_load` |
-| Planned cells | 21,000 / 16,000 | 19,348 synthesized | 18,185 synthesized | runs 01, 02 |
-| Partition utilization | 54% routed | 53.76% | n/a | run 04 |
+| Planned cells | 21,000 / 16,000 | 19,577 synthesized | 18,185 synthesized | runs 01, 02, 04 |
+| Partition utilization | 54% routed | 53.56% | n/a | run 04 |
 | Partition aspect | 1:1 to 1:1.5 | 1:1.498 | 2:1 die (1.998) | checks/floorplan.tcl |
 | Top channels | at most 12 um | n/a | 10.0 to 10.1 um | checks/floorplan.tcl |
 | SLVT share | at most 32% | 9.4% | 7.4% | runs 03, 04 |
 | Flip-flops behind clock gates | at least 90% | 94.4% | 94.1% | runs 03, 04 |
 | Uncertainty, derates, port budgets | the specification's | sign-off sdc passes | early sdc check passes | run 04, CI |
-| Static IR drop at full load | 0.48% head, 1.92% top (3% at 1.25 x) | 0.405% (estimate) | not run | run 04 |
+| Static IR drop at full load | 0.48% head, 1.92% top (3% at 1.25 x) | 0.309% (estimate) | not run | run 04 |
 | Idle power | at most 15% of full load | not run | not run | |
 | Partial-load power | at most 35% of full load | not run | not run | |
 | SRAMs of idle heads and planes | none enabled | not run | not run | |
@@ -95,9 +96,8 @@ records in `runs/` give the figures. Open now:
 
 - the top: setup after its clock tree and global route (run 03), detailed
   routing, GDS and its whole sign-off run;
-- the head: a rebuild from the current RTL, port register skew (53.0 ps against
-  50 ps) and the port buffers added by the ECO, both to be confirmed by the
-  next sign-off run, and the run record for `runs/signoff.csv`;
+- the head: port register skew (52.0 ps against 50 ps) from two scan lockup
+  latches;
 - idle and partial-load power, SRAM enables in those runs, flat timing across
   the levels, and the scan and BIST simulations on the top's final netlist;
 - mutants that survive the bench (the sign-off output lists them), among them
