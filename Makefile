@@ -297,6 +297,8 @@ signoff:
 	  checks/run.sh gated $$level build/$$level/final.odb || status=1; \
 	done; \
 	bash checks/reset_x.sh || status=1; \
+	checks/scan_shift.sh build/dcx_head/final.v build/amalfi_dcx/final.v || status=1; \
+	checks/bist_netlist.sh build/dcx_head/final.v build/amalfi_dcx/final.v || status=1; \
 	exit $$status
 
 model:
