@@ -279,8 +279,10 @@ ci-check: $(BUILD_DIR)/3_1_place_gp.odb | $(LOGS)
 SIGNOFF_CORES ?= 8
 
 # Every check runs, and the target fails at the end if any of them failed.
-# Each sign-off run adds its figures to runs/signoff.csv, which the record
-# check wants committed.
+# The record check compares each run with runs/signoff.csv. After a change
+# that moves the figures, run once with SIGNOFF_FLAGS=--record and commit it.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc THREADS=$(HEAD_THREADS) \
 	  PNR_THREADS=$(HEAD_PNR_THREADS) final views
@@ -289,8 +291,8 @@ signoff:
 	$(MAKE) LEVEL=amalfi_dcx SDC=constraints/amalfi_dcx.func.sdc final
 	$(MAKE) LEVEL=amalfi_dcx SDC=constraints/amalfi_dcx.func.sdc PICTURE_STAGE=final picture
 	@status=0; \
-	signoff run signoff/dcx_head.toml --out build/signoff/dcx_head -j $(SIGNOFF_CORES) --record || status=1; \
-	signoff run signoff/amalfi_dcx.toml --out build/signoff/amalfi_dcx -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/dcx_head.toml --out build/signoff/dcx_head -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/amalfi_dcx.toml --out build/signoff/amalfi_dcx -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for level in dcx_head amalfi_dcx; do \
 	  checks/run.sh floorplan $$level routed build/$$level/final.odb || status=1; \
 	  checks/run.sh slvt $$level build/$$level/final.odb || status=1; \
