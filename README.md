@@ -23,8 +23,11 @@ run), among them bench, coverage, mutants, gate simulation, equivalence,
 crossings, setup and hold slack at every corner, DRC, LVS, IR drop and power.
 Its one miss is the port register skew, 52.0 ps against 50 ps, which stands in
 `signoff/pending`. The top is placed and clock-tree built against the routed
-head's views, but misses setup by 205 ps after global route and has not been
-routed (run 03). Head figures come from run 04 at commit 7ce1190, and top
+head's views. Its first pass missed setup by 205 ps after global route and
+stopped in detailed routing (no access point on a head pin); with the heads
+moved onto the top's track grid, the rerun reached -93.1 ps after the clock
+tree and -74.6 ps at global route before repair, and was not routed before
+this stop (run 03). Head figures come from run 04 at commit 7ce1190, and top
 figures from run 03.
 
 The table below lists every target of the requirements against its measured
@@ -32,8 +35,8 @@ figure.
 
 | Target | Limit | Head | Top | Run |
 |---|---|---|---|---|
-| Setup slack, every corner | not negative | sign-off slack passes | -204.7 ps at global route | runs 03, 04 |
-| Hold slack, every corner | not negative | +1.9 ps | -8.1 ps at global route | runs 03, 04 |
+| Setup slack, every corner | not negative | sign-off slack passes | -74.6 ps at global route, before repair | runs 03, 04 |
+| Hold slack, every corner | not negative | +1.9 ps | -41.3 ps at global route, before repair | runs 03, 04 |
 | Throughput at full load | 1,000 pixels per 1,000 cycles | 1,000 | 1,000 | bench `test=full_load` |
 | Planned cells | 21,000 / 16,000 | 19,577 synthesized | 18,185 synthesized | runs 01, 02, 04 |
 | Partition utilization | 54% routed | 53.56% | n/a | run 04 |
