@@ -12,19 +12,19 @@ global-route overflow and DRC the router's violation count.
 
 .. table:: Runs
 
-   ====  ==========  ==================  ========  ========  ========  ========  =====  ===========  =======================
-   Run   Level       Stage reached       WNS       TNS       Hold      Overflow  DRC    Area um2     Record
-   ====  ==========  ==================  ========  ========  ========  ========  =====  ===========  =======================
-   01    both        synthesis           n/a       n/a       n/a       n/a       n/a    2,647 head   01_trial_synthesis.rst
-   02a   top         placement, failed   n/a       n/a       n/a       n/a       n/a    n/a          02_placement.rst
-   02b   dcx_head    placement           +80.8     0         -10.8     0         n/a    2,860.3      02_placement.rst
-   02c   amalfi_dcx  placement           +15.1     0         -27.2     0         n/a    2,920.7      02_placement.rst
-   02d   amalfi_dcx  trial global route  -68.9     -1,026    n/a       0         n/a    2,920.7      02_placement.rst
-   03a   dcx_head    clock tree          +36.2     0         +4.6      n/a       n/a    3,275.2      03_clock_tree_and_route.rst
-   03b   dcx_head    detailed route      +26.8     0         -4.1      0         0      3,284.5      03_clock_tree_and_route.rst
-   03c   dcx_head    ECO and GDS         +26.4     0         +1.4      0         0      3,298.3      03_clock_tree_and_route.rst
-   03d   amalfi_dcx  clock tree, rerun   -93.1     -486      +2.4      n/a       n/a    4,075.5      03_clock_tree_and_route.rst
-   03e   amalfi_dcx  global route, rerun -74.6     -429      -41.3     0         n/a    4,075.5      03_clock_tree_and_route.rst
-   04a   dcx_head    whole sign-off      pass      0         +2.9      0         0      3,298.3      04_head_signoff.rst
-   04b   dcx_head    rebuilt, sign-off   pass      0         +1.9      0         0      3,282.7      04_head_signoff.rst
-   ====  ==========  ==================  ========  ========  ========  ========  =====  ===========  =======================
+   ===  ==========  ===================  =====  ======  =====  ========  ===  ==========  ===========================
+   Run  Level       Stage reached        WNS    TNS     Hold   Overflow  DRC  Area um2    Record
+   ===  ==========  ===================  =====  ======  =====  ========  ===  ==========  ===========================
+   01   both        synthesis            n/a    n/a     n/a    n/a       n/a  2,647 head  01_trial_synthesis.rst
+   02a  top         placement, failed    n/a    n/a     n/a    n/a       n/a  n/a         02_placement.rst
+   02b  dcx_head    placement            +80.8  0       -10.8  0         n/a  2,860.3     02_placement.rst
+   02c  amalfi_dcx  placement            +15.1  0       -27.2  0         n/a  2,920.7     02_placement.rst
+   02d  amalfi_dcx  trial global route   -68.9  -1,026  n/a    0         n/a  2,920.7     02_placement.rst
+   03a  dcx_head    clock tree           +36.2  0       +4.6   n/a       n/a  3,275.2     03_clock_tree_and_route.rst
+   03b  dcx_head    detailed route       +26.8  0       -4.1   0         0    3,284.5     03_clock_tree_and_route.rst
+   03c  dcx_head    ECO and GDS          +26.4  0       +1.4   0         0    3,298.3     03_clock_tree_and_route.rst
+   03d  amalfi_dcx  clock tree, rerun    -93.1  -486    +2.4   n/a       n/a  4,075.5     03_clock_tree_and_route.rst
+   03e  amalfi_dcx  global route, rerun  -74.6  -429    -41.3  0         n/a  4,075.5     03_clock_tree_and_route.rst
+   04a  dcx_head    whole sign-off       pass   0       +2.9   0         0    3,298.3     04_head_signoff.rst
+   04b  dcx_head    rebuilt, sign-off    pass   0       +1.9   0         0    3,282.7     04_head_signoff.rst
+   ===  ==========  ===================  =====  ======  =====  ========  ===  ==========  ===========================
