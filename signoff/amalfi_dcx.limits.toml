@@ -100,9 +100,15 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [power]
-macro_mw = { fakeram_256x128 = 4.0, fakeregfile_64x64 = 2.0 }    # full access, for IR
+macro_mw = { fakeregfile_64x64 = 2.0 }    # full access, for IR; each head copy counts with its own run
 
 # Throughput: one pixel a cycle for every head at full load
 [[goal]]
 figure = "bench_head_pixels_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: four heads of 54% utilization in a row, channels of at most 12 um, 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 113500
+max = 120700

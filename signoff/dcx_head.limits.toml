@@ -40,3 +40,9 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw = { fakeram_256x128 = 4.0 }    # full access, for IR
+
+# Outline at RTL freeze: the partition at 54% utilization, aspect 1:1 to 1:1.5
+[[goal]]
+figure = "die_area_um2"
+min = 17000
+max = 17650
