@@ -65,7 +65,16 @@ foreach module $synth_hard_blocks {
 # No adder map and no ABC pass inside synth: the Kogge-Stone carry map and the
 # delay script of the final ABC pass are what meet 1 ns at the slow corner.
 set carry_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -flatten -top $design -run :fine -noabc -extra-map $carry_map
+# Arrays of registers become one register a word before the coarse passes, so
+# that memory_share cannot merge a loop's constant-address writes into one wide
+# word: the registers then keep the RTL's element names (level_q[5][3], not
+# level_q[1][29]), which the sign-off's RTL comparison matches by name.
+synth -flatten -top $design -run :coarse -noabc -extra-map $carry_map
+yosys proc
+flatten
+memory_collect
+memory_map
+synth -flatten -top $design -run coarse:fine -noabc -extra-map $carry_map
 synth -top $design -run fine: -noabc -extra-map $carry_map
 
 # Register names
