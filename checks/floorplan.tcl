@@ -602,16 +602,18 @@ if {$level eq "amalfi_dcx"} {
 
   # Keep-outs: the macros with their halos, blockages, and the channels
   # around the head row, which hold routes only. The channel between heads
-  # 1 and 2, and the south channel within 3 um of the ring and test pins,
-  # hold the rows of those pins' repeaters.
+  # 1 and 2, the south channel within 3 um of the ring and test pins, and the
+  # channel west of head 0, which the scan pins meet, hold the rows of those
+  # pins' repeaters.
   lassign [keepouts $macros] keepout_boxes halo
   set head_yl   [tcl::mathfunc::min {*}$rows_low]
+  set west_xh   [lindex [box_of [lindex $heads 0]] 0]
   set middle_xl [lindex [box_of [lindex $heads 1]] 2]
   set middle_xh [lindex [box_of [lindex $heads 2]] 0]
   set south_along {}
   foreach bterm [signal_ports] {
     lassign [port_place $bterm $die] edge along
-    if {$edge eq "south" && [regexp {^(ring_|scan_)|^test_mode$} [$bterm getName]]} {
+    if {$edge eq "south" && [regexp {^(ring_|scan_en$)|^test_mode$} [$bterm getName]]} {
       lappend south_along $along
     }
   }
@@ -620,9 +622,9 @@ if {$level eq "amalfi_dcx"} {
   }
   set south_xl [expr {[tcl::mathfunc::min {*}$south_along] - 3.0}]
   set south_xh [expr {[tcl::mathfunc::max {*}$south_along] + 3.0}]
-  lappend keepout_boxes [list $die_xl $head_yl $middle_xl $row_top] \
+  lappend keepout_boxes [list $west_xh $head_yl $middle_xl $row_top] \
     [list $middle_xh $head_yl $die_xh $row_top] \
-    [list $die_xl $die_yl $south_xl $head_yl] [list $south_xh $die_yl $die_xh $head_yl]
+    [list $west_xh $die_yl $south_xl $head_yl] [list $south_xh $die_yl $die_xh $head_yl]
   set keepout_text [format "head row, %d macros, halo %.2f um, %d blockages" \
     [llength $macros] $halo [llength [$block getBlockages]]]
 
@@ -636,7 +638,8 @@ if {$level eq "amalfi_dcx"} {
       lappend groups fetch {^(fc_|fe_)|^(clk|rst_n)$}
     }
   }
-  set south_pattern {^(ring_|scan_)|^test_mode$}
+  set south_pattern {^(ring_|scan_en$)|^test_mode$}
+  set scan_pattern  {^scan_(in|out)\[}
 
   set extents [dict create]
   set north_count 0
@@ -645,9 +648,18 @@ if {$level eq "amalfi_dcx"} {
   set south_count 0
   set unruled {}
   set south_third [list [expr {$die_xl + $die_width / 3}] [expr {$die_xl + 2 * $die_width / 3}]]
+  set off_west {}
+  set scan_count 0
   foreach bterm [signal_ports] {
     set name [$bterm getName]
     lassign [port_place $bterm $die] edge along
+    if {[regexp $scan_pattern $name]} {
+      incr scan_count
+      if {$edge ne "south" || $along > $west_xh} {
+        lappend off_west "$name ($edge [format %.1f $along])"
+      }
+      continue
+    }
     if {[regexp $south_pattern $name]} {
       incr south_count
       if {$edge ne "south" || $along < [lindex $south_third 0] || $along > [lindex $south_third 1]} {
@@ -706,6 +718,12 @@ if {$level eq "amalfi_dcx"} {
     [format "south edge, x %.1f to %.1f um" {*}$south_third]
   if {[llength $off_south] > 0} {
     puts "      misplaced: [short_list $off_south]"
+  }
+  report [expr {[llength $off_west] == 0 && $scan_count > 0}] "scan pins" \
+    "[expr {$scan_count - [llength $off_west]}] of $scan_count west of head 0" \
+    [format "south edge, x up to %.1f um" $west_xh]
+  if {[llength $off_west] > 0} {
+    puts "      misplaced: [short_list $off_west]"
   }
   report [expr {[llength $unruled] == 0}] "pins without a side" [llength $unruled] "none"
   if {[llength $unruled] > 0} {
@@ -836,8 +854,8 @@ if {$scan_inputs == 0} {
         flop {
           incr flops
           set last_flop $object
-          if {[llength $blocks] > 0} {
-            lappend order_faults "chain $chain has [$object getName] after a head"
+          if {$level ne "dcx_head" && [llength $blocks] < 4} {
+            lappend order_faults "chain $chain has [$object getName] before u_head3"
           }
           set clock [clock_port [$object findITerm CLK]]
           if {$clock ne $expected} {
@@ -896,7 +914,7 @@ if {$scan_inputs == 0} {
     }
   } else {
     report [expr {[llength $order_faults] == 0}] "chain order" \
-      "[llength $order_faults] out of order" "top segment, then u_head0 to u_head3"
+      "[llength $order_faults] out of order" "u_head0 to u_head3, then the top segment"
     if {[llength $order_faults] > 0} {
       puts "      [short_list $order_faults]"
     }

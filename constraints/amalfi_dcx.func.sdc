@@ -92,16 +92,18 @@ set_output_delay {*}$ring -min 0    [get_ports ring_out_*]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Chains 0 to 6 shift on clk and chain 7 on ring_clk
+# Chains 0 to 6 shift on clk and chain 7 on ring_clk. In functional mode
+# scan_en holds the chains idle, but the ports keep the shift budgets at the
+# functional clock, so that one set of port timing serves both modes and the
+# wires to the west end of the south edge stay short and buffered.
 set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 set_input_delay  {*}$core -max 500  $scan_core_inputs
 set_input_delay  {*}$core -min 0    $scan_core_inputs
 
-# The last head's scan output already takes half the period inside the head,
-# and its route runs about 350 um from that head's east edge back to these
-# pins in the middle of the south edge, so the outputs keep 300 ps outside.
+# Each output comes from the last flop of the top's segment, at the west end
+# of the strip, about 200 um above its pin.
 set_output_delay {*}$core -max 300  $scan_core_outputs
 set_output_delay {*}$core -min 0    $scan_core_outputs
 set_input_delay  {*}$ring -max 2500 [get_ports {scan_in[7]}]

@@ -31,8 +31,8 @@ foreach region [[ord::get_db_block] getRegions] {
 
 source flow/scan.tcl
 
-# Each chain runs through the hardened blocks after the level's own segment,
-# in the order of their names.
+# The RTL chains the hardened blocks in the order of their names, and the
+# level's own segment follows the last of them.
 set hops {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] in $synth_hard_blocks} {

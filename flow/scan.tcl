@@ -144,6 +144,44 @@ proc clock_root {iterm} {
   return ""
 }
 
+# The last block's scan output as the start of the level's own segment. The
+# port comes off it, with any buffer that synthesis put between the two.
+proc chain_end {inst chain port} {
+  set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+  if {$net eq "NULL"} {
+    error "scan: [$inst getName]/scan_out\[$chain\] is not connected"
+  }
+  set port_net [$port getNet]
+  $port disconnect
+  if {$port_net eq $net} {
+    $net rename "[string map {. _} [$inst getName]]_scan_out_$chain"
+  }
+  # Buffers that placement put between the two go
+  set buffers {}
+  set walk $port_net
+  set pins 1
+  while {$walk ne "NULL" && $walk ne $net} {
+    set driver ""
+    foreach iterm [$walk getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] ||
+        [llength [$walk getITerms]] != $pins} {
+      error "scan: [$port getName] is not driven from [$inst getName]/scan_out\[$chain\] through buffers alone"
+    }
+    lappend buffers $driver $walk
+    set walk [[$driver findITerm A] getNet]
+    set pins 2
+  }
+  foreach {buffer buffer_net} $buffers {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+  }
+  return $net
+}
+
 proc output_net {inst pin chain} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -155,12 +193,13 @@ proc output_net {inst pin chain} {
 }
 
 # Chains 0 to count-2 take the flops clocked from core_clock in bands of
-# rising y, the last chain takes those clocked from ring_clock. Each chain runs
-# from scan_in[k] to scan_out[k], optionally through a lockup latch at its
-# input, and then through scan_in[k] and scan_out[k] of each hardened block in
-# hops. A level's own segment runs west to east, or east to west when it
-# hands over to hops, whose first is in the west. No chain ends on the first
-# stage of a synchronizer.
+# rising y, the last chain takes those clocked from ring_clock. Without
+# hardened blocks each chain runs from scan_in[k], optionally through a lockup
+# latch, west to east to scan_out[k]. With them, the RTL already wires
+# scan_in[k] through the blocks in turn to scan_out[k], and the level's own
+# segment goes between the last block's scan_out[k] and the port. It then
+# runs east to west, from the last block, which is in the east. No chain ends
+# on the first stage of a synchronizer.
 proc stitch_scan_chains {count core_clock ring_clock lockup hops} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
@@ -203,7 +242,12 @@ proc stitch_scan_chains {count core_clock ring_clock lockup hops} {
       set flops [lreplace $flops end-1 end $end [lindex $flops end-1]]
     }
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {[llength $hops]} {
+      set previous [chain_end [$block findInst [lindex $hops end]] $chain $port]
+    } else {
+      set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    }
     if {$lockup && [llength $flops] > 0} {
       set first [lindex $flops 0]
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
@@ -218,14 +262,7 @@ proc stitch_scan_chains {count core_clock ring_clock lockup hops} {
       [$flop findITerm SI] connect $previous
       set previous [output_net $flop QN $chain]
     }
-    foreach hop $hops {
-      set inst [$block findInst $hop]
-      set input [$inst findITerm "scan_in\[$chain\]"]
-      $input disconnect
-      $input connect $previous
-      set previous [output_net $inst "scan_out\[$chain\]" $chain]
-    }
-    [$block findBTerm "scan_out\[$chain\]"] connect $previous
+    $port connect $previous
     lappend lengths [llength $flops]
     incr chain
   }

@@ -170,9 +170,6 @@ module amalfi_dcx
 
   assign test_en = scan_en | test_mode;
 
-  // Chains are stitched by the flow, which also connects scan_in.
-  assign scan_out = 8'd0;
-
   // ==========================================================================
   // Port groups
   // ==========================================================================
@@ -489,8 +486,12 @@ module amalfi_dcx
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [HEADS-1:0] sl_frame;
-  logic [7:0]       head_scan_out [HEADS];
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]       head_scan_out [HEADS];
+
+  // Each chain runs through the heads in turn. The flow inserts the top's own
+  // segment between the last head and scan_out.
+  assign scan_out = head_scan_out[HEADS-1];
 
   assign ring_head_valid[0] = ring_top_valid;
   assign ring_head_data[0]  = ring_top_data;
@@ -527,7 +528,7 @@ module amalfi_dcx
     .ring_out_data  (ring_head_data[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (8'd0),
+    .scan_in        (scan_in),
     .scan_out       (head_scan_out[0])
   );
 
@@ -561,7 +562,7 @@ module amalfi_dcx
     .ring_out_data  (ring_head_data[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (8'd0),
+    .scan_in        (head_scan_out[0]),
     .scan_out       (head_scan_out[1])
   );
 
@@ -595,7 +596,7 @@ module amalfi_dcx
     .ring_out_data  (ring_head_data[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (8'd0),
+    .scan_in        (head_scan_out[1]),
     .scan_out       (head_scan_out[2])
   );
 
@@ -629,7 +630,7 @@ module amalfi_dcx
     .ring_out_data  (ring_head_data[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (8'd0),
+    .scan_in        (head_scan_out[2]),
     .scan_out       (head_scan_out[3])
   );
 

@@ -59,10 +59,9 @@ lib  = { slow = "$head_views/dcx_head_WC.lib", typical = "$head_views/dcx_head_T
 # ----------------------------------------------------------------------------
 
 # Scan ports have no figure in functional mode. Scan inputs take half the
-# period of their chain's clock, as the head's scan ports do. A core chain's
-# output is the last head's scan output, which already has half the period
-# inside the head, and a route of about 350 um from that head's east edge
-# back to the middle of the south edge. Those outputs leave 0.3 ns outside.
+# period of their chain's clock, as the head's scan ports do, since each one
+# enters head 0. A core chain's output comes from the last flop of the top's
+# segment and leaves 0.3 ns outside.
 [[timing.port]]
 name      = ["scan_in[7]", "scan_out[7]"]
 modes     = ["func"]

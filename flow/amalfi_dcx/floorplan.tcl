@@ -65,10 +65,13 @@ foreach head $heads {
 
 # The channels hold only ring, test, clock and supply routes, so the rows
 # beside and below the heads are removed and every cell goes to the strip.
-# The ring and test pins sit in the middle of the south edge, 160 um below
-# the strip. Without cells on the way, their wires reached 656 ps of slew
-# and scan_in[5] missed setup by 76 ps. The channel between heads 1 and 2,
-# and the south channel under those pins, keep rows for their repeaters.
+# The ring pins, scan_en and test_mode sit in the middle of the south edge,
+# 160 um below the strip. Without cells on the way, their wires reached 656 ps
+# of slew. The channel between heads 1 and 2, and the south channel under
+# those pins, keep rows for their repeaters. The scan pins sit at the west
+# end of the south edge, since each chain enters head 0 on its west edge and
+# the top's segment ends at the west end of the strip. The channel west of
+# head 0 keeps rows for their repeaters too.
 set strip_low    [expr {$head_channel + $head_height}]
 set head_low     [ord::dbu_to_microns [[[lindex $heads 0] getBBox] yMin]]
 set south_middle [expr {$die_width / 2}]
@@ -76,6 +79,8 @@ set south_from   [expr {$south_middle - 20.0}]
 set south_to     [expr {$south_middle + 20.0}]
 set middle_from  [ord::dbu_to_microns [[[lindex $heads 1] getBBox] xMax]]
 set middle_to    [ord::dbu_to_microns [[[lindex $heads 2] getBBox] xMin]]
+set west_from    $core_margin
+set west_to      [expr {[ord::dbu_to_microns [[[lindex $heads 0] getBBox] xMin]] - 1.0}]
 
 set channel_rows {}
 foreach row [$block getRows] {
@@ -92,16 +97,19 @@ foreach entry $channel_rows {
   set site_width [ord::dbu_to_microns [$site getWidth]]
   set row_height [ord::dbu_to_microns [$site getHeight]]
   if {$y + $row_height <= $head_low} {
-    lassign [list [expr {$south_from - 2.0}] [expr {$south_to + 2.0}]] from to
+    set spans [list [list $west_from $west_to] [list [expr {$south_from - 2.0}] [expr {$south_to + 2.0}]]]
   } else {
-    lassign [list $middle_from $middle_to] from to
+    set spans [list [list $west_from $west_to] [list $middle_from $middle_to]]
   }
-  set first [expr {int(ceil(($from - $core_margin) / $site_width))}]
-  set last  [expr {int(floor(($to - $core_margin) / $site_width))}]
-  odb::dbRow_create $block channel_row_$index $site \
-    [ord::microns_to_dbu [expr {$core_margin + $first * $site_width}]] [ord::microns_to_dbu $y] \
-    $orient HORIZONTAL [expr {$last - $first}] [$site getWidth]
-  incr index
+  foreach span $spans {
+    lassign $span from to
+    set first [expr {int(ceil(($from - $core_margin) / $site_width))}]
+    set last  [expr {int(floor(($to - $core_margin) / $site_width))}]
+    odb::dbRow_create $block channel_row_$index $site \
+      [ord::microns_to_dbu [expr {$core_margin + $first * $site_width}]] [ord::microns_to_dbu $y] \
+      $orient HORIZONTAL [expr {$last - $first}] [$site getWidth]
+    incr index
+  }
 }
 puts "floorplan: $index channel rows for the south-edge ports"
 
@@ -176,11 +184,12 @@ foreach group $groups {
 }
 place_pin_row $fetch north $pin_layer_vertical $middle_west $middle_east
 
-# Ring and test on the south edge, in its middle
+# Ring and test controls in the middle of the south edge, scan at its west end
 set south [concat ring_clk ring_rst_n [ports_matching {ring_in_.*}] \
-  [ports_matching {ring_out_.*}] scan_en test_mode \
-  [ports_matching {scan_in\[[0-9]+\]}] [ports_matching {scan_out\[[0-9]+\]}]]
+  [ports_matching {ring_out_.*}] scan_en test_mode]
 place_pin_row $south south $pin_layer_vertical $south_from $south_to
+set scan [concat [ports_matching {scan_in\[[0-9]+\]}] [ports_matching {scan_out\[[0-9]+\]}]]
+place_pin_row $scan south $pin_layer_vertical [expr {$west_from + 0.5}] $west_to
 check_pins_placed
 
 # ----------------------------------------------------------------------------
