@@ -46,7 +46,8 @@ name  = "fakeregfile_64x64"
 model = ["rtl/macro/fakeregfile_64x64.sv"]
 
 [[macro]]
-name = "fakeram_256x128"
+name  = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "dcx_head"

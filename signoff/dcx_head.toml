@@ -36,7 +36,8 @@ sdc  = ["constraints/dcx_head.shift.sdc"]
 # ----------------------------------------------------------------------------
 
 [[macro]]
-name = "fakeram_256x128"
+name  = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
 
 # The ingress buffers stand only in the top's RTL, which the bench runs around
 # the head. The shipped model of the register file has other ports.

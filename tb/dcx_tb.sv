@@ -7,6 +7,7 @@ module dcx_tb;
   import dcx_pkg::*;
   import dcx_model_pkg::*;
   import dcx_fetch_settings_pkg::*;
+  import dcx_bank_fault_pkg::*;
 
   // ==========================================================================
   // Raster of most runs
@@ -904,7 +905,7 @@ module dcx_tb;
     logic [31:0] value;
     int last_frame;
     int moves;
-    u_watchdog.set_limit(90000);
+    u_watchdog.set_limit(120000);
     moves = 0;
     standard_heads(4'hF, SLOTS);
     for (int p = 0; p < 5; p++)
@@ -1013,6 +1014,61 @@ module dcx_tb;
       check_plane_status(p);
     ring_wait();
     require(moves == 6, "handovers missing");
+
+    slot_rounds();
+  endtask
+
+  // Round r gives plane p the slot (p + r) mod 8, so that after eight rounds
+  // every plane has been assigned to every slot. Each round starts with a
+  // core reset, which clears every owner in far fewer cycles than releases.
+  // Three lines of blanking (192 cycles) exceed the fetch latency plus 32.
+  task automatic slot_rounds();
+    localparam int ROUND_WIDTH   = 48;
+    localparam int ROUND_LINES   = 4;
+    localparam int ROUND_H_TOTAL = 64;
+    localparam int ROUND_V_TOTAL = 7;
+    int slot_count;
+    int target;
+    int unused;
+    slot_count = HEADS * SLOTS;
+    for (int round = 0; round < slot_count; round++) begin
+      core_reset_enter();
+      core_reset_leave(0, 1'b0, 0, 0, unused);
+      for (int h = 0; h < HEADS; h++) begin
+        void'(write_reg(1 + h, A_H_TIMING, pair(ROUND_H_TOTAL, ROUND_WIDTH)));
+        void'(write_reg(1 + h, A_V_TIMING, pair(ROUND_V_TOTAL, ROUND_LINES)));
+        for (int s = 0; s < SLOTS; s++)
+          void'(write_reg(1 + h, A_SLOT_SIZE + s, pair(ROUND_LINES, ROUND_WIDTH)));
+      end
+      for (int p = 0; p < PLANES; p++)
+        setup_plane(p, ROUND_WIDTH, ROUND_LINES, 40);
+      heads_on(4'hF);
+      for (int h = 0; h < HEADS; h++)
+        wait_raster(h);
+
+      for (int h = 0; h < HEADS; h++) begin
+        wait_phase(h, 0, SLOTS);
+        for (int p = 0; p < PLANES; p++) begin
+          target = (p + round) % slot_count;
+          if (target / SLOTS == h)
+            void'(write_reg(0, A_PL_OWNER + 4 * p, owner(h, target % SLOTS)));
+        end
+      end
+      ring_wait();
+      for (int p = 0; p < PLANES; p++) begin
+        target = (p + round) % slot_count;
+        wait_state(p, PLANE_RUNNING);
+        wait_live(target / SLOTS, target % SLOTS);
+      end
+      for (int p = 0; p < PLANES; p++)
+        void'(read_reg(0, A_PL_OWNER + 4 * p));
+      ring_wait();
+    end
+    wait_frames(0, 2);
+    check_heads(4'hF, 1);
+    for (int p = 0; p < PLANES; p++)
+      check_plane_status(p);
+    ring_wait();
   endtask
 
   // ==========================================================================
@@ -1358,6 +1414,25 @@ module dcx_tb;
   // bist: every macro, and the starts that are refused
   // ==========================================================================
 
+  // Runs head h's BIST alone and checks its result in both registers
+  task automatic head_bist_run(int h, logic [3:0] banks);
+    logic [31:0] value;
+    logic [7:0]  status;
+    longint      first;
+    longint      start_last;
+    transact(1'b1, 0, A_BIST_CTRL, 32'h1 << (1 + h), value, status, first, start_last);
+    require(status == STATUS_DONE, $sformatf("BIST start of head %0d refused", h));
+    while (cycle < start_last + 3500)
+      @(posedge clk);
+    model.head_bist[h] = 0;
+    read_now(0, A_BIST_STATUS, value);
+    if (value[7:4] != 0 || value[11:8] != ((banks != 0) ? 4'(1 << h) : 4'h0))
+      fail($sformatf("BIST_STATUS %08h after head %0d's BIST with failing banks %04b", value, h, banks));
+    read_now(1 + h, A_BIST_FAIL, value);
+    if (value != 32'(banks))
+      fail($sformatf("head %0d BIST_FAIL %08h, expected %08h", h, value, 32'(banks)));
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
     logic [7:0]  status;
@@ -1365,7 +1440,7 @@ module dcx_tb;
     longint      last;
     longint      start_last;
     bit          found;
-    u_watchdog.set_limit(30000);
+    u_watchdog.set_limit(40000);
 
     // A start in the drain window is refused
     write_expect(0, A_BIST_CTRL, 32'h1, STATUS_DONE | STATUS_REFUSED, "top BIST start in the drain window");
@@ -1428,6 +1503,17 @@ module dcx_tb;
       if (value != 0)
         fail($sformatf("head %0d BIST_FAIL %08h", h, value));
     end
+
+    // Bit 77 of word 0x5A stuck at 0 in bank 1 of head 2. The head's BIST
+    // names that bank alone and keeps it until its next run clears it.
+    fault_head  = 2;
+    fault_bank  = 1;
+    fault_word  = 'h5A;
+    fault_bit   = 77;
+    fault_value = 1'b0;
+    head_bist_run(2, 4'b0010);
+    fault_head = -1;
+    head_bist_run(2, 4'b0000);
 
     // Starts refused while a plane is owned or a slot reserved or live
     setup_plane(0, WIDTH, LINES, 64);

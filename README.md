@@ -124,19 +124,16 @@ records in `runs/` give the figures. Open now:
   scan stitching, as differing macro inputs (a `tool:` row);
 - mutants that survive the bench, with the reasons in the table below.
 
-Survivors of the mutant runs (head 27 of 30 and 18 of 20, top 29 of 30 and
-18 of 20, all above the bars) that no port of the specification can show:
+Survivors of the mutant runs (head 28 of 30 and 18 of 20, top 29 of 30 and
+20 of 20, all above the bars), with the reason that no bench run shows each:
 
 | Level | Mutant | Why no test catches it |
 |---|---|---|
-| dcx_head | 4, BIST fail-map clear | the map stays 0 unless a bank fails, and no port can make a bank fail |
-| dcx_head | 10, bank 3 write enable stuck at 1 | a read also writes back the word it reads; only a second read before the next write would show it, which the line buffer never does (not proved) |
-| dcx_head | 17, reset value of one weight-table load flag | one extra load of the same values in the first cycle after reset |
-| dcx_head | 101, a high bit of a frame counter stuck at 0 | the counter is cleared at each frame boundary and read 13 cycles later |
-| dcx_head | 105, ring-node tag without reset | a stale tag is cleared or leaves the delay line before any packet the specification defines reaches it (not proved) |
-| amalfi_dcx | 26, clock-gate test enable without `test_mode` | differs only with `test_mode` = 1 and `scan_en` = 0, where the specification leaves registers undefined |
-| amalfi_dcx | 97, reset value of a slice's view register | used only with its valid flag, which resets to 0 and loads with it |
-| amalfi_dcx | 103, assignment's next-slot register not cleared | read only while a request is pending, and every request writes it |
+| dcx_head | 10, bank 3 write enable stuck at 1 | A read of bank 3 also writes the word it reads, with the bank's last write data in function and with the element's data in BIST. A slot reads a word only after it is written, and its read and write pointers restart together when it goes live, so every word is written again before its next read. In the March C- of the interface specification, section 14, each read is followed by a write of the same data to the same word, and the closing up(r0) writes the 0 it reads. No element reads a word twice without a write between. |
+| dcx_head | 17, reset value of one weight-table load flag | The flag is high only in reset and in the first cycle after it, so slot 1's weight table loads once more in that cycle. Reset forces a frame boundary in the same cycle, which loads the table again four cycles later with the same value in both designs, and no pixel of the slot reaches the table before then. |
+| dcx_head | 101, a high bit of a frame counter stuck at 0 | The counter is read only in the last step of the wait engine, which every boundary restarts, so it holds 13 whenever it is read. Bit 14 of its increment matters only once the count passes 16,383. |
+| dcx_head | 105, ring-node tag without reset | After a ring reset a head's node sees its first valid byte 17 ring cycles after it leaves reset at the earliest, because the byte must first cross the top's node, which the same reset clears. Every stale tag has left the 15-stage line by then. A tag with no packet behind it launches no access, writes only idle stages, which leave the node as zeros, and withdraws no request, since none is open after the reset. |
+| amalfi_dcx | 26, clock-gate test enable without `test_mode` | Only head 3's clock gates differ, and only while `test_mode` = 1 and `scan_en` = 0, where they follow their enables instead of staying open. In test mode the specification defines the reset bypass, seen at the top's `pl<p>_ready`, and no register or pixel value (interface specification, section 2). The RTL has no scan chain that could carry head 3's state out. |
 
 ## RTL freeze
 
