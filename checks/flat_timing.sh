@@ -196,6 +196,23 @@ summary=$out/summary.txt
   done
 
   echo
+  echo "Head registers against the top's (ps) and spread of the top's port registers, heads included"
+  for mode in func shift; do
+    for corner in WC BC; do
+      dir=$out/${mode}_$corner
+      awk -v name="$mode $corner" '$1 ~ /^offset_/ { sub(/^offset_/, "", $1); line = line "  " $1 " " $2 }
+                                   $1 ~ /^port_spread_/ { sub(/^port_spread_/, "", $1); spread = spread "  spread " $1 " " $2 }
+                                   END { printf "%-10s%s%s\n", name, line, spread }' "$dir/result.txt" 2> /dev/null
+    done
+  done
+  for corner in WC BC; do
+    dir=$out/func_$corner
+    for clock in clk ring_clk; do
+      echo "func $corner $clock port registers $(value "$dir" port_registers_$clock): earliest $(value "$dir" port_early_$clock), latest $(value "$dir" port_late_$clock)"
+    done
+  done
+
+  echo
   echo "Constraints as read on the flat netlist"
   printf "%-6s %-6s %18s %12s %14s %18s\n" mode corner "mean arrival calls" "bank derate" "gates released" "bounded by max"
   for mode in func shift; do

@@ -9,6 +9,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 set result [open $out/result.txt w]
 proc record {key value} {
+  set ::result_values($key) $value
   puts $::result "$key $value"
   flush $::result
   puts "flat: $key $value"
@@ -380,6 +381,65 @@ foreach clock [all_clocks] {
   dict for {group values} $times {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
     record arrival_${name}_$group [format %.1f $mean]
+  }
+}
+
+# Each head's offset from the top's mean, and the spread of the registers
+# that the top's ports reach in one stage of logic, in either level
+set port_registers {}
+set control_ports {clk ring_clk rst_n ring_rst_n scan_en test_mode}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $control_ports} {
+    lappend inputs $port
+  }
+}
+set port_pins {}
+foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend port_pins [$path_end pin]
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                    -endpoint_path_count 1] {
+  lappend port_pins [[[$path_end path] start_path] pin]
+}
+foreach pin $port_pins {
+  if {[catch {$pin instance} instance] || $instance eq "NULL" || $instance eq ""} {
+    continue
+  }
+  dict set port_registers [get_full_name $instance] $instance
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![info exists ::result_values(arrival_${name}_top)]} {
+    continue
+  }
+  foreach head $heads {
+    if {[info exists ::result_values(arrival_${name}_$head)]} {
+      record offset_${name}_$head [format %.1f [expr {$::result_values(arrival_${name}_$head) -
+                                                       $::result_values(arrival_${name}_top)}]]
+    }
+  }
+  set arrivals {}
+  dict for {label instance} $port_registers {
+    if {[[$instance cell] name] in $srams || [string match ICG* [[$instance cell] name]]} {
+      continue
+    }
+    foreach pin [get_pins -quiet [get_full_name $instance]/CLK] {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {[dict exists $rising $name]} {
+        lappend arrivals [list [expr {[lindex [dict values [dict get $rising $name]] 0] * 1e12}] $label]
+      }
+    }
+  }
+  if {[llength $arrivals]} {
+    set arrivals [lsort -real -index 0 $arrivals]
+    lassign [lindex $arrivals 0] early early_name
+    lassign [lindex $arrivals end] late late_name
+    record port_registers_$name [llength $arrivals]
+    record port_spread_${name}_ps [format %.1f [expr {$late - $early}]]
+    record port_early_$name "[format %.1f $early] $early_name"
+    record port_late_$name "[format %.1f $late] $late_name"
   }
 }
 

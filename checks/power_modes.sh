@@ -7,6 +7,8 @@ set -uo pipefail
 usage() {
   echo "usage: checks/power_modes.sh HEAD.v TOP.v HEAD.spef TOP.spef [OUT]"
   echo "       checks/power_modes.sh cases HEAD.v TOP.v HEAD.spef TOP.spef [OUT]"
+  echo "       checks/power_modes.sh breakdown HEAD.v TOP.v HEAD.spef TOP.spef RUNS [OUT]"
+  echo "       checks/power_modes.sh breakdown-cases HEAD.v TOP.v HEAD.spef TOP.spef RUNS [OUT]"
   exit 2
 }
 
@@ -14,15 +16,21 @@ threads=${THREADS:-4}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 
 command=${1:-}
-if [ "$command" = cases ]; then
-  shift
-fi
+case $command in
+  cases|breakdown|breakdown-cases) shift ;;
+esac
 [ $# -ge 4 ] || usage
 head_netlist=$1
 top_netlist=$2
 head_spef=$3
 top_spef=$4
-out=${5:-build/power_modes}
+if [ "$command" = breakdown ] || [ "$command" = breakdown-cases ]; then
+  [ $# -ge 5 ] || usage
+  saif_dir=$5
+  out=${6:-build/power_breakdown}
+else
+  out=${5:-build/power_modes}
+fi
 mkdir -p "$out"
 
 for tool in verilator yosys sta awk sed; do
@@ -227,6 +235,121 @@ judge_power() {
     return 1
   fi
 }
+
+# ============================================================================
+# Breakdown by unit and clock tree
+# ============================================================================
+
+# The SAIFs of the three runs in a folder of an earlier check
+check_saifs() {
+  local dir=$1 run
+  for run in full_load idle partial; do
+    if [ ! -s "$dir/$run.saif" ]; then
+      echo "POWER_BREAKDOWN FAIL: no input $dir/$run.saif"
+      return 1
+    fi
+  done
+}
+
+# Groups of one run, in OUT/RUN.breakdown.tsv and .txt
+breakdown_run() {
+  local dir=$1 run=$2 saif=$3
+  local log=$dir/$run.sta.log
+  if ! FLOW_HOME=$flow_home OUT=$dir RUN=$run SAIF=$saif THREADS=1 \
+         HEAD_NETLIST=$head_netlist TOP_NETLIST=$top_netlist HEAD_SPEF=$head_spef TOP_SPEF=$top_spef \
+         sta -no_init -no_splash -exit checks/power_breakdown.tcl > "$log" 2>&1; then
+    echo "POWER_BREAKDOWN FAIL: $run, see $log"
+    return 1
+  fi
+  tail -n 1 "$log"
+}
+
+if [ "$command" = breakdown-cases ]; then
+  missed=0
+  mkdir -p "$out/cases"
+
+  # A folder without SAIFs
+  name=power_breakdown_no_saif
+  mkdir -p "$out/cases/$name"
+  rm -f "$out/cases/$name"/*.saif
+  if seen=$(check_saifs "$out/cases/$name"); then
+    echo "case $name: NOT AS EXPECTED, the missing SAIFs passed"
+    missed=$((missed + 1))
+  else
+    echo "case $name: fails as it must: $seen"
+  fi
+
+  # The idle SAIF cut short, as a simulation stopped while writing leaves it
+  name=power_breakdown_saif_cut
+  mkdir -p "$out/cases/$name"
+  if ! check_saifs "$saif_dir" > /dev/null; then
+    echo "case $name: no SAIFs in $saif_dir to cut"
+    missed=$((missed + 1))
+  else
+    sed -f tests/cases/$name.sed "$saif_dir/idle.saif" > "$out/cases/$name/idle.saif"
+    if cmp -s "$out/cases/$name/idle.saif" "$saif_dir/idle.saif"; then
+      echo "case $name: the bad input could not be made"
+      missed=$((missed + 1))
+    elif breakdown_run "$out/cases/$name" idle "$out/cases/$name/idle.saif" > "$out/cases/$name.txt"; then
+      echo "case $name: NOT AS EXPECTED, the cut SAIF was broken down, see $out/cases/$name.txt"
+      missed=$((missed + 1))
+    else
+      seen=$(grep -m1 -E "^Error: .*idle.saif line|pins annotated from" "$out/cases/$name/idle.sta.log")
+      if [ -n "$seen" ]; then
+        echo "case $name: fails as it must: $seen"
+      else
+        echo "case $name: NOT AS EXPECTED, no SAIF error in $out/cases/$name/idle.sta.log"
+        missed=$((missed + 1))
+      fi
+    fi
+  fi
+  [ $missed -eq 0 ]
+  exit $?
+fi
+
+if [ "$command" = breakdown ]; then
+  start=$SECONDS
+  check_saifs "$saif_dir" || exit 1
+
+  # One thread each, three side by side when the cores allow
+  failed=0
+  if [ "$threads" -ge 3 ]; then
+    for run in full_load idle partial; do
+      breakdown_run "$out" $run "$saif_dir/$run.saif" > "$out/$run.breakdown.log" &
+    done
+    wait
+  else
+    for run in full_load idle partial; do
+      breakdown_run "$out" $run "$saif_dir/$run.saif" > "$out/$run.breakdown.log"
+    done
+  fi
+  for run in full_load idle partial; do
+    cat "$out/$run.breakdown.log"
+    grep -q "FAIL" "$out/$run.breakdown.log" && failed=1
+  done
+  if [ $failed -ne 0 ]; then
+    echo "POWER_BREAKDOWN FAIL: a run has no breakdown"
+    exit 1
+  fi
+
+  # Cell power by kind, the free-running clock being the clock cells with no
+  # gate upstream
+  for run in full_load idle partial; do
+    awk -F'\t' -v run=$run 'NR > 1 && $2 != "macro" {
+        cells += $10
+        if ($2 == "logic") logic += $10
+        if ($2 == "clock") clock += $10
+        if ($2 == "clock" && ($4 == "free" || $4 == "ahead")) free += $10
+      }
+      END {
+        printf "%-10s %9.3f %9.3f %9.3f %9.3f %9.1f%%\n", run, cells, logic, clock, free, 100 * free / cells }' \
+      "$out/$run.breakdown.tsv"
+  done > "$out/summary.txt"
+  sed -i "1i Run         Cells mW  Logic mW  Clock mW   Free mW   Free share" "$out/summary.txt"
+  cat "$out/summary.txt"
+  echo "POWER_BREAKDOWN written to $out ($((SECONDS - start)) s)"
+  exit 0
+fi
 
 # ----------------------------------------------------------------------------
 # Cell models
