@@ -38,7 +38,10 @@ in the design and the run or check that covers it. The runs are those of the
 project's testbench, and a model is a Murphi run of ``make model``. The table
 names the covering run, not its result, and the model results are given in
 section 5 of the protocol document. Row R24 was found on the first routed top
-level (run 05).
+level (run 05). Rows R25 to R31 come from an independent review of the clock
+tree and hold repair changes of run 06, made by engineers who had no part in
+them and worked from the requirements and the plan's sections 4.3 and 4.6, on
+a trial tree stage of the head and on copies of the run 05 databases.
 
 .. table:: Review findings
 
@@ -207,5 +210,48 @@ level (run 05).
           strip and from the last head run with no                   or a port gets a buffer at its pin, and a port
           repeater. At the first routed top,                         it drives gets a second one, since the resizer
           ``scan_out[7]`` reached 656 ps of slew against             sizes nothing against the head's model and never
-          320 ps and ``scan_in[5]`` missed setup by 76 ps.           repeats a wire that ends on a port.
+          320 ps and ``scan_in[5]`` missed setup by                  repeats a wire that ends on a port.
+          76 ps.
+
+   R25    Moving the tree builder's delay chains behind   serious    The stage repairs those enables before the        run 06, head tree stage and
+          the always-on gates puts those gates' clock                branches are balanced, and sign-off times every   sign-off ``slack``
+          pins on the clock port net, 350 ps earlier.                gate enable. The head's tree stage now ends at
+          Their enables, launched by flip-flops at the               +2.8 ps.
+          leaves, lose as much setup (down to -452 ps
+          before repair), and the tree stage ended at
+          -44.2 ps.
+
+   R26    Gates whose delay moved behind them cannot be   serious    A late gate with delay behind it loses one stage  run 06, head tree stage
+          made earlier, since their clock pin is already             of it, and an early free-running gate gains one
+          on the port net. Balancing stopped with                    behind it.
+          branches 25.8 ps late and a register spread of
+          84.3 ps against 38.3 ps.
+
+   R27    The lockup latches got delay cells with no      serious    Latches get ``BUFx2`` of about 12 ps at the fast  run 06, sign-off ``slack`` in
+          setup check, since their setup reads zero from             corner, as few as the miss needs.                 ``shift``
+          time borrowing. Three ``HB4xp67`` of 110 to
+          135 ps each left the next flop of the chain at
+          -44.2 ps.
+
+   R28    Delay cells went to the endpoint cell's         serious    Cells go to the pin. The guard takes 120 ps a     run 06, tree and ECO stage
+          origin, which for a bank is its corner, up to              cell, and every endpoint left below the margin    logs
+          62 um from the pin. The setup guard assumed 90             is listed in the stage's log.
+          ps a cell against 105 to 113 ps, and skipped
+          endpoints went unreported.
+
+   R29    The top's routed ECO assumed 10 ps for a        serious    Each candidate buffer from ``BUFx2`` to           run 06, top ECO log, flat
+          ``BUFx2`` ahead of a head clock pin, which                 ``BUFx12`` is timed and the one nearest the mean  timing
+          measures 28 to 39 ps. Heads 29.6 to 46 ps                  is kept. A late pin is reported.
+          early would end 34 to 52 ps late, and late
+          pins went unreported.
+
+   R30    Splitting wide clock leaves skipped every leaf  moderate   Dummy loads are left out of the test and stay on  run 06, top tree stage log,
+          with a dummy load, which on the second routed              the original leaf, and the clock nets are         sign-off ``clocks``
+          top were the widest two (128.4 and 100.1 um).              repaired after a split.
+
+   R31    The plan says the root gate's enable flip-flop  remark     The plan states the leaf clock and the 290 ps of  sign-off ``slack``
+          is placed beside the gate because the gate                 setup that it leaves the enable at the slow
+          samples it at the root, but the flip-flop is               corner.
+          clocked at the leaves, about 400 ps after the
+          gate.
    =====  ==============================================  =========  ================================================  ==============================

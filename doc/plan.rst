@@ -362,8 +362,9 @@ synchronizers, the ``clk`` side of its ring node, its configuration and status
 registers (behind write-enable gates), the ``hd_on`` and BIST control
 flip-flops and the root-gate enable flip-flop. The root gate's enable comes
 from that flip-flop, placed beside the gate, because the gate samples its
-enable on the clock at the root, about half a cycle before the leaves of the
-tree where an ordinary flip-flop would launch it. The always-on group must stay
+enable on the clock at the root, about 400 ps before the leaves of the tree.
+The flip-flop is clocked at the leaves like the rest of the always-on group,
+which leaves the enable about 290 ps of setup at the slow corner. The always-on group must stay
 small, because its flip-flops count against the 90% of flip-flops behind clock
 gates.
 
@@ -392,15 +393,62 @@ a head that is off.
 In ``shift`` both clocks run at 10 ns, and ``scan_en`` and ``test_mode`` are 1
 by case analysis. The top has eight chains. Chains 0 to 6 shift on ``clk`` and
 chain 7 on ``ring_clk``, and no chain crosses between the clocks. Chain k runs
-through the top's segment k and then through chain k of ``u_head0`` to
-``u_head3`` to ``scan_out[k]``. Each head's chain input has a lockup latch
-(``DLLx1``), because the top's clock and the head's reach the two sides of the
-boundary at different times.
+from ``scan_in[k]`` through chain k of ``u_head0`` to ``u_head3``, head to head
+as the RTL wires it, and then through the top's segment k to ``scan_out[k]``.
+The stitching therefore rewires no pin of a head. It only inserts the top's
+segment between the scan output of ``u_head3`` and the port. Each head's chain
+input has a lockup latch (``DLLx1``), because the clock of the driving level
+and the head's reach the two sides of the boundary at different times. The
+top's segment has none, since the heads' clock pins are balanced to the top's
+registers.
 
 The flow replaces each ``DFFHQN`` with an ``SDFH``, which has an inverted
 output only, and stitches the chain from ``QN`` to ``SI``. Each stage therefore
 inverts the shifted bit, and the shift simulation expects a chain of odd length
 to return its pattern inverted.
+
+4.6 Clock trees and hold
+------------------------
+
+Each level's tree is built of ``BUFx12`` and estimated on M5. The tree builder
+balances the latency of each gate with chains of ``BUFx12`` on the
+free-running clock, up to 19 deep ahead of a head's always-on gates and
+registers, and those chains toggled while the head was off. The flow moves the
+chain of each free-running gate behind the gate, as the same number of
+``BUFx4``, where it stops with the gate. The chain that is
+left ahead of the ungated registers is resized to ``BUFx4``. The flow then
+balances each gate's branch, or each leaf buffer's registers where the gate
+feeds other gates, to within 15 ps of the mean arrival at the slow corner, and
+each lockup latch to within 20 ps. A leaf whose registers span more than
+60 um (half perimeter) gives its far half a buffer of its own at the same
+depth.
+
+The top's register files need 50 ps of hold on every input at every corner.
+Their clock pins each get a leaf buffer of their own and are placed 40 ps
+before the registers' mean at the slow corner, about 20 to 25 ps at the fast
+one, so that about half of that hold at the fast corner comes from the clock.
+Their inputs lose as much setup, at least 100 ps of which was left on the
+second routed top, and their read data gains it.
+
+Hold is repaired with the kit's delay cells (``HB1xp67`` to ``HB4xp67``) allowed
+besides buffers, since ``HB4xp67`` gives 34 to 48 ps at the fast corner for the
+area of a ``BUFx4``. Endpoints that the resizer leaves get delay cells ahead of
+their pin, where their setup slack allows about 120 ps a cell, and the lockup
+latches, whose setup reads zero from time borrowing, get ``BUFx2`` of about
+12 ps. Endpoints left below the margin are listed in the stage's log. The flat timing of run 05c read hold
+inside ``u_head0`` 5.0 ps worse than the head alone (-3.2 against +1.8 ps),
+from the slew and latency of the head's clock pin at the top. The head is
+therefore signed off with at least 5 ps of hold plus 3 ps to spare. Routing took
+about 5 ps from the tree stage's estimate, so the tree stage repairs to 10 ps
+and the routed ECO of the head to 8 ps.
+
+Each head's clock pin is fed early by the head's insertion delay. The top's
+tree stage brings each head's registers to within 10 ps of the top's mean with
+``BUFx4`` steps of about 25 ps. The routed ECO measures the offsets again on the
+extracted parasitics, and ahead of a head pin that is more than 8 ps early it
+puts the one buffer, from ``BUFx2`` to ``BUFx12``, that brings the pin nearest
+the mean. A ``BUFx2`` there adds 28 to 39 ps, so each candidate is timed. A
+late pin is reported.
 
 5. Plane ownership and handover
 ===============================
@@ -543,8 +591,9 @@ order are given below, with the head's counts at S = 2.
                                  plane 2h + 1, ``px<h>``. The fetch group (``fc_``,
                                  ``fe_ready``), ``clk`` and ``rst_n`` lie between the
                                  head 1 and head 2 groups.
-   ``amalfi_dcx``  south         middle: ring, ``ring_clk``, ``ring_rst_n``, scan       38
-                                 and test ports
+   ``amalfi_dcx``  south         middle: ring, ``ring_clk``, ``ring_rst_n``,            38
+                                 ``scan_en``, ``test_mode``. West end, beside
+                                 ``u_head0``: ``scan_in``, ``scan_out``
    ``dcx_head``    north         west to east: the L lanes, ``clk`` and ``rst_n``,      169
                                  each slot's ``xb_ready``, ``sl_*`` and ``fl_*``,
                                  ``sl_frame``, ``hd_*``, then ``px_*``
@@ -558,7 +607,11 @@ A lane brings 67 pins (``xb_valid``, ``xb_slot`` and ``xb_data``) and a slot 31,
 so the head's north edge holds 67L + 31S + 40 pins. Each head's pixel pins are
 at the east end of its north edge, under the top's ``px<h>`` pins, which follow
 that head's two planes. The ring and the chains enter a head on the west and
-leave on the east, and hop from head to head across a channel. Each of the
+leave on the east, and hop from head to head across a channel. The top's scan
+pins sit at the west end of the south edge, where each chain enters
+``u_head0`` and where the top's segment ends, at the west end of the strip.
+The channel west of ``u_head0`` keeps rows for their repeaters, like the
+channel between heads 1 and 2 and the south channel under the ring pins. Each of the
 top's head groups spreads 169 pins over the head's 107.8 um, 0.64 um a pin, and
 the head's north edge has 0.61 um a pin. That is 13 and 12 M5 tracks a pin.
 
@@ -647,11 +700,14 @@ from the mean clock arrival at the port registers, are listed below.
 the two output budgets of the north edge. ``pl<p>_eol`` is not read but keeps
 the budget of its link.
 
-Scan ports have no figure in functional mode. A core chain's output at the top
-is the scan output of ``u_head3``, which already has 0.500 ns inside the head,
-and its route runs about 350 um from that head's east edge back to the pins in
-the middle of the south edge. Those outputs therefore keep 0.300 ns outside. Every net of the top is held to the cell library's 320 ps slew limit,
-because the head's timing model sets no limit on its outputs.
+Scan ports have no figure in functional mode, where ``scan_en`` holds the
+chains idle. They keep the shift budgets at the functional clock, so that one
+set of port timing serves both modes. Each scan input enters ``u_head0``
+beside its pin and has 0.500 ns outside, as the head's scan inputs do. A core
+chain's output comes from the last flop of the top's segment, about 200 um
+above its pin, and keeps 0.300 ns outside. Every net of the top is held to the
+cell library's 320 ps slew limit, because the head's timing model sets no
+limit on its outputs.
 
 Each head input goes straight to a flip-flop and each output comes straight
 from one, and a head port path spends little of its time inside the head. Each

@@ -103,6 +103,202 @@ hang_macro_clocks $parked
 repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Wide leaves
+# ----------------------------------------------------------------------------
+
+# A top ring_clk leaf fed eight ring-node flops spread over 93 um straight
+# from a tree buffer, and its far pins saw 77.4 ps of slew at the typical
+# corner against 60 ps (run 05c). A leaf whose sinks span more than the limit
+# (half perimeter) gives its far half a buffer of its own, fed from the net
+# ahead of the leaf's driver, so that both halves keep the same depth.
+proc split_wide_leaves {limit} {
+  set split 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver_inst $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set parent [upstream_net $net]
+    if {$parent eq ""} {
+      continue
+    }
+    # Flops only, besides the tree builder's dummy loads, which stay
+    set sinks {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      if {[is_flop [[$iterm getInst] getMaster]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      } else {
+        incr others
+      }
+    }
+    if {[llength $sinks] < 2 || $others > 0} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $limit} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set dx [ord::dbu_to_microns $dx]
+    set dy [ord::dbu_to_microns $dy]
+    set ranked [lsort -real -index 3 [lmap sink $sinks {
+      lassign $sink iterm x y
+      list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]
+    }]]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / [llength $far]}]
+    set buffer [buffer_ahead $parent {} [list $x $y] [[$driver getMaster] getName] leaf_split]
+    set output [[$buffer findITerm Y] getNet]
+    $output setSigType CLOCK
+    foreach sink $far {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr split
+  }
+  puts "clock: $split leaves wider than $limit um split"
+  if {$split} {
+    estimate_parasitics -placement
+    repair_clock_nets
+  }
+}
+split_wide_leaves 60.0
+
+# ----------------------------------------------------------------------------
+# Delay behind the always-on gates
+# ----------------------------------------------------------------------------
+
+# The tree builder balances latency with chains of BUFx12 on the free-running
+# clock, up to 19 deep ahead of the always-on gates and registers of a head.
+# Those 109 buffers toggled while the head was off, 0.45 mW of the off head's
+# 0.71 mW (run 05b). A free-running gate takes its clock from the top of its
+# chain, and as many BUFx4 go behind it, where they stop with the gate. The
+# gates below it keep their offsets, since all of them move together. The chain that is left, ahead of the ungated registers,
+# is made of BUFx4 too. The branch balancing below takes up the difference.
+
+# Whether a gate's output reaches other gates, through buffers
+proc gates_below {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 1
+    }
+    if {[string match BUF* [$master getName]] &&
+        [gates_below [[[$iterm getInst] findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A net whose only loads are the tree builder's dummy loads
+proc idle_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc move_delay_behind_gates {} {
+  set block [ord::get_db_block]
+  set moved_gates 0
+  set moved_buffers 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    if {[clock_source $clock_pin] ne ""} {
+      continue
+    }
+    # The buffers from the gate up to the first one of a delay chain, which
+    # the gate then bypasses
+    set net [$clock_pin getNet]
+    set path {}
+    set top -1
+    while {1} {
+      set driver [driver_inst $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      lappend path $driver
+      if {[string match delaybuf_* [$driver getName]]} {
+        set top [expr {[llength $path] - 1}]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$top < 0} {
+      continue
+    }
+    set chain [lrange $path 0 $top]
+    set net [[[lindex $chain end] findITerm A] getNet]
+    set old [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    while {$old ne $net && [idle_clock_net $old]} {
+      set driver [driver_inst $old]
+      set above [[$driver findITerm A] getNet]
+      foreach iterm [$old getITerms] {
+        if {[$iterm getInst] ne $driver} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+      set old $above
+    }
+    lassign [$gate getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set output [[$gate findITerm GCLK] getNet]
+    foreach buffer $chain {
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set output [[[buffer_ahead $output $loads $location BUFx4_ASAP7_75t_L gate_delay] \
+                     findITerm Y] getNet]
+    }
+    incr moved_gates
+    incr moved_buffers [llength $chain]
+  }
+
+  set small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]] &&
+        [clock_source [$inst findITerm A]] eq ""} {
+      $inst swapMaster $small
+      incr resized
+    }
+  }
+  puts "clock: $moved_buffers delay buffers moved behind $moved_gates free-running gates, $resized left ahead of ungated registers made BUFx4"
+}
+move_delay_behind_gates
+
+# ----------------------------------------------------------------------------
 # Gate branches balanced by hand
 # ----------------------------------------------------------------------------
 
@@ -134,8 +330,26 @@ proc branch_groups {clock} {
   return $groups
 }
 
+# The first delay stage behind a gate's output, if the gate drives only that
+proc delay_behind_gate {anchor} {
+  set inst [$anchor getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match gate_delay_* [[[lindex $loads 0] getInst] getName]]} {
+    return [[lindex $loads 0] getInst]
+  }
+  return ""
+}
+
 proc balance_gates {clock tolerance} {
-  for {set pass 0} {$pass < 8} {incr pass} {
+  for {set pass 0} {$pass < 10} {incr pass} {
     estimate_parasitics -placement
     set mean [mean_clock_arrival $clock WC]
     set moved 0
@@ -145,7 +359,21 @@ proc balance_gates {clock tolerance} {
       set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
       set worst [expr {max($worst, abs($offset))}]
       set net [$anchor getNet]
-      if {$offset > $tolerance} {
+      set behind [delay_behind_gate $anchor]
+      if {$offset > $tolerance && $behind ne ""} {
+        # A late gate with delay behind it loses one stage of it
+        set stage_output [[$behind findITerm Y] getNet]
+        set gate_output [[$behind findITerm A] getNet]
+        foreach iterm [$stage_output getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $gate_output
+          }
+        }
+        odb::dbInst_destroy $behind
+        odb::dbNet_destroy $stage_output
+        incr moved
+      } elseif {$offset > $tolerance} {
         set parent [upstream_net $net]
         if {$parent ne ""} {
           $anchor disconnect
@@ -154,9 +382,23 @@ proc balance_gates {clock tolerance} {
           incr moved
         }
       } elseif {$offset < -$tolerance} {
-        lassign [[$anchor getInst] getLocation] x y
-        clock_buffer_ahead $net [list $anchor] \
-          [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set gate [$anchor getInst]
+        lassign [$gate getLocation] x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        if {[string match ICG* [[$gate getMaster] getName]] && [clock_source $anchor] eq "" &&
+            ![gates_below [[$gate findITerm GCLK] getNet]]} {
+          # An early free-running gate gets its delay behind it too
+          set output [[$gate findITerm GCLK] getNet]
+          set loads {}
+          foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+              lappend loads $iterm
+            }
+          }
+          buffer_ahead $output $loads $location BUFx4_ASAP7_75t_L gate_delay
+        } else {
+          clock_buffer_ahead $net [list $anchor] $location
+        }
         incr buffered
       }
     }
@@ -208,8 +450,59 @@ proc balance_latches {clock tolerance} {
   }
 }
 
+# Macro clock pins that the level asks for early: a pin later than its target
+# moves its leaf buffer's input up one net, and one that is earlier gets a
+# buffer ahead of it.
+proc balance_macro_clocks {parked clock early tolerance} {
+  for {set pass 0} {$pass < 6} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival $clock WC]
+    set changed 0
+    set worst 0.0
+    foreach entry $parked {
+      set iterm [lindex $entry 0]
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $times $clock WC]} {
+        continue
+      }
+      set offset [expr {[sta::time_sta_ui [dict get $times $clock WC]] - $mean + $early}]
+      set worst [expr {max($worst, abs($offset))}]
+      set net [$iterm getNet]
+      if {$offset > $tolerance} {
+        set leaf [driver_inst $net]
+        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+          continue
+        }
+        set input [$leaf findITerm A]
+        set parent [upstream_net [$input getNet]]
+        if {$parent ne ""} {
+          set old [$input getNet]
+          $input disconnect
+          $input connect $parent
+          remove_idle_buffer $old
+          incr changed
+        }
+      } elseif {$offset < -$tolerance} {
+        lassign [$iterm getAvgXY] found x y
+        clock_buffer_ahead $net [list $iterm] [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr changed
+      }
+    }
+    puts [format "clock: macro clock pins pass %d, worst %.1f ps from %.0f ps before the mean, %d changed" \
+      $pass $worst $early $changed]
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+
 set_propagated_clock [all_clocks]
 balance_gates clk 15.0
+if {[info exists macro_clock_early]} {
+  balance_macro_clocks $parked clk $macro_clock_early 10.0
+}
 balance_latches clk 20.0
 balance_latches ring_clk 20.0
 if {[llength [info procs attach_block_clocks]]} {
@@ -234,43 +527,12 @@ report_clocks 4_1_cts_tree
 # Timing repair at both corners
 # ----------------------------------------------------------------------------
 
-# Hold is repaired with 6 ps to spare, since flat timing of the whole chip
-# reads hold inside a block 4 to 6 ps worse than the block alone.
-set hold_margin 6.0
+# Hold is repaired with 10 ps to spare. Flat timing of the whole chip read hold
+# inside a head 5 ps worse than the head alone (run 05c), and routing took
+# another 5 ps from the stage's estimate (6 ps here, 1.0 ps after the ECO).
+set hold_margin 10.0
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-
-# The resizer leaves hold misses into the scan lockup latches, whose setup
-# reads zero slack from time borrowing. Their inputs get buffers by hand, about
-# 12 ps each at the fast corner.
-proc repair_latch_hold {margin} {
-  for {set pass 0} {$pass < 4} {incr pass} {
-    estimate_parasitics -placement
-    set count 0
-    foreach path_end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100 \
-                        -endpoint_path_count 1 -slack_max $margin] {
-      set pin [$path_end pin]
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      if {![string match DLL* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set missing [expr {$margin - [sta::time_sta_ui [$path_end slack]]}]
-      set buffers [expr {int(ceil($missing / 12.0))}]
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [$inst getLocation] x y
-      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      for {set index 0} {$index < $buffers} {incr index} {
-        buffer_ahead [$iterm getNet] [list $iterm] $location BUFx2_ASAP7_75t_R hold_latch
-      }
-      incr count
-    }
-    puts "hold: pass $pass, $count latch inputs buffered"
-    if {$count == 0} {
-      break
-    }
-  }
-}
-repair_latch_hold $hold_margin
+repair_hold $hold_margin $hold_buffer_percent
 
 detailed_placement
 optimize_mirroring

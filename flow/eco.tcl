@@ -25,7 +25,7 @@ source flow/$level/eco.tcl
 # slew), since the head's model sets no limit. Inputs held by case analysis
 # are left.
 proc is_buffer {iterm} {
-  return [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+  return [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]
 }
 
 proc unbuffered_ports {} {
@@ -69,7 +69,11 @@ proc eco_needed {} {
   set ports [llength [unbuffered_ports]]
   puts [format "eco: setup %.1f ps hold %.1f ps slew violations %d unbuffered ports %d" \
     $setup $hold $slews $ports]
-  return [expr {$setup < 0 || $hold < $eco_hold_margin || $slews > 0 || $ports > 0}]
+  set level 0
+  if {[llength [info procs level_eco_needed]]} {
+    set level [level_eco_needed]
+  }
+  return [expr {$setup < 0 || $hold < $eco_hold_margin || $slews > 0 || $ports > 0 || $level}]
 }
 
 proc cell_snapshot {} {
@@ -111,7 +115,8 @@ if {[llength [info procs eco_edits]]} {
 repair_design
 # Buffer removal crashed here on a routed head (in stitchTrees), so it is skipped.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+set ::routed_parasitics 1
+repair_hold $eco_hold_margin 5
 
 # Only new and resized cells move in legalization. The others are locked
 # around it, since the router would otherwise reroute their neighbours too.

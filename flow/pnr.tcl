@@ -120,3 +120,91 @@ proc buffer_ahead {net iterms location master_name prefix} {
 proc clock_buffer_ahead {net iterms location} {
   return [buffer_ahead $net $iterms $location BUFx4_ASAP7_75t_L clock_tune]
 }
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# The kit's delay cells are barred with the other *xp* cells, but give about
+# three times a BUFx2's delay at the fast corner (HB4xp67 34 to 48 ps) for the
+# area of a BUFx4, so the hold repairs may use them.
+proc repair_hold {margin buffer_percent} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  set_dont_use $delay_cells
+  repair_hold_endpoints $margin
+}
+
+# The resizer leaves some hold misses (RSZ-0064). Each such flop or macro
+# endpoint gets delay cells ahead of its pin, where its setup slack allows
+# about 120 ps a cell at the slow corner (HB4xp67 with derate). The lockup
+# latches' setup reads zero from time borrowing, so they get BUFx2 of about
+# 12 ps at the fast corner instead, as few as the miss needs. Endpoints left
+# below the margin are listed.
+proc repair_hold_endpoints {margin} {
+  set hold_step  30.0
+  set setup_cost 120.0
+  set latch_step 12.0
+  set total 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics_or_keep
+
+    # Path ends are freed by the next query, so the pins come first
+    set misses {}
+    foreach path_end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      lappend misses [list [$path_end pin] [sta::time_sta_ui [$path_end slack]]]
+    }
+    set count 0
+    set skipped {}
+    foreach miss $misses {
+      lassign $miss pin slack
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL" || [catch {$iterm getInst} inst]} {
+        continue
+      }
+      set latch [string match DLL* [[$inst getMaster] getName]]
+      if {$latch} {
+        set cells [expr {int(ceil(($margin - $slack) / $latch_step))}]
+        set master BUFx2_ASAP7_75t_R
+      } else {
+        set cells [expr {int(ceil(($margin - $slack) / $hold_step))}]
+        set master HB4xp67_ASAP7_75t_R
+        set setup 1e6
+        foreach setup_end [find_timing_paths -to $pin -path_delay max] {
+          set setup [expr {min($setup, [sta::time_sta_ui [$setup_end slack]])}]
+        }
+        if {$setup < $cells * $setup_cost} {
+          lappend skipped [format "%s hold %.1f ps setup %.1f ps" [get_full_name $pin] $slack $setup]
+          continue
+        }
+      }
+      lassign [$iterm getAvgXY] found x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      for {set index 0} {$index < $cells} {incr index} {
+        buffer_ahead [$iterm getNet] [list $iterm] $location $master hold_delay
+      }
+      incr count
+      incr total $cells
+    }
+    puts "hold: pass $pass, $count endpoints given delay by hand, [llength $skipped] left for their setup"
+    if {$count == 0} {
+      foreach line $skipped {
+        puts "hold: left $line"
+      }
+      break
+    }
+  }
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "hold: %d cells by hand, worst hold %.1f ps against a margin of %.1f ps%s" $total $hold \
+    $margin [expr {$hold < $margin ? ", below the margin" : ""}]]
+}
+
+# Before routing the placement estimate is redone after each edit. On a routed
+# database the edits are few and the extracted parasitics are kept.
+proc estimate_parasitics_or_keep {} {
+  if {![info exists ::routed_parasitics] || !$::routed_parasitics} {
+    estimate_parasitics -placement
+  }
+}

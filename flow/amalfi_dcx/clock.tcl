@@ -17,6 +17,12 @@ set cts_options {
 # every corner, and the first tree used up 20% (5,073 buffers, RSZ-0060).
 set hold_buffer_percent 35
 
+# The register files' clock pins are placed 40 ps before the registers' mean
+# at the slow corner (about 25 ps at the fast one), so that most of their 50 ps
+# input hold comes from the clock rather than from 5,999 hold buffers (run
+# 05c). Their inputs lose as much setup, and their read data gains it.
+set macro_clock_early 40.0
+
 # ----------------------------------------------------------------------------
 # Head clock pins
 # ----------------------------------------------------------------------------

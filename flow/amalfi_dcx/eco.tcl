@@ -4,3 +4,104 @@
 
 set eco_setup_margin 5
 set eco_hold_margin  5
+
+# ----------------------------------------------------------------------------
+# Head clock pins
+# ----------------------------------------------------------------------------
+
+# The tree stage balances the heads' clock pins on placement estimates. After
+# routing, head 3's registers saw the clock 21 ps before the top's mean (flat
+# timing of run 05c). A head pin still more than the tolerance early on the
+# extracted parasitics gets the one buffer ahead of it that brings it nearest
+# the mean. A BUFx2 there adds about 28 to 39 ps, more than the tolerance, so
+# each candidate is tried and timed. A late pin is only reported.
+set head_tolerance 8.0
+
+proc head_insertion {clock} {
+  global head_views
+  set channel [open $head_views/dcx_head_WC.clock]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  foreach line $lines {
+    lassign $line name insertion
+    if {$name eq $clock} {
+      return $insertion
+    }
+  }
+  error "no insertion delay of $clock in $head_views/dcx_head_WC.clock"
+}
+
+proc head_pin_offset {iterm} {
+  set clock [[$iterm getMTerm] getName]
+  sta::worst_slack_cmd max
+  set pin [get_pins [[$iterm getInst] getName]/$clock]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set arrival [sta::time_sta_ui [dict get $times $clock WC]]
+  return [expr {$arrival + [head_insertion $clock] - [mean_clock_arrival $clock WC]}]
+}
+
+# Each head clock pin's offset from the top's mean, as {iterm offset} pairs
+proc head_clock_offsets {} {
+  set offsets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "dcx_head"} {
+      continue
+    }
+    foreach clock {clk ring_clk} {
+      set iterm [$inst findITerm $clock]
+      set offset [head_pin_offset $iterm]
+      puts [format "eco: %s/%s %.1f ps from the top's mean (WC)" [$inst getName] $clock $offset]
+      lappend offsets [list $iterm $offset]
+    }
+  }
+  return $offsets
+}
+
+proc level_eco_needed {} {
+  global head_tolerance
+  set needed 0
+  foreach entry [head_clock_offsets] {
+    lassign $entry iterm offset
+    if {$offset < -$head_tolerance} {
+      set needed 1
+    } elseif {$offset > $head_tolerance} {
+      puts [format "eco: %s/%s is %.1f ps late, which no step ahead of it mends" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $offset]
+    }
+  }
+  return $needed
+}
+
+proc eco_edits {} {
+  global head_tolerance
+  foreach entry [head_clock_offsets] {
+    lassign $entry iterm offset
+    if {$offset >= -$head_tolerance} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set best ""
+    set best_offset $offset
+    foreach cell {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                  BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+      set input [$iterm getNet]
+      set buffer [buffer_ahead $input [list $iterm] $location $cell head_clock_trial]
+      set trial [head_pin_offset $iterm]
+      set output [[$buffer findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $input
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      if {abs($trial) < abs($best_offset)} {
+        set best $cell
+        set best_offset $trial
+      }
+    }
+    if {$best ne ""} {
+      buffer_ahead [$iterm getNet] [list $iterm] $location $best head_clock_step
+    }
+    puts [format "eco: %s/%s %.1f ps, %s ahead of it, then %.1f ps" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $offset [expr {$best eq "" ? "nothing" : $best}] $best_offset]
+  }
+}

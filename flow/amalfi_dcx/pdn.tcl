@@ -42,9 +42,18 @@ define_pdn_grid -name heads -voltage_domains CORE -macro -cells dcx_head \
   -halo {0.0 0.0 0.0 0.0}
 add_pdn_connect -grid heads -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# The register files' supply pins are M4 bars across the macro. Fed only by
+# the core's M5 straps every 5.4 um, the node at a buffer's centre dropped
+# 3.19% at full access against 1% at its pins (VDD, sign-off of run 05c). M5
+# straps every 1.08 um over the macro, clear of its pin edge, and M6 straps
+# every 2.7 um bring the M7 straps down to every bar.
 define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid buffers -layer M5 -width 0.12  -spacing 0.072 -pitch 1.08 -offset 2.0
+add_pdn_stripe -grid buffers -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.5
 add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
+add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
