@@ -186,7 +186,10 @@ split_wide_leaves 60.0
 # Those 109 buffers toggled while the head was off, 0.45 mW of the off head's
 # 0.71 mW (run 05b). A free-running gate takes its clock from the top of its
 # chain, and as many BUFx4 go behind it, where they stop with the gate. The
-# gates below it keep their offsets, since all of them move together. The chain that is left, ahead of the ungated registers,
+# gates below it keep their offsets, since all of them move together. A gate
+# whose enable would keep less than 100 ps of setup keeps its chain: at the
+# top, register-write gates whose enables come from head outputs missed by
+# up to 321 ps without it (run 06, first tree stage of the top). The chain that is left, ahead of the ungated registers,
 # is made of BUFx4 too. The branch balancing below takes up the difference.
 
 # Whether a gate's output reaches other gates, through buffers
@@ -220,10 +223,36 @@ proc idle_clock_net {net} {
   return 1
 }
 
+# Arrival at a pin at the slow corner, and the worst setup slack into a
+# gate's enable
+proc clock_pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set arrival 0.0
+  dict for {clock corners} $times {
+    if {[dict exists $corners WC]} {
+      set arrival [sta::time_sta_ui [dict get $corners WC]]
+    }
+  }
+  return $arrival
+}
+
+proc enable_setup_slack {gate} {
+  set slack 1e6
+  foreach path_end [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay max] {
+    set slack [expr {min($slack, [sta::time_sta_ui [$path_end slack]])}]
+  }
+  return $slack
+}
+
 proc move_delay_behind_gates {} {
   set block [ord::get_db_block]
   set moved_gates 0
   set moved_buffers 0
+  set kept 0
+  set enable_margin 100.0
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
   foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
       continue
@@ -253,6 +282,16 @@ proc move_delay_behind_gates {} {
     }
     set chain [lrange $path 0 $top]
     set net [[[lindex $chain end] findITerm A] getNet]
+
+    # The gate's enable loses the chain's delay of setup. A gate whose enable
+    # comes from far, as a top register's from a head output, keeps its chain.
+    set earlier [expr {[clock_pin_arrival [$gate findITerm CLK]] -
+                       [clock_pin_arrival [[lindex $chain end] findITerm A]]}]
+    set enable_slack [enable_setup_slack $gate]
+    if {$enable_slack - $earlier < $enable_margin} {
+      incr kept
+      continue
+    }
     set old [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $net
@@ -294,7 +333,7 @@ proc move_delay_behind_gates {} {
       incr resized
     }
   }
-  puts "clock: $moved_buffers delay buffers moved behind $moved_gates free-running gates, $resized left ahead of ungated registers made BUFx4"
+  puts "clock: $moved_buffers delay buffers moved behind $moved_gates free-running gates, $kept gates kept theirs for their enable's setup, $resized left ahead made BUFx4"
 }
 move_delay_behind_gates
 
