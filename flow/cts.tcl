@@ -186,10 +186,10 @@ split_wide_leaves 60.0
 # Those 109 buffers toggled while the head was off, 0.45 mW of the off head's
 # 0.71 mW (run 05b). A free-running gate takes its clock from the top of its
 # chain, and as many BUFx4 go behind it, where they stop with the gate. The
-# gates below it keep their offsets, since all of them move together. A gate
-# whose enable would keep less than 100 ps of setup keeps its chain: at the
-# top, register-write gates whose enables come from head outputs missed by
-# up to 321 ps without it (run 06, first tree stage of the top). The chain that is left, ahead of the ungated registers,
+# gates below it keep their offsets, since all of them move together. Where
+# a level sets gate_enable_margin, a gate whose enable would keep less setup
+# than that keeps its chain, and a chain stage that still feeds a gate keeps
+# its BUFx12, so that the tree builder's balance of those gates stands. The chain that is left, ahead of the ungated registers,
 # is made of BUFx4 too. The branch balancing below takes up the difference.
 
 # Whether a gate's output reaches other gates, through buffers
@@ -250,7 +250,6 @@ proc move_delay_behind_gates {} {
   set moved_gates 0
   set moved_buffers 0
   set kept 0
-  set enable_margin 100.0
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   foreach gate [$block getInsts] {
@@ -287,8 +286,8 @@ proc move_delay_behind_gates {} {
     # comes from far, as a top register's from a head output, keeps its chain.
     set earlier [expr {[clock_pin_arrival [$gate findITerm CLK]] -
                        [clock_pin_arrival [[lindex $chain end] findITerm A]]}]
-    set enable_slack [enable_setup_slack $gate]
-    if {$enable_slack - $earlier < $enable_margin} {
+    if {[info exists ::gate_enable_margin] &&
+        [enable_setup_slack $gate] - $earlier < $::gate_enable_margin} {
       incr kept
       continue
     }
@@ -328,12 +327,13 @@ proc move_delay_behind_gates {} {
   set resized 0
   foreach inst [$block getInsts] {
     if {[string match delaybuf_* [$inst getName]] &&
-        [clock_source [$inst findITerm A]] eq ""} {
+        [clock_source [$inst findITerm A]] eq "" &&
+        ![gates_below [[$inst findITerm Y] getNet]]} {
       $inst swapMaster $small
       incr resized
     }
   }
-  puts "clock: $moved_buffers delay buffers moved behind $moved_gates free-running gates, $kept gates kept theirs for their enable's setup, $resized left ahead made BUFx4"
+  puts "clock: $moved_buffers delay buffers moved behind $moved_gates free-running gates, $kept gates kept theirs for their enable's setup, $resized ahead of registers alone made BUFx4"
 }
 move_delay_behind_gates
 

@@ -17,6 +17,13 @@ set cts_options {
 # every corner, and the first tree used up 20% (5,073 buffers, RSZ-0060).
 set hold_buffer_percent 35
 
+# The enables of the top's register-write gates come from head outputs through
+# about 500 ps of logic. With their delay chains moved behind them, their clock
+# pins came 300 ps earlier and setup into them missed by up to 321 ps (run 06,
+# first tree stage). A gate whose enable would keep less than 100 ps keeps its
+# chain.
+set gate_enable_margin 100.0
+
 # The register files' clock pins are placed 40 ps before the registers' mean
 # at the slow corner (about 25 ps at the fast one), so that most of their 50 ps
 # input hold comes from the clock rather than from 5,999 hold buffers (run
