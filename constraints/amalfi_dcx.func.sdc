@@ -93,20 +93,24 @@ set_output_delay {*}$ring -min 0    [get_ports ring_out_*]
 # ----------------------------------------------------------------------------
 
 # Chains 0 to 6 shift on clk and chain 7 on ring_clk. In functional mode
-# scan_en holds the chains idle, but the ports keep the shift budgets at the
-# functional clock, so that one set of port timing serves both modes and the
-# wires to the west end of the south edge stay short and buffered.
+# scan_en holds the chains idle and the ports carry nothing, but they stay
+# timed at the functional clocks, so that their wires to the west end of the
+# south edge are kept short and buffered. Each scan input enters a lockup
+# latch in u_head0, which the head's timing model times as a setup check at
+# the falling edge, with no time borrowing. The inputs therefore keep 100 ps
+# outside (2.0 ns on ring_clk), against 500 ps (2.5 ns) before the chains
+# entered the heads first.
 set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
-set_input_delay  {*}$core -max 500  $scan_core_inputs
+set_input_delay  {*}$core -max 100  $scan_core_inputs
 set_input_delay  {*}$core -min 0    $scan_core_inputs
 
 # Each output comes from the last flop of the top's segment, at the west end
 # of the strip, about 200 um above its pin.
 set_output_delay {*}$core -max 300  $scan_core_outputs
 set_output_delay {*}$core -min 0    $scan_core_outputs
-set_input_delay  {*}$ring -max 2500 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring -max 2000 [get_ports {scan_in[7]}]
 set_input_delay  {*}$ring -min 0    [get_ports {scan_in[7]}]
 set_output_delay {*}$ring -max 2500 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0    [get_ports {scan_out[7]}]

@@ -690,8 +690,8 @@ from the mean clock arrival at the port registers, are listed below.
    ``fc_*``                                          func             0.550 ns  ``BUFx4_ASAP7_75t_R``, 4 fF
    ``fe_ready``                                      func   0.500 ns            ``BUFx4_ASAP7_75t_R``, 4 fF
    ``ring_in_*``, ``ring_out_*``                     func   2.500 ns  2.500 ns  ``BUFx4_ASAP7_75t_R``, 10 fF
-   ``scan_in[7]``, ``scan_out[7]``                   func   2.500 ns  2.500 ns  ``BUFx4_ASAP7_75t_R``, 10 fF
-   ``scan_in[6:0]``                                  func   0.500 ns            ``BUFx4_ASAP7_75t_R``, 10 fF
+   ``scan_in[7]``, ``scan_out[7]``                   func   2.000 ns  2.500 ns  ``BUFx4_ASAP7_75t_R``, 10 fF
+   ``scan_in[6:0]``                                  func   0.100 ns            ``BUFx4_ASAP7_75t_R``, 10 fF
    ``scan_out[6:0]``                                 func             0.300 ns  ``BUFx4_ASAP7_75t_R``, 10 fF
    every port                                        shift  3.000 ns  3.000 ns  ``BUFx4_ASAP7_75t_R``, 10 fF
    ================================================  =====  ========  ========  ===============================
@@ -701,11 +701,14 @@ the two output budgets of the north edge. ``pl<p>_eol`` is not read but keeps
 the budget of its link.
 
 Scan ports have no figure in functional mode, where ``scan_en`` holds the
-chains idle. They keep the shift budgets at the functional clock, so that one
-set of port timing serves both modes. Each scan input enters ``u_head0``
-beside its pin and has 0.500 ns outside, as the head's scan inputs do. A core
-chain's output comes from the last flop of the top's segment, about 200 um
-above its pin, and keeps 0.300 ns outside. Every net of the top is held to the
+chains idle. They stay timed at the functional clocks, so that their wires are
+kept short and buffered. Each scan input enters a lockup latch in ``u_head0``
+beside its pin. The head's timing model checks that latch at the falling edge,
+with no time borrowing, and at 0.500 ns outside the inputs missed by up to
+301 ps after the top's tree stage (run 06). They keep 0.100 ns outside, and
+the ring chain's input 2.000 ns. A core chain's output comes from the last
+flop of the top's segment, about 200 um above its pin, and keeps 0.300 ns
+outside. Every net of the top is held to the
 cell library's 320 ps slew limit, because the head's timing model sets no
 limit on its outputs.
 

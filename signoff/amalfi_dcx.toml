@@ -59,20 +59,25 @@ lib  = { slow = "$head_views/dcx_head_WC.lib", typical = "$head_views/dcx_head_T
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Scan ports have no figure in functional mode. Scan inputs take half the
-# period of their chain's clock, as the head's scan ports do, since each one
-# enters head 0. A core chain's output comes from the last flop of the top's
-# segment and leaves 0.3 ns outside.
+# Scan ports have no figure in functional mode. Each scan input enters a
+# lockup latch in head 0, which the head's timing model checks at the falling
+# edge, so the inputs keep 0.1 ns outside (2.0 ns for the ring chain). A core
+# chain's output comes from the last flop of the top's segment and leaves
+# 0.3 ns outside.
 [[timing.port]]
-name      = ["scan_in[7]", "scan_out[7]"]
+name      = "scan_in[7]"
 modes     = ["func"]
-input_ns  = [0.0, 2.5]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_out[7]"
+modes     = ["func"]
 output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.5]
+input_ns  = [0.0, 0.1]
 
 [[timing.port]]
 name      = "scan_out*"
