@@ -22,13 +22,27 @@ report_stage 5_1_grt_before_repair
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
+# Incremental routing during repair stopped the top's run 06 at the first
+# setup move with GRT-0228 (an edge usage of 65535). A level that sets
+# grt_incremental_repair to 0 repairs on the first route's parasitics and is
+# then routed again whole.
+if {![info exists grt_incremental_repair]} {
+  set grt_incremental_repair 1
+}
+if {$grt_incremental_repair} {
+  global_route -start_incremental
+}
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 6 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_incremental.rpt
+if {$grt_incremental_repair} {
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_incremental.rpt
+} else {
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build_dir/reports/5_1_grt_incremental.rpt
+}
 
 estimate_parasitics -global_routing
 global_connect

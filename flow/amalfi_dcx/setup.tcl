@@ -63,3 +63,8 @@ set place_density  0.55
 # routability-driven placement only inflated the cells (by 40%) and once
 # diverged (GPL-0307).
 set place_routability_driven 0
+
+# Incremental global routing stopped the repair after the top's first route
+# with GRT-0228 (an edge usage of 65535, run 06), so the top repairs on the
+# first route's parasitics and is then routed again whole.
+set grt_incremental_repair 0
