@@ -186,10 +186,11 @@ split_wide_leaves 60.0
 # Those 109 buffers toggled while the head was off, 0.45 mW of the off head's
 # 0.71 mW (run 05b). A free-running gate takes its clock from the top of its
 # chain, and as many BUFx4 go behind it, where they stop with the gate. The
-# gates below it keep their offsets, since all of them move together. Where
-# a level sets gate_enable_margin, a gate whose enable would keep less setup
-# than that keeps its chain, and a chain stage that still feeds a gate keeps
-# its BUFx12, so that the tree builder's balance of those gates stands. The chain that is left, ahead of the ungated registers,
+# gates below it keep their offsets, since all of them move together. A
+# level can keep every chain (move_gate_delay 0) or those of gates whose
+# enable would keep less setup than gate_enable_margin. A chain stage that
+# still feeds a gate keeps its BUFx12, so that the tree builder's balance of
+# those gates stands. The chain that is left, ahead of the ungated registers,
 # is made of BUFx4 too. The branch balancing below takes up the difference.
 
 # Whether a gate's output reaches other gates, through buffers
@@ -245,6 +246,10 @@ proc enable_setup_slack {gate} {
   return $slack
 }
 
+if {![info exists move_gate_delay]} {
+  set move_gate_delay 1
+}
+
 proc move_delay_behind_gates {} {
   set block [ord::get_db_block]
   set moved_gates 0
@@ -253,7 +258,7 @@ proc move_delay_behind_gates {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
+    if {![string match ICG* [[$gate getMaster] getName]] || !$::move_gate_delay} {
       continue
     }
     set clock_pin [$gate findITerm CLK]

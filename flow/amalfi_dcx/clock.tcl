@@ -17,12 +17,14 @@ set cts_options {
 # every corner, and the first tree used up 20% (5,073 buffers, RSZ-0060).
 set hold_buffer_percent 35
 
-# The enables of the top's register-write gates come from head outputs through
-# about 500 ps of logic. With their delay chains moved behind them, their clock
-# pins came 300 ps earlier and setup into them missed by up to 321 ps (run 06,
-# first tree stage). A gate whose enable would keep less than 100 ps keeps its
-# chain.
-set gate_enable_margin 100.0
+# The top's gates keep their delay chains ahead of them. The enables of its
+# register-write gates come from head outputs through about 500 ps of logic,
+# and those of its plane gates from the display pipe's ports. With their
+# chains behind them, their clock pins came 300 ps earlier, and setup into
+# them missed by up to 321 ps (run 06, first tree stage). Checked on the
+# tree stage's estimate, which times ports before the tree, three gates still
+# moved and missed by up to 143 ps after the first route (second tree stage).
+set move_gate_delay 0
 
 # The register files' clock pins are placed 40 ps before the registers' mean
 # at the slow corner (about 25 ps at the fast one), so that most of their 50 ps
