@@ -38,7 +38,7 @@ TOOLS := "yosys=$(shell yosys -V)" "openroad=$(shell openroad -version 2>/dev/nu
          THREADS=$(THREADS) SDC=$(SDC)
 
 .PHONY: all synth floorplan gplace place cts grt route eco final views congestion picture ci-flow ci-check \
-        head-views signoff model ci ci-function-head ci-function-top ci-early-head ci-early-top \
+        head-views signoff handoff model ci ci-function-head ci-function-top ci-early-head ci-early-top \
         ci-synth-top ci-reset-x libs FORCE
 all: place
 
@@ -309,6 +309,36 @@ signoff:
 
 model:
 	model/murphi/run.sh build/model
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR := build/handoff
+
+# The slow session of the views already copies the final netlist, SPEF and
+# functional constraints into each level's views folder, and they are taken
+# from there. The kit has one set of extraction rules, so every corner gets
+# the same extraction under its own name.
+handoff:
+	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc THREADS=$(HEAD_THREADS) \
+	  PNR_THREADS=$(HEAD_PNR_THREADS) VIEW_STAGE=final views
+	$(MAKE) LEVEL=amalfi_dcx SDC=constraints/amalfi_dcx.func.sdc VIEW_STAGE=final views
+	set -e; \
+	for level in dcx_head amalfi_dcx; do \
+	  views=build/$$level/views; \
+	  out=$(HANDOFF_DIR)/$$level; \
+	  rm -rf $$out; \
+	  mkdir -p $$out; \
+	  cp build/$$level/final.gds $$out/$$level.gds; \
+	  cp $$views/$$level.lef $$views/$$level.v $$out/; \
+	  for corner in WC TC BC; do \
+	    cp $$views/$${level}_$$corner.lib $$out/; \
+	    cp $$views/$$level.spef $$out/$${level}_$$corner.spef; \
+	  done; \
+	  cp $$views/$$level.sdc $$out/$$level.func.sdc; \
+	  cp constraints/$$level.shift.sdc $$out/$$level.shift.sdc; \
+	done
 
 # ----------------------------------------------------------------------------
 # CI
