@@ -34,7 +34,13 @@ if {$grt_incremental_repair} {
 }
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+
+# Without incremental routing, hold repair legalized after every move and had
+# not ended after 20 minutes on the top (run 06). The routed ECO repairs the
+# top's hold instead, on extracted parasitics.
+if {$grt_incremental_repair} {
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+}
 detailed_placement
 check_placement -verbose
 if {$grt_incremental_repair} {
