@@ -413,13 +413,19 @@ to return its pattern inverted.
 Each level's tree is built of ``BUFx12`` and estimated on M5. The tree builder
 balances the latency of each gate with chains of ``BUFx12`` on the
 free-running clock, up to 19 deep ahead of a head's always-on gates and
-registers, and those chains toggled while the head was off. The flow moves the
-chain of each free-running gate behind the gate, as the same number of
-``BUFx4``, where it stops with the gate. The chain that is
-left ahead of the ungated registers is resized to ``BUFx4``. The flow then
-balances each gate's branch, or each leaf buffer's registers where the gate
-feeds other gates, to within 15 ps of the mean arrival at the slow corner, and
-each lockup latch to within 20 ps. A leaf whose registers span more than
+registers, and those chains toggled while the head was off. In the head the
+flow moves the chain of each free-running gate behind the gate, as the same
+number of ``BUFx4``, where it stops with the gate. The chain that is left ahead
+of the ungated registers is resized to ``BUFx4``. The top keeps its chains
+ahead of its gates, because the enables of its register-write gates come from
+head outputs and those of its plane gates from the display pipe's ports, and
+moved chains left those enables up to 321 ps short of setup (run 06). Only its
+chains ahead of registers alone are resized. The flow then
+balances each gate's branch, taken at the gate's clock pin, and the ungated
+registers at their leaf buffer, to within 15 ps of the mean arrival at the
+slow corner. A late gate with delay behind it loses a stage of it, and an
+early free-running gate gains one there. Each lockup latch is balanced to
+within 20 ps. A leaf whose registers span more than
 60 um (half perimeter) gives its far half a buffer of its own at the same
 depth.
 
@@ -432,7 +438,8 @@ second routed top, and their read data gains it.
 
 Hold is repaired with the kit's delay cells (``HB1xp67`` to ``HB4xp67``) allowed
 besides buffers, since ``HB4xp67`` gives 34 to 48 ps at the fast corner for the
-area of a ``BUFx4``. Endpoints that the resizer leaves get delay cells ahead of
+area of a ``BUFx4``. It gives 110 to 140 ps at the slow corner, which the
+setup margins of the repair must cover. Endpoints that the resizer leaves get delay cells ahead of
 their pin, where their setup slack allows about 120 ps a cell, and the lockup
 latches, whose setup reads zero from time borrowing, get ``BUFx2`` of about
 12 ps. Endpoints left below the margin are listed in the stage's log. The flat timing of run 05c read hold
@@ -448,7 +455,12 @@ tree stage brings each head's registers to within 10 ps of the top's mean with
 extracted parasitics, and ahead of a head pin that is more than 8 ps early it
 puts the one buffer, from ``BUFx2`` to ``BUFx12``, that brings the pin nearest
 the mean. A ``BUFx2`` there adds 28 to 39 ps, so each candidate is timed. A
-late pin is reported.
+late pin is reported. The enables of the top's plane-size write gates come
+from the heads' ``sl_live`` outputs through about 500 ps of logic, and missed
+setup by up to 80 ps after the first route (run 06). The routed ECO gives a
+gate whose enable misses setup ``BUFx4`` steps of about 30 ps ahead of its
+clock pin, as many as the miss needs and the setup of its registers' own
+paths allows.
 
 5. Plane ownership and handover
 ===============================

@@ -72,8 +72,75 @@ proc level_eco_needed {} {
   return $needed
 }
 
+# ----------------------------------------------------------------------------
+# Late gate clocks
+# ----------------------------------------------------------------------------
+
+# The enables of the top's plane-size write gates come from the heads'
+# sl_live outputs through about 500 ps of logic and missed setup by up to
+# 80 ps after the top's first route (run 06). Such a gate's clock pin gets
+# BUFx4 steps of about 30 ps ahead of it, as many as the miss needs and the
+# setup of its registers' own paths allows.
+proc gate_registers {net {depth 0}} {
+  set registers {}
+  if {$net eq "NULL" || $depth > 8} {
+    return $registers
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_flop [$inst getMaster]]} {
+      lappend registers $inst
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend registers {*}[gate_registers [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $registers
+}
+
+proc late_gate_clocks {} {
+  set step 30.0
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    lappend misses [list [$path_end pin] [sta::time_sta_ui [$path_end slack]]]
+  }
+  set gates 0
+  foreach miss $misses {
+    lassign $miss pin slack
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [catch {$iterm getInst} gate] ||
+        ![string match ICG* [[$gate getMaster] getName]] || [[$iterm getMTerm] getName] ne "ENA"} {
+      continue
+    }
+    set spare 1e6
+    foreach register [gate_registers [[$gate findITerm GCLK] getNet]] {
+      foreach path_end [find_timing_paths -from [get_pins [$register getName]/CLK] -path_delay max] {
+        set spare [expr {min($spare, [sta::time_sta_ui [$path_end slack]])}]
+      }
+    }
+    set steps [expr {min(4, int(ceil(-$slack / $step)), int(floor(($spare - 20.0) / ($step + 10.0))))}]
+    puts [format "eco: %s enable %.1f ps, its registers' paths %.1f ps, %d clock steps" \
+      [$gate getName] $slack $spare [expr {max(0, $steps)}]]
+    if {$steps < 1} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set index 0} {$index < $steps} {incr index} {
+      buffer_ahead [$clock_pin getNet] [list $clock_pin] $location BUFx4_ASAP7_75t_L gate_clock_step
+    }
+    incr gates
+  }
+  puts "eco: $gates clock gates given a later clock"
+}
+
 proc eco_edits {} {
   global head_tolerance
+  late_gate_clocks
   foreach entry [head_clock_offsets] {
     lassign $entry iterm offset
     if {$offset >= -$head_tolerance} {
