@@ -79,7 +79,8 @@ check_pins() {
 
 # Verilator build of the bench on both netlists, with the watch bound in.
 # Netlist nets are named _N_, which Verilator leaves out of a trace unless
-# told, and then the combinational cells get no activity.
+# told, and then the combinational cells get no activity. The banks take the
+# bench's own model, which holds the package of its BIST fault.
 build_bench() {
   local dir=$1 head=$2 top=$3 trace=${4-"--trace-saif --trace-underscore"}
   rm -rf "${dir:?}/bench"
@@ -88,7 +89,7 @@ build_bench() {
          -j "$threads" --build-jobs "$threads" --threads 1 \
          -Mdir "$dir/bench" --top-module dcx_tb \
          "$out/asap7_cells.v" checks/models/ICGx1_ASAP7_75t_R.v \
-         checks/models/fakeram_256x128.v rtl/macro/fakeregfile_64x64.sv \
+         tb/fakeram_256x128.sv rtl/macro/fakeregfile_64x64.sv \
          "$head" "$top" \
          rtl/dcx_pkg.sv model/dcx_model_pkg.sv tb/dcx_fetch_settings.sv tb/dcx_watchdog.sv \
          tb/dcx_fetch_engine.sv tb/dcx_credit_monitor.sv tb/dcx_display_checker.sv \

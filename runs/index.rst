@@ -30,4 +30,9 @@ global-route overflow and DRC the router's violation count.
    05a  dcx_head    whole sign-off pass  pass   0       +1.8   0         0    3,281.7     05_both_levels.rst
    05b  amalfi_dcx  first route, failed  -55.2  -64     -20.2  0         0    4,048.5     05_both_levels.rst
    05c  amalfi_dcx  second route         -12.3  -12     +3.0   0         0    3,871.9     05_both_levels.rst
+   06a  dcx_head    whole sign-off pass  pass   0       +7.2   0         0    3,357.1     06_closure.rst
+   06b  amalfi_dcx  tree stage, stopped  -321   -4,975  n/a    n/a       n/a  3,718.9     06_closure.rst
+   06c  amalfi_dcx  grt repair, stopped  -410   -4,788  -176   n/a       n/a  3,650.6     06_closure.rst
+   06d  amalfi_dcx  tree stage, rerun    -62.8  -356    +4.6   n/a       n/a  3,643.0     06_closure.rst
+   06e  amalfi_dcx  routed, ECO, GDS     -11.3  -35     -15.2  0         0    3,677.3     06_closure.rst
    ===  ==========  ===================  =====  ======  =====  ========  ===  ==========  ===========================

@@ -17,55 +17,52 @@ one hardened head partition, `dcx_head`.
 
 ## Status
 
-The design is **not signed off**. Figures below come from run 05
-(`runs/05_both_levels.rst`), built with the flow of commit 28ed323 for the
-head and bf4d1f2 for the top.
+The design is **not signed off**. Figures below come from run 06
+(`runs/06_closure.rst`): the head rebuilt from its tree stage with the flow of
+commit 45d2865, and the top rebuilt from synthesis with the flow of commits
+45d2865 to 13faea1, as the record gives stage by stage.
 
 The head partition is routed to GDS, and its whole sign-off run gives
-`SIGNOFF PASS dcx_head: 28 passed`. The flow has changed since in ways that
-do not touch the head's commands, apart from the ECO stage, which now routes
-again the nets around its new cells and has not been rerun on the head.
+`SIGNOFF PASS dcx_head: 28 passed` (run 06a, recorded in `runs/signoff.csv`).
 
-The top is routed to GDS with no router violation. At sign-off one scan
-input path misses setup by 2.9 ps (12.3 ps in the flow's own report), three
-repeater inputs on that wire are over the slew limit, and six ring-node clock
-pins are over the clock slew limit. Its whole sign-off run ended `SIGNOFF FAIL amalfi_dcx: 23 passed; failed:
-equiv, rtl, slack, clocks, electrical, record; open: power, ir` (run 05c),
-and every miss now stands in `signoff/pending`. The sign-off command
-cannot judge the top's power and IR drop, since it stops on the locked
-limits' 4 mW entry for the banks, which lie inside the heads (a `tool:` row).
-The project's own power check fails its idle and partial-load targets.
+The top is routed to GDS with no router violation. Its sign-off run ended
+`SIGNOFF FAIL amalfi_dcx (not signed off): 26 passed; failed: ir, slack, clocks, electrical; open: record` (run 06e). The flow's own final report reads -11.3 ps of
+setup, into four plane-size write gates whose enables come from the heads'
+`sl_live` outputs, and -15.2 ps of hold. Every miss stands in
+`signoff/pending`.
 
 The table below lists every target of the requirements against its measured
 figure.
 
 | Target | Limit | Head | Top | Run |
 |---|---|---|---|---|
-| Setup slack, every mode and corner | not negative | met (sign-off) | -2.9 ps, one scan input path (sign-off) | 05a, 05c |
-| Hold slack, every mode and corner | not negative | +1.8 ps (sign-off) | met (sign-off) | 05a, 05c |
-| Port register skew | 50 ps | 21.8 ps | passes (sign-off clocks) | 05a, 05c |
+| Setup slack, every mode and corner | not negative | met (sign-off) | -11.3 ps at SS, four plane-size gate enables (sign-off) | 06a, 06e |
+| Hold slack, every mode and corner | not negative | +7.2 ps (sign-off) | -15.2 ps at FF, 35 endpoints after the ECO reroute (sign-off) | 06a, 06e |
+| Port register skew | 50 ps | 35.4 ps | 33.5 ps | 06a, 06e |
 | Throughput at full load | 1,000 pixels per 1,000 cycles | 1,000 | 1,000 | bench `test=full_load` |
-| Planned cells | 21,000 / 16,000 | 19,577 synthesized | 18,651 synthesized | 05 |
-| Partition utilization | 54% routed | 53.55% | n/a | 05a |
-| Partition aspect | 1:1 to 1:1.5 | 1:1.495 (core) | 2:1 die (1.997) | checks/floorplan.tcl |
+| Planned cells | 21,000 / 16,000 | 19,500 synthesized | 18,529 synthesized | 06 |
+| Partition utilization | 54% routed | 54.1% | n/a | 06a |
+| Outline | 17,000 to 17,650 / 113,500 to 120,700 um2 | 17,286 um2 | 115,904 um2 | sign-off goals |
+| Partition aspect | 1:1 to 1:1.5 | 1:1.498 (core) | 2:1 die | checks/floorplan.tcl |
 | Top channels | at most 12 um | n/a | 9.98 to 10.13 um | checks/floorplan.tcl |
-| SLVT share | at most 32% | 11.0% | 7.7% | checks/slvt_share.tcl |
+| SLVT share | at most 32% | 9.8% | 9.4% | checks/slvt_share.tcl |
 | Flip-flops behind clock gates | at least 90% | 94.4% | 94.1% | checks/gated_flops.tcl |
-| Uncertainty, derates, port budgets | the specification's | sign-off sdc passes | sign-off sdc passes | 05a, 05c |
-| Static IR drop at full load | 0.48% head, 1.92% top | 0.306% (estimate) | not measured (`tool:` row) | 05a |
-| Static IR drop at 1.25 x full load | 3% per rail, both levels | 0.38% alone | not formed, no top figure | checks/ir_scaled.sh |
-| Idle cell power | at most 15% of full load | 16.35%, not met | (both levels together) | 05c, checks/power_modes.sh |
-| Partial-load cell power | at most 35% of full load | 42.26%, not met | (both levels together) | 05c, checks/power_modes.sh |
-| SRAMs of off heads and unowned planes | none enabled | none | none | 05c, checks/power_modes.sh |
-| BIST on all 24 macros | passes on final netlists | passes (both levels together) | passes | 05c, checks/bist_netlist.sh |
-| Scan shift through every chain | passes | passes | passes | 05c, checks/scan_shift.sh |
-| Four-state reset, no unknown output | none | passes | passes | checks/reset_x.sh |
-| Flat timing across the levels | not negative | hold -3.2 ps at BC in head 0's ring node | setup -19.9 ps at WC from head 3 to `scan_out[2]` | 05c, checks/flat_timing.sh |
+| Uncertainty, derates, port budgets | the specification's | sign-off sdc passes | sign-off sdc passes | 06a, 06e |
+| Static IR drop at full load | 0.48% head, 1.92% top | 0.213% (estimate) | VSS 2.185%, VDD 1.937%, not met (estimate) | 06a, 06e |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | VSS 2.997%, VDD 2.685%, met (estimate) | (both levels summed) | 06, checks/ir_scaled.sh |
+| Idle cell power | at most 15% of full load | 11.55%, met | (both levels together) | 06, checks/power_modes.sh |
+| Partial-load cell power | at most 35% of full load | 39.04%, not met | (both levels together) | 06, checks/power_modes.sh |
+| SRAMs of off heads and unowned planes | none enabled | none | none | 06, checks/power_modes.sh |
+| BIST on all 24 macros | passes on final netlists | passes (both levels together) | passes | 06, checks/bist_netlist.sh |
+| Scan shift through every chain | passes | passes | passes | 06, checks/scan_shift.sh |
+| Four-state reset, no unknown output | none | passes | passes | checks/reset_x.sh (CI) |
+| Flat timing across the levels | not negative | hold inside the heads +4.7 ps | setup -26.6 ps into the plane-size gate enables, hold -15.2 ps | 06, checks/flat_timing.sh |
 
 The power and IR figures rest on the typical-only SRAM views and the
-requirement's 4 mW a bank, so they are estimates. Full-load cell power of
-both levels together is 26.39 mW (checks/power_modes.sh, 05c); the head alone
-reads 22.71 mW at sign-off, of which 17.82 mW is in its banks.
+requirement's 4 mW a bank and 2 mW a register file, so they are estimates.
+The head alone reads 22.33 mW at full load at sign-off, of which 17.82 mW is
+in its banks. `doc/power.rst` gives the power of both levels by workload and
+their IR drop.
 
 ## Using the repository
 
@@ -82,8 +79,8 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels, its early constraint check at both levels, the head's
 flow through global placement with the flow's own checks, the floorplan and
-scan check and the four-state reset simulation. It took 668 s in a clean clone
-at commit 1313941.
+scan check and the four-state reset simulation. It took 498 s in a clean clone
+at commit 580188d.
 
 Other targets:
 
@@ -92,36 +89,57 @@ Other targets:
 | `make LEVEL=dcx_head place` | the head through placement, in `build/dcx_head` |
 | `make LEVEL=amalfi_dcx place` | the top through placement, with the head's views |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` and the project's checks (floorplan, SLVT, gated flip-flops, four-state reset, scan shift, BIST, power by workload and SRAM enables, flat timing, summed IR) |
+| `make handoff` | the hand-off views of both levels, as listed below |
 | `make model` | the Murphi models of the handover protocol |
 
 `build/` holds every result and is never committed.
+
+`make handoff` builds the hand-off views of both levels from their final
+databases into `build/handoff/dcx_head/` and `build/handoff/amalfi_dcx/`. Each
+folder holds the GDS (`<level>.gds`), the LEF abstract (`<level>.lef`), Liberty
+timing models at WC, TC and BC (`<level>_WC.lib`, `_TC.lib`, `_BC.lib`), each
+written in a session with that corner alone and from constraints without
+`set_driving_cell`, the final Verilog netlist (`<level>.v`), SPEF under each
+corner's name (the kit has one set of extraction rules, so the three are the
+same extraction) and the constraints of both modes (`<level>.func.sdc`,
+`<level>.shift.sdc`). The target first brings each level's final database and
+views up to date, the head before the top, so on a fresh checkout it runs the
+whole flow. `doc/integration.rst` describes the views, their corners and what
+the SoC must provide.
 
 ## Documents
 
 - `doc/interface.rst`: the specification of ports, protocols and registers
 - `doc/plan.rst`: the plan, floorplan, clocking and derived budgets
 - `doc/protocol.rst`: what the protocol models check and found
-- `doc/design_review.rst`: the review table of the plan
+- `doc/design_review.rst`: the review table of the plan and of later changes
+- `doc/integration.rst`: integration notes for the SoC
+- `doc/power.rst`: power by workload and IR drop of both levels
 - `runs/`: the run records and the table of runs
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its reason, and the run
-records in `runs/` give the figures. Open now:
+Every sign-off miss stands in `signoff/pending` with its reason, and
+`runs/06_closure.rst` gives the figures. Open now:
 
-- the top's last setup miss, from `scan_in[2]` to a plane 7 scan input: each
-  core chain starts at the far east end of its band, away from its pin;
-- idle and partial-load cell power (16.35% and 42.26% against 15% and 35%): in
-  each off head, 109 delay buffers that the tree builder adds on the
-  always-on clock ahead of the root gate take 0.45 mW of 0.71 mW;
-- the top's power and IR drop, which the sign-off command does not measure
-  here (a `tool:` row), and so the summed IR drop at 1.25 times full load;
-- flat timing across the levels: hold inside a head reads 5 ps worse than
-  the head alone (-3.2 ps), and head 3's scan output path to `scan_out[2]`
-  misses setup by 19.9 ps, since head 3's registers see the clock 21 ps
-  before the top's mean;
-- the top's equivalence check counts the heads' scan inputs, rewired by the
-  scan stitching, as differing macro inputs (a `tool:` row);
+- setup into four plane-size write gates of the top (-11.3 ps at sign-off,
+  -26.6 ps in flat timing), whose enables come from the heads' `sl_live`
+  outputs through about 500 ps of logic; the routed ECO's one or two clock
+  steps a gate were too few;
+- hold at the top (-15.2 ps, 35 endpoints at the fast corner) and five nets
+  up to 324.4 ps of slew against 320 ps, left by the routed ECO's reroute of
+  7,110 nets;
+- the top's static IR drop (VSS 2.185%, VDD 1.937% against 1.92%) at the
+  register files along the north edge, where the VSS bumps' last row is
+  41 um away; the summed drop at 1.25 times full load passes at 2.997%;
+- partial-load cell power (39.04% against 35%): the top's arbiter has one
+  clock gate for all planes;
+- the top's row in `runs/signoff.csv`, written once its run has no miss;
+- the clocks check of the top's run failed only on two pending rows whose
+  ring-node slew miss is gone, and those rows are removed;
+- the top was routed with the flow of several commits, 45d2865 to 13faea1,
+  and a clean `make signoff` from an empty build folder has not been run on
+  one commit;
 - mutants that survive the bench, with the reasons in the table below.
 
 Survivors of the mutant runs (head 28 of 30 and 18 of 20, top 29 of 30 and
