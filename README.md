@@ -40,11 +40,11 @@ figure.
 | Hold slack, every mode and corner | not negative | +7.2 ps (sign-off) | -15.2 ps at FF, 35 endpoints after the ECO reroute (sign-off) | 06a, 06e |
 | Port register skew | 50 ps | 35.4 ps | 33.5 ps | 06a, 06e |
 | Throughput at full load | 1,000 pixels per 1,000 cycles | 1,000 | 1,000 | bench `test=full_load` |
-| Planned cells | 21,000 / 16,000 | 19,500 synthesized | 18,529 synthesized | 06 |
+| Planned cells | 21,000 / 16,000 | 19,500 synthesized | 18,517 synthesized | 06a, 06e |
 | Partition utilization | 54% routed | 54.1% | n/a | 06a |
 | Outline | 17,000 to 17,650 / 113,500 to 120,700 um2 | 17,286 um2 | 115,904 um2 | sign-off goals |
 | Partition aspect | 1:1 to 1:1.5 | 1:1.498 (core) | 2:1 die | checks/floorplan.tcl |
-| Top channels | at most 12 um | n/a | 9.98 to 10.13 um | checks/floorplan.tcl |
+| Top channels | at most 12 um | n/a | 9.98 to 10.10 um | checks/floorplan.tcl |
 | SLVT share | at most 32% | 9.8% | 9.4% | checks/slvt_share.tcl |
 | Flip-flops behind clock gates | at least 90% | 94.4% | 94.1% | checks/gated_flops.tcl |
 | Uncertainty, derates, port budgets | the specification's | sign-off sdc passes | sign-off sdc passes | 06a, 06e |
@@ -79,8 +79,8 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels, its early constraint check at both levels, the head's
 flow through global placement with the flow's own checks, the floorplan and
-scan check and the four-state reset simulation. It took 498 s in a clean clone
-at commit 580188d.
+scan check and the four-state reset simulation. It took 601 s in a clean clone
+at commit dc7edb4.
 
 Other targets:
 
