@@ -198,6 +198,12 @@ mutants and coverage. Its misses are given below.
    fail drop/VSS: 2.1851 % (at most 1.92), 15.3 mV at g_plane[4].u_ingress.u_ram.u_macro (271.432, 223.68)
    fail drop/VDD: 1.9371 % (at most 1.92), 13.6 mV at g_plane[6].u_ingress.u_ram.u_macro (389.224, 223.68)
 
+The views step then wrote the top's hand-off views from its final database,
+one corner a session: the LEF abstract and Liberty at WC, TC and BC, beside
+the head's. The top's mean ``clk`` arrival in them is 638.8 ps at WC. The
+``handoff`` target, which copies both levels' views into ``build/handoff``,
+has not been run.
+
 5. Project checks on the final netlists
 =======================================
 
