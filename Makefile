@@ -38,7 +38,8 @@ TOOLS := "yosys=$(shell yosys -V)" "openroad=$(shell openroad -version 2>/dev/nu
          THREADS=$(THREADS) SDC=$(SDC)
 
 .PHONY: all synth floorplan gplace place cts grt route eco final views congestion picture ci-flow ci-check \
-        head-views signoff handoff model ci ci-function-head ci-function-top ci-early-head ci-early-top \
+        head-views signoff signoff-head-build signoff-top-synth signoff-top-build \
+        signoff-head-run signoff-top-run signoff-checks signoff-ir-scaled handoff model ci ci-function-head ci-function-top ci-early-head ci-early-top \
         ci-synth-top ci-reset-x libs FORCE
 all: place
 
@@ -276,36 +277,81 @@ ci-check: $(BUILD_DIR)/3_1_place_gp.odb | $(LOGS)
 # Sign-off of both levels, head first
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES      ?= 8
+HEAD_SIGNOFF_CORES ?= 6
 
 # Every check runs, and the target fails at the end if any of them failed.
 # The record check compares each run with runs/signoff.csv. After a change
 # that moves the figures, run once with SIGNOFF_FLAGS=--record and commit it.
 SIGNOFF_FLAGS ?=
+SIGNOFF_STATUS := build/signoff/status
+HEAD_MAKE := $(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc THREADS=$(HEAD_THREADS) \
+             PNR_THREADS=$(HEAD_PNR_THREADS)
+TOP_MAKE  := $(MAKE) LEVEL=amalfi_dcx SDC=constraints/amalfi_dcx.func.sdc
 
+# The top's synthesis runs beside the head's flow, the head's sign-off beside
+# the top's flow, and the project's checks beside the top's sign-off. Each
+# step leaves its exit status, and the summary reads them all.
 signoff:
-	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc THREADS=$(HEAD_THREADS) \
-	  PNR_THREADS=$(HEAD_PNR_THREADS) final views
-	$(MAKE) LEVEL=dcx_head SDC=constraints/dcx_head.func.sdc THREADS=$(HEAD_THREADS) \
-	  PNR_THREADS=$(HEAD_PNR_THREADS) PICTURE_STAGE=final picture
-	$(MAKE) LEVEL=amalfi_dcx SDC=constraints/amalfi_dcx.func.sdc final
-	$(MAKE) LEVEL=amalfi_dcx SDC=constraints/amalfi_dcx.func.sdc PICTURE_STAGE=final picture
+	@rm -rf $(SIGNOFF_STATUS)
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) libs
+	-$(MAKE) -k -j 4 signoff-head-run signoff-top-run signoff-checks signoff-ir-scaled
 	@status=0; \
-	signoff run signoff/dcx_head.toml --out build/signoff/dcx_head -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/amalfi_dcx.toml --out build/signoff/amalfi_dcx -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for level in dcx_head amalfi_dcx; do \
-	  checks/run.sh floorplan $$level routed build/$$level/final.odb || status=1; \
-	  checks/run.sh slvt $$level build/$$level/final.odb || status=1; \
-	  checks/run.sh gated $$level build/$$level/final.odb || status=1; \
+	for step in head-build top-synth top-build head-run top-run floorplan slvt gated reset-x \
+	            scan-shift bist power-modes flat-timing ir-scaled; do \
+	  if [ ! -f $(SIGNOFF_STATUS)/$$step ]; then \
+	    echo "signoff: $$step did not run"; status=1; \
+	  elif [ "$$(cat $(SIGNOFF_STATUS)/$$step)" != 0 ]; then \
+	    echo "signoff: $$step failed"; status=1; \
+	  else \
+	    echo "signoff: $$step passed"; \
+	  fi; \
 	done; \
-	bash checks/reset_x.sh || status=1; \
-	checks/scan_shift.sh build/dcx_head/final.v build/amalfi_dcx/final.v || status=1; \
-	checks/bist_netlist.sh build/dcx_head/final.v build/amalfi_dcx/final.v || status=1; \
-	checks/power_modes.sh build/dcx_head/final.v build/amalfi_dcx/final.v build/dcx_head/final.spef \
-	  build/amalfi_dcx/final.spef || status=1; \
-	checks/flat_timing.sh build/dcx_head/final.v build/amalfi_dcx/final.v || status=1; \
-	checks/ir_scaled.sh build/signoff/dcx_head/report.json build/signoff/amalfi_dcx/report.json || status=1; \
 	exit $$status
+
+# A step's status is written whether it passes or not. A failed build stops
+# the steps that need it, a failed check none.
+step = $(1); code=$$?; echo $$code > $(SIGNOFF_STATUS)/$(2); exit $$code
+
+signoff-head-build:
+	@$(call step,$(HEAD_MAKE) final views && $(HEAD_MAKE) PICTURE_STAGE=final picture,head-build)
+
+signoff-top-synth:
+	@$(call step,$(TOP_MAKE) synth,top-synth)
+
+signoff-top-build: signoff-head-build signoff-top-synth
+	@$(call step,$(TOP_MAKE) final && $(TOP_MAKE) PICTURE_STAGE=final picture,top-build)
+
+signoff-head-run: signoff-head-build
+	-@$(call step,signoff run signoff/dcx_head.toml --out build/signoff/dcx_head \
+	  -j $(HEAD_SIGNOFF_CORES) $(SIGNOFF_FLAGS),head-run)
+
+signoff-top-run: signoff-top-build
+	-@$(call step,signoff run signoff/amalfi_dcx.toml --out build/signoff/amalfi_dcx \
+	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS),top-run)
+
+# The project's own checks, one after another
+signoff-checks: signoff-top-build
+	-@status=0; for level in dcx_head amalfi_dcx; do \
+	  checks/run.sh floorplan $$level routed build/$$level/final.odb || status=1; \
+	done; echo $$status > $(SIGNOFF_STATUS)/floorplan
+	-@status=0; for level in dcx_head amalfi_dcx; do \
+	  checks/run.sh slvt $$level build/$$level/final.odb || status=1; \
+	done; echo $$status > $(SIGNOFF_STATUS)/slvt
+	-@status=0; for level in dcx_head amalfi_dcx; do \
+	  checks/run.sh gated $$level build/$$level/final.odb || status=1; \
+	done; echo $$status > $(SIGNOFF_STATUS)/gated
+	-@$(call step,bash checks/reset_x.sh,reset-x)
+	-@$(call step,checks/scan_shift.sh build/dcx_head/final.v build/amalfi_dcx/final.v,scan-shift)
+	-@$(call step,checks/bist_netlist.sh build/dcx_head/final.v build/amalfi_dcx/final.v,bist)
+	-@$(call step,checks/power_modes.sh build/dcx_head/final.v build/amalfi_dcx/final.v \
+	  build/dcx_head/final.spef build/amalfi_dcx/final.spef,power-modes)
+	-@$(call step,checks/flat_timing.sh build/dcx_head/final.v build/amalfi_dcx/final.v,flat-timing)
+
+signoff-ir-scaled: signoff-head-run signoff-top-run
+	-@$(call step,checks/ir_scaled.sh build/signoff/dcx_head/report.json \
+	  build/signoff/amalfi_dcx/report.json,ir-scaled)
 
 model:
 	model/murphi/run.sh build/model

@@ -459,8 +459,18 @@ late pin is reported. The enables of the top's plane-size write gates come
 from the heads' ``sl_live`` outputs through about 500 ps of logic, and missed
 setup by up to 80 ps after the first route (run 06). The routed ECO gives a
 gate whose enable misses setup ``BUFx4`` steps of about 30 ps ahead of its
-clock pin, as many as the miss needs and the setup of its registers' own
-paths allows.
+clock pin, as many as the miss and 10 ps more need and the setup of its
+registers' own paths allows. The head pins are stepped first, since a later
+head clock also delays ``sl_live``. Run 06e did it the other way round and left
+four gates 11.3 ps short.
+
+The routed ECO works in rounds. Each round repairs, legalizes the new and
+resized cells, routes their nets and those of their neighbours again, and
+extracts. In run 06e the top's single round repaired hold to +5 ps, and the
+reroute of 7,110 nets around its 251 cells then took up to 20 ps from 35 hold
+endpoints and left five slews 1.4% over the limit. The top therefore allows
+three rounds, each only while a repair is still due, and repairs slew with a
+5% margin. The head keeps one round.
 
 5. Plane ownership and handover
 ===============================
@@ -998,7 +1008,11 @@ the flow through global placement with the command's early check on each
 level, the project's check of the placed design against the floorplan and
 scan targets, and the four-state reset simulation.
 ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs
-the command and the scripts above. It runs outside CI, as does ``make model``.
+the command and the scripts above. The top's synthesis runs beside the head's
+flow, the head's sign-off beside the top's flow, and the scripts beside the
+top's sign-off. Each step leaves its exit status in ``build/signoff/status``,
+and the target lists every step as passed, failed or not run. It runs outside
+CI, as does ``make model``.
 
 9.1 RTL freeze
 --------------

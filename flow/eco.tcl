@@ -95,127 +95,154 @@ if {![eco_needed]} {
   exit
 }
 
-set before [cell_snapshot]
-
-# Port buffers and level edits by hand come ahead of the repairs, which then
-# time them. The resizer's insert_buffer needs the names given, or it crashes
-# naming them.
-global_route -start_incremental
-set index 0
-foreach bterm [unbuffered_ports] {
-  set net [$bterm getNet]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
-    -buffer_name port_buffer_$index -net_name port_net_$index
-  incr index
+# A round edits the routed database, legalizes the new and resized cells,
+# routes their nets again and extracts. Rerouting around the top's first
+# round took up to 20 ps of hold from 35 endpoints (run 06e), so a level can
+# allow further rounds (eco_rounds), each only while a repair is still due.
+if {![info exists eco_rounds]} {
+  set eco_rounds 1
 }
-puts "eco: $index ports buffered"
-if {[llength [info procs eco_edits]]} {
-  eco_edits
+if {![info exists eco_slew_margin]} {
+  set eco_slew_margin 0
 }
-repair_design
-# Buffer removal crashed here on a routed head (in stitchTrees), so it is skipped.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
-set ::routed_parasitics 1
-repair_hold $eco_hold_margin 5
 
-# Only new and resized cells move in legalization. The others are locked
-# around it, since the router would otherwise reroute their neighbours too.
-set block [ord::get_db_block]
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq $master} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+proc eco_round {round} {
+  global build_dir eco_setup_margin eco_hold_margin eco_slew_margin
+  set before [cell_snapshot]
+
+  # Port buffers and level edits by hand come ahead of the repairs, which then
+  # time them. The resizer's insert_buffer needs the names given, or it crashes
+  # naming them.
+  global_route -start_incremental
+  set index 0
+  foreach bterm [unbuffered_ports] {
+    set net [$bterm getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_$index -net_name port_net_$index
+    incr index
+  }
+  puts "eco: $index ports buffered"
+  if {[llength [info procs eco_edits]]} {
+    eco_edits
+  }
+  if {$eco_slew_margin > 0} {
+    repair_design -slew_margin $eco_slew_margin
   } else {
-    lappend changed $inst
+    repair_design
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Nets whose pins changed or moved are routed again. The database drops the
-# wires of nets whose connections changed, and those of moved cells go here.
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set rerouted [$net getName] $net
+  # Buffer removal crashed here on a routed head (in stitchTrees), so it is skipped.
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+  set ::routed_parasitics 1
+  repair_hold $eco_hold_margin 5
+
+  # Only new and resized cells move in legalization. The others are locked
+  # around it, since the router would otherwise reroute their neighbours too.
+  set block [ord::get_db_block]
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq $master} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
     }
   }
-}
-# The router stopped on a pin without an access point (DRT-1231) beside the
-# new cells of the top's ECO, on a net that the ECO left alone. The nets of
-# every cell within 2 um of a new or resized cell are routed again as well.
-set margin [ord::microns_to_dbu 2.0]
-set tile   [ord::microns_to_dbu 10.0]
-set tiles  [dict create]
-foreach other [$block getInsts] {
-  if {[[$other getMaster] isBlock]} {
-    continue
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  set box [$other getBBox]
-  dict lappend tiles "[expr {[$box xMin] / $tile}] [expr {[$box yMin] / $tile}]" \
-    [list $other [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set xl [expr {[$box xMin] - $margin}]
-  set yl [expr {[$box yMin] - $margin}]
-  set xh [expr {[$box xMax] + $margin}]
-  set yh [expr {[$box yMax] + $margin}]
-  for {set tx [expr {$xl / $tile - 1}]} {$tx <= $xh / $tile} {incr tx} {
-    for {set ty [expr {$yl / $tile - 1}]} {$ty <= $yh / $tile} {incr ty} {
-      if {![dict exists $tiles "$tx $ty"]} {
-        continue
+  check_placement -verbose
+
+  # Nets whose pins changed or moved are routed again. The database drops the
+  # wires of nets whose connections changed, and those of moved cells go here.
+  set rerouted {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set rerouted [$net getName] $net
       }
-      foreach entry [dict get $tiles "$tx $ty"] {
-        lassign $entry other oxl oyl oxh oyh
-        if {$oxl > $xh || $oxh < $xl || $oyl > $yh || $oyh < $yl} {
+    }
+  }
+  # The router stopped on a pin without an access point (DRT-1231) beside the
+  # new cells of the top's ECO, on a net that the ECO left alone. The nets of
+  # every cell within 2 um of a new or resized cell are routed again as well.
+  set margin [ord::microns_to_dbu 2.0]
+  set tile   [ord::microns_to_dbu 10.0]
+  set tiles  [dict create]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} {
+      continue
+    }
+    set box [$other getBBox]
+    dict lappend tiles "[expr {[$box xMin] / $tile}] [expr {[$box yMin] / $tile}]" \
+      [list $other [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set xl [expr {[$box xMin] - $margin}]
+    set yl [expr {[$box yMin] - $margin}]
+    set xh [expr {[$box xMax] + $margin}]
+    set yh [expr {[$box yMax] + $margin}]
+    for {set tx [expr {$xl / $tile - 1}]} {$tx <= $xh / $tile} {incr tx} {
+      for {set ty [expr {$yl / $tile - 1}]} {$ty <= $yh / $tile} {incr ty} {
+        if {![dict exists $tiles "$tx $ty"]} {
           continue
         }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set rerouted [$net getName] $net
+        foreach entry [dict get $tiles "$tx $ty"] {
+          lassign $entry other oxl oyl oxh oyh
+          if {$oxl > $xh || $oxh < $xl || $oyl > $yh || $oyh < $yl} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set rerouted [$net getName] $net
+            }
           }
         }
       }
     }
   }
-}
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $changed] new or resized cells, [dict size $rerouted] nets rerouted"
-
-global_route -end_incremental
-global_connect
-
-# Should the router still stop there, every signal wire is removed and the
-# level is routed again on its global routes.
-if {[catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1} message]} {
-  puts "eco: detailed route stopped ($message), every signal net is routed again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+  puts "eco: [llength $changed] new or resized cells, [dict size $rerouted] nets rerouted"
+
+  global_route -end_incremental
+  global_connect
+
+  # Should the router still stop there, every signal wire is removed and the
+  # level is routed again on its global routes.
+  if {[catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1} message]} {
+    puts "eco: detailed route stopped ($message), every signal net is routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+  }
+  extract_routed $build_dir/5_3_eco.spef
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1 && ![eco_needed]} {
+    break
+  }
+  puts "eco: round $round"
+  eco_round $round
 }
 
 save_stage 5_3_eco
-extract_routed $build_dir/5_3_eco.spef
 eco_needed
 report_stage 5_3_eco
 report_clocks 5_3_eco

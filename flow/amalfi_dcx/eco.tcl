@@ -4,6 +4,8 @@
 
 set eco_setup_margin 5
 set eco_hold_margin  5
+set eco_slew_margin  5
+set eco_rounds       3
 
 # ----------------------------------------------------------------------------
 # Head clock pins
@@ -79,8 +81,8 @@ proc level_eco_needed {} {
 # The enables of the top's plane-size write gates come from the heads'
 # sl_live outputs through about 500 ps of logic and missed setup by up to
 # 80 ps after the top's first route (run 06). Such a gate's clock pin gets
-# BUFx4 steps of about 30 ps ahead of it, as many as the miss needs and the
-# setup of its registers' own paths allows.
+# BUFx4 steps of about 30 ps ahead of it, as many as the miss and 10 ps more
+# need and the setup of its registers' own paths allows.
 proc gate_registers {net {depth 0}} {
   set registers {}
   if {$net eq "NULL" || $depth > 8} {
@@ -121,7 +123,7 @@ proc late_gate_clocks {} {
         set spare [expr {min($spare, [sta::time_sta_ui [$path_end slack]])}]
       }
     }
-    set steps [expr {min(4, int(ceil(-$slack / $step)), int(floor(($spare - 20.0) / ($step + 10.0))))}]
+    set steps [expr {min(4, int(ceil((10.0 - $slack) / $step)), int(floor(($spare - 20.0) / ($step + 10.0))))}]
     puts [format "eco: %s enable %.1f ps, its registers' paths %.1f ps, %d clock steps" \
       [$gate getName] $slack $spare [expr {max(0, $steps)}]]
     if {$steps < 1} {
@@ -138,9 +140,11 @@ proc late_gate_clocks {} {
   puts "eco: $gates clock gates given a later clock"
 }
 
+# The head clock steps come first, since a later head clock delays the
+# sl_live outputs that feed the size gates. Taken after the gate steps in
+# run 06e, they left those gates 11.3 ps short.
 proc eco_edits {} {
   global head_tolerance
-  late_gate_clocks
   foreach entry [head_clock_offsets] {
     lassign $entry iterm offset
     if {$offset >= -$head_tolerance} {
@@ -171,4 +175,5 @@ proc eco_edits {} {
     puts [format "eco: %s/%s %.1f ps, %s ahead of it, then %.1f ps" [[$iterm getInst] getName] \
       [[$iterm getMTerm] getName] $offset [expr {$best eq "" ? "nothing" : $best}] $best_offset]
   }
+  late_gate_clocks
 }
