@@ -457,14 +457,24 @@ the die's south-west corner.
    =====  ============  ====================  ======
    Rail   First bump    Pitch, x and y        Bumps
    =====  ============  ====================  ======
-   VDD    25, 25 um     50 um                 50
-   VSS    50, 50 um     50 um                 36
+   VDD    32, 36 um     50 um                 45
+   VSS    7, 11 um      50 um                 50
    =====  ============  ====================  ======
 
 Each rail therefore has one bump per 2,500 um2. The sign-off takes each bump
 as source points on the M9 straps of its net within a pad of 16 um, on the
 pad's centre line. The SoC's bump map must place a bump of the right rail at
 each of these points.
+
+The phase of the array is an assumption of the block, and its IR figures hold
+only at that phase. The block must be placed in orientation N with its origin
+32 um west and 36 um south of a VDD bump of the SoC's array, or a whole number
+of 50 um pitches from that point. This phase puts a row of each rail over the
+ingress buffers along the north edge (VSS at y = 211 um, VDD at y = 236 um),
+where each rail has its worst drop. With the array at 25, 25 um the VSS drop
+there was 2.19%, over the top's share. The pads of the northmost VDD row reach
+3.2 um beyond the north edge, and those of the westmost VSS column 1 um beyond
+the west edge.
 
 The limit of 3% static drop per rail at 1.25 times full-load power is 2.4% at
 the full-load workload, and it is shared between the two levels as below (the
