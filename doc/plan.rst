@@ -469,8 +469,10 @@ resized cells, routes their nets and those of their neighbours again, and
 extracts. In run 06e the top's single round repaired hold to +5 ps, and the
 reroute of 7,110 nets around its 251 cells then took up to 20 ps from 35 hold
 endpoints and left five slews 1.4% over the limit. The top therefore allows
-three rounds, each only while a repair is still due, and repairs slew with a
-5% margin. The head keeps one round.
+four rounds, each only while a repair is still due, and repairs slew with a
+5% margin. The head keeps one round. Extraction rewrites the routed wires in
+the database and drops their patches, so each round after the first starts a
+session of its own from the saved database and its SPEF.
 
 5. Plane ownership and handover
 ===============================

@@ -5,13 +5,21 @@
 source flow/common.tcl
 source flow/pnr.tcl
 
-load_design 5_2_route
+# Extraction rewrites the routed wires in the database and drops their
+# patches, so every round after the first reads the saved database and its
+# SPEF in a session of its own.
+set round 1
+if {[info exists ::env(ECO_ROUND)]} {
+  set round $::env(ECO_ROUND)
+}
+set input [expr {$round == 1 ? "5_2_route" : "5_3_eco"}]
+load_design $input
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner {WC BC} {
-  read_spef -corner $corner $build_dir/5_2_route.spef
+  read_spef -corner $corner $build_dir/$input.spef
 }
 
 source flow/$level/eco.tcl
@@ -91,14 +99,18 @@ proc cell_snapshot {} {
 if {![eco_needed]} {
   puts "eco: nothing to repair, the routed database is kept"
   report_stage 5_3_eco
-  save_stage 5_3_eco
+  if {$round == 1} {
+    save_stage 5_3_eco
+    file copy -force $build_dir/5_2_route.spef $build_dir/5_3_eco.spef
+  }
   exit
 }
 
 # A round edits the routed database, legalizes the new and resized cells,
-# routes their nets again and extracts. Rerouting around the top's first
-# round took up to 20 ps of hold from 35 endpoints (run 06e), so a level can
-# allow further rounds (eco_rounds), each only while a repair is still due.
+# routes their nets and those of their neighbours again, and extracts.
+# Rerouting around the top's first round took up to 20 ps of hold from 35
+# endpoints (run 06e), so a level can allow further rounds (eco_rounds), each
+# only while a repair is still due.
 if {![info exists eco_rounds]} {
   set eco_rounds 1
 }
@@ -231,18 +243,17 @@ proc eco_round {round} {
     }
     detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
   }
-  extract_routed $build_dir/5_3_eco.spef
 }
 
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {$round > 1 && ![eco_needed]} {
-    break
-  }
-  puts "eco: round $round"
-  eco_round $round
-}
-
+puts "eco: round $round"
+eco_round $round
 save_stage 5_3_eco
-eco_needed
+extract_routed $build_dir/5_3_eco.spef
+set due [eco_needed]
 report_stage 5_3_eco
 report_clocks 5_3_eco
+
+if {$due && $round < $eco_rounds} {
+  set ::env(ECO_ROUND) [expr {$round + 1}]
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco.tcl >@ stdout 2>@ stderr
+}

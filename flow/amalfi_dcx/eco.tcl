@@ -5,7 +5,7 @@
 set eco_setup_margin 5
 set eco_hold_margin  5
 set eco_slew_margin  5
-set eco_rounds       3
+set eco_rounds       4
 
 # ----------------------------------------------------------------------------
 # Head clock pins
