@@ -459,8 +459,9 @@ late pin is reported. The enables of the top's plane-size write gates come
 from the heads' ``sl_live`` outputs through about 500 ps of logic, and missed
 setup by up to 80 ps after the first route (run 06). The routed ECO gives a
 gate whose enable misses setup ``BUFx4`` steps of about 30 ps ahead of its
-clock pin, as many as the miss and 10 ps more need and the setup of its
-registers' own paths allows. The head pins are stepped first, since a later
+clock pin, as many as the miss and 30 ps more need and the setup of its
+registers' own paths allows. The 30 ps cover flat timing, which read these
+paths 15 ps worse than the top's sign-off in run 06e. The head pins are stepped first, since a later
 head clock also delays ``sl_live``. Run 06e did it the other way round and left
 four gates 11.3 ps short.
 

@@ -81,8 +81,9 @@ proc level_eco_needed {} {
 # The enables of the top's plane-size write gates come from the heads'
 # sl_live outputs through about 500 ps of logic and missed setup by up to
 # 80 ps after the top's first route (run 06). Such a gate's clock pin gets
-# BUFx4 steps of about 30 ps ahead of it, as many as the miss and 10 ps more
-# need and the setup of its registers' own paths allows.
+# BUFx4 steps of about 30 ps ahead of it, as many as the miss and 30 ps more
+# need and the setup of its registers' own paths allows. Flat timing read
+# these paths 15 ps worse than the top's own sign-off (run 06e).
 proc gate_registers {net {depth 0}} {
   set registers {}
   if {$net eq "NULL" || $depth > 8} {
@@ -123,7 +124,7 @@ proc late_gate_clocks {} {
         set spare [expr {min($spare, [sta::time_sta_ui [$path_end slack]])}]
       }
     }
-    set steps [expr {min(4, int(ceil((10.0 - $slack) / $step)), int(floor(($spare - 20.0) / ($step + 10.0))))}]
+    set steps [expr {min(4, int(ceil((30.0 - $slack) / $step)), int(floor(($spare - 20.0) / ($step + 10.0))))}]
     puts [format "eco: %s enable %.1f ps, its registers' paths %.1f ps, %d clock steps" \
       [$gate getName] $slack $spare [expr {max(0, $steps)}]]
     if {$steps < 1} {
