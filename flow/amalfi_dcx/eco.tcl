@@ -141,11 +141,73 @@ proc late_gate_clocks {} {
   puts "eco: $gates clock gates given a later clock"
 }
 
+# ----------------------------------------------------------------------------
+# Long output wires
+# ----------------------------------------------------------------------------
+
+# Each scan output is driven by a repeater north of the heads and runs down
+# the west channel to its pin at the south-west corner, 190 to 250 um. The
+# resizer left scan_out[2] at 361 ps against 320 ps with the port's 10 fF, in
+# four rounds. An output more than 100 um from its driver gets a BUFx4 every
+# 80 um along its path, first west or east to the pin's column, then down it.
+proc port_repeaters {} {
+  set block   [ord::get_db_block]
+  set spacing [ord::microns_to_dbu 80.0]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set across [expr {abs($pin_x - $driver_x)}]
+    set length [expr {$across + abs($pin_y - $driver_y)}]
+    if {$length < [ord::microns_to_dbu 100.0]} {
+      continue
+    }
+    set count [expr {int(ceil(double($length) / $spacing)) - 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set along [expr {$length * $index / ($count + 1)}]
+      if {$along <= $across} {
+        set x [expr {$driver_x + ($pin_x > $driver_x ? $along : -$along)}]
+        set y $driver_y
+      } else {
+        set x $pin_x
+        set y [expr {$driver_y + ($pin_y > $driver_y ? 1 : -1) * ($along - $across)}]
+      }
+      set name [incr ::port_repeater_count]
+      while {[$block findInst port_repeater_$name] ne "NULL"} {
+        set name [incr ::port_repeater_count]
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name port_repeater_$name -net_name port_repeater_net_$name
+      incr added
+    }
+    puts [format "eco: %s %.0f um from its driver, %d repeaters" [$bterm getName] \
+      [ord::dbu_to_microns $length] $count]
+  }
+  puts "eco: $added output repeaters"
+}
+
 # The head clock steps come first, since a later head clock delays the
 # sl_live outputs that feed the size gates. Taken after the gate steps in
 # run 06e, they left those gates 11.3 ps short.
 proc eco_edits {} {
   global head_tolerance
+  port_repeaters
   foreach entry [head_clock_offsets] {
     lassign $entry iterm offset
     if {$offset >= -$head_tolerance} {
