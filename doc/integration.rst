@@ -121,9 +121,24 @@ registers, not from the clock pin. Because the Liberty models carry the tree
 from the clock pin to the registers in their arcs, the SoC times its paths to
 the block from its own clock at the ``clk`` and ``ring_clk`` pins. The mean
 insertion delay of each clock is written beside the models by the views step
-(``<level>_<corner>.clock`` in ``build/<level>/views``). For the head of run
-06 it is 479.5, 351.3 and 278.3 ps on ``clk`` and 122.2, 94.0 and 78.0 ps on
-``ring_clk`` at WC, TC and BC.
+(``<level>_<corner>.clock`` in ``build/<level>/views``). The figures of run 07
+are listed below.
+
+.. table:: Mean insertion delay at the registers, run 07
+
+   ===========  =========  =====  =====  =====
+   Level        Clock      WC ps  TC ps  BC ps
+   ===========  =========  =====  =====  =====
+   dcx_head     clk        479.5  351.3  278.3
+   dcx_head     ring_clk   122.2  94.0   78.0
+   amalfi_dcx   clk        624.1  457.8  362.8
+   amalfi_dcx   ring_clk   327.7  262.8  224.4
+   ===========  =========  =====  =====  =====
+
+The head's registers see ``clk`` 5.0 to 15.4 ps after the top's mean in flat
+timing. On ``ring_clk`` head 3's registers are up to 114 ps
+late against the top's, which the 5 ns ring period and the ring's hold
+margins cover (flat timing of run 07).
 
 4. Resets
 =========
@@ -439,7 +454,7 @@ No chain crosses between the clocks. Each head's chain input has a lockup latch
 (``DLLx1``), and the top's segment has none, since the heads' clock pins are
 balanced to the top's registers. Every scan flip-flop (``SDFH``) shifts from
 its inverted output, so each stage inverts the shifted bit, and a chain of odd
-length returns its pattern inverted. In run 06 each head's chains 0 to 6 hold
+length returns its pattern inverted. In run 07 each head's chains 0 to 6 hold
 485 flip-flops and its chain 7 holds 258, and the top's segments 535 or 536
 flip-flops (chains 0 to 6) and 252 (chain 7).
 
@@ -556,8 +571,8 @@ block.
 12. Limitations
 ===============
 
-The design is not signed off. The items still open are listed in section 13.
-The following limitations hold for the views as delivered.
+Both levels pass the sign-off command (run 07e). One project target is open,
+as section 13 gives. The following limitations hold for the views as delivered.
 
 * The SRAM macros (``fakeregfile_64x64`` and ``fakeram_256x128``) have a
   typical timing view only, and every figure that rests on them is an
@@ -582,21 +597,24 @@ The following limitations hold for the views as delivered.
 13. Open items
 ==============
 
-The block is not signed off. The head passes its sign-off, and the top's open
-items are listed below with their figures from run 06 (the Amalfi-DCX runs,
-record 06). Each stands in the sign-off's pending list with its cause.
+The head and the top pass the sign-off command, and every project check
+passes except the partial-load cell power. The open item and the figures that
+the SoC needs are listed below, from run 07 (the Amalfi-DCX runs, record 07).
 
-.. table:: Open items
+.. table:: Open items and figures, run 07
 
    ================================================================  ===============================
-   Item                                                              Figure, run 06
+   Item                                                              Figure, run 07
    ================================================================  ===============================
-   setup slack of the top, functional mode, slow corner              -11.3 ps, 4 endpoints
-   hold slack of the top, fast corner                                -15.2 ps, 35 endpoints
-   slew on five nets of the top                                      up to 324.4 ps against 320 ps
-   static IR drop of the top, VSS and VDD                            2.185% and 1.937% against 1.92%
-   flat timing across the levels, setup and hold                     -26.6 ps and -15.2 ps
-   partial-load cell power, share of full load                       39.04% against 35%
-   idle cell power, share of full load                               11.55%, met
-   mean insertion delay of ``clk`` at the head, WC, TC and BC        479.5, 351.3 and 278.3 ps
+   partial-load cell power, share of full load                       38.66% against 35%, open
+   idle cell power, share of full load                               11.07%, met
+   setup and hold slack of the top, worst mode and corner            +22.5 ps and +2.3 ps
+   flat timing across the levels, setup and hold                     +8.6 ps and +2.3 ps
+   static IR drop of the top, VDD and VSS                            1.800% and 1.575%
+   summed IR drop at 1.25 times full load, worst rail                2.513% (VDD)
    ================================================================  ===============================
+
+The partial-load share stays open because the top's arbiter has one clock
+gate for all planes and the top keeps its clock-tree delay chains ahead of
+its gates. At partial load the SoC should budget 9.6 mW of cell power for the
+block instead of the 8.7 mW that the 35% target gives.

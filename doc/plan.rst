@@ -473,7 +473,11 @@ endpoints and left five slews 1.4% over the limit. The top therefore allows
 four rounds, each only while a repair is still due, and repairs slew with a
 5% margin. The head keeps one round. Extraction rewrites the routed wires in
 the database and drops their patches, so each round after the first starts a
-session of its own from the saved database and its SPEF.
+session of its own from the saved database and its SPEF. Every scan output
+runs 200 to 250 um from a repeater north of the heads down the west channel
+to its pin, and the resizer left one of them at 361 ps of slew (run 07d). The
+top's ECO gives an output more than 100 um from its driver a ``BUFx4`` every
+80 um along its path.
 
 5. Plane ownership and handover
 ===============================

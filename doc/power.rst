@@ -15,8 +15,8 @@ parasitics and the activity of the testbench runs ``full_load``, ``idle`` and
 netlist. OpenSTA reports it at the typical corner (TT, 0.7 V, 25 C) with the
 loads and drivers of the functional constraints (``checks/power_modes.sh``),
 and ``checks/power_modes.sh breakdown`` splits it by level and by clock-tree
-cell. The figures below come from run 06 (the head of run 06a and the top of
-run 06e).
+cell. The figures below come from run 07e, the release run (the Amalfi-DCX
+runs, record 07).
 
 The workloads are those of the requirements. Full load is every head
 blending two full-screen planes with all eight planes streaming, idle is all
@@ -31,9 +31,9 @@ requirements.
    ===========  ==========  ==============  ===========  ==========
    Workload     Cells mW    Share of full   Bar          Result
    ===========  ==========  ==============  ===========  ==========
-   full load    24.974      100%            none
-   idle         2.885       11.55%          15%          met
-   partial      9.751       39.04%          35%          not met
+   full load    24.842      100%            none
+   idle         2.750       11.07%          15%          met
+   partial      9.605       38.66%          35%          not met
    ===========  ==========  ==============  ===========  ==========
 
 The cell power of each level, split into logic and clock-tree cells, is
@@ -46,37 +46,53 @@ delay cells of the tree; logic is every other standard cell.
    Level     Full load       Idle            Partial load
              logic / clock   logic / clock   logic / clock
    ========  ==============  ==============  ==============
-   top       3.492 / 3.652   0.222 / 1.344   1.635 / 2.471
+   top       3.486 / 3.527   0.221 / 1.211   1.626 / 2.334
    u_head0   2.627 / 1.829   0.135 / 0.192   2.761 / 1.938
    u_head1   2.630 / 1.830   0.136 / 0.192   0.128 / 0.191
-   u_head2   2.635 / 1.830   0.138 / 0.192   0.124 / 0.191
+   u_head2   2.636 / 1.830   0.139 / 0.192   0.124 / 0.191
    u_head3   2.632 / 1.830   0.140 / 0.192   0.124 / 0.191
    ========  ==============  ==============  ==============
 
-In the idle run 2.113 of the 2.885 mW is in clock cells, and 2.040 mW of that
+In the idle run 1.980 of the 2.751 mW is in clock cells, and 1.905 mW of that
 runs on the free-running clocks: the ring clock trees, each head's delay chain
 ahead of its 21 ungated registers, and the top's delay chains ahead of its
 gates, which it keeps for their enables' setup (the Amalfi-DCX plan, section
 4.6). Each off head now takes 0.33 mW, against 0.71 mW in run 05c, whose 62
 ``BUFx12`` ahead of the root gate moved behind the always-on gates.
 
-In the partial-load run the top takes 4.1 mW. Its arbiter has one clock gate,
+In the partial-load run the top takes 4.0 mW. Its arbiter has one clock gate,
 which opens whenever a plane is owned, so its 550 clock pins and their tree
-run for planes that no head shows. The share of 39.04% is open, and the next
-step is a gate for each plane's arbiter stages.
+run for planes that no head shows. The share of 38.66% is open, and the next
+step is a gate for each plane's arbiter stages, an RTL change.
 
-The macros' power rests on the typical-only views of the SRAMs and register
-files and is an estimate. At full load the bench's activity gives 41.10 mW of
-macro power. The sign-off command instead counts the requirements' 4 mW for
+The totals of each workload, both levels together, are given below. The
+macro figures come from the bench's activity on the typical-only views of
+the SRAMs and register files, so they and the totals are estimates.
+
+.. table:: Power by workload, both levels, mW
+
+   ===========  ======  ===========  ======  ======
+   Workload     Cells   Clock cells  Macros  Total
+   ===========  ======  ===========  ======  ======
+   full load    24.842  10.846       41.099  65.942
+   idle         2.750   1.980        3.120   5.870
+   partial      9.605   4.844        12.688  22.293
+   ===========  ======  ===========  ======  ======
+
+By level the macros take 34.08 mW at the top and 1.76 mW in each head at full
+load, 1.05 and 0.52 mW idle, and 9.27 mW at the top, 1.86 mW in head 0 and
+0.52 mW in each other head at partial load. Clock cells are part of the cell
+figure. The sign-off command instead counts the requirements' 4 mW for
 each bank at full access: the head reads 22.33 mW at full load, 17.82 mW of it
-in its banks (run 06a).
+in its banks, and the top 146.57 mW, each head counted at the head's figure
+(run 07e).
 
 2. IR drop
 ==========
 
 Static IR drop is measured by the sign-off command at full load, with ideal
-supplies at the bumps, which stand on a 50 um pitch on M9 (VDD from half a
-pitch in, VSS offset by half a pitch in both directions). Each head copy
+supplies at the bumps, which stand on a 50 um pitch on M9 (VDD from 32, 36 um,
+VSS offset by half a pitch in both directions). Each head copy
 counts at the top with its own run's power. The figures are listed below.
 
 .. table:: Static IR drop at full load
@@ -84,18 +100,18 @@ counts at the top with its own run's power. The figures are listed below.
    ==========  ====  ==========  =======  =================================================
    Level       Net   Drop        Limit    Worst node
    ==========  ====  ==========  =======  =================================================
-   dcx_head    both  0.213%      0.48%    run 06a
-   amalfi_dcx  VDD   1.937%      1.92%    centre of ``g_plane[6]``'s register file (06e)
-   amalfi_dcx  VSS   2.185%      1.92%    centre of ``g_plane[4]``'s register file (06e)
+   dcx_head    both  0.213%      0.48%    run 07e
+   amalfi_dcx  VDD   1.800%      1.92%    centre of ``g_plane[6]``'s register file (07e)
+   amalfi_dcx  VSS   1.575%      1.92%    centre of ``g_plane[4]``'s register file (07e)
    ==========  ====  ==========  =======  =================================================
 
 The register files' own grid took the top's drop from 3.19% (VDD) and 3.15%
-(VSS) on run 05c to the figures above. What is left lies along the north of
-the strip, where the register files stand (``runs/amalfi_dcx_ir_vss.png``,
+(VSS) on run 05c to 1.94% and 2.19% on run 06e, and the bump phase of run 07
+to the figures above. The worst nodes are still the register files' centres
+along the north of the strip (``runs/amalfi_dcx_ir_vss.png``,
 ``runs/amalfi_dcx_ir_vdd.png``, painted by ``checks/ir_map.py``: green no drop,
-yellow half the limit, red the limit, magenta above it). The VSS bumps' last
-row is 41 um from the north edge and the VDD bumps' 16 um, so VSS cells there
-read up to 2.05%. Both rails need a feed point near the north edge.
+yellow half the limit, red the limit, magenta above it). The bump array now
+puts a row of each rail over them (VSS at 211 um, VDD at 236 um).
 
 The sum of the levels' drops at 1.25 times full-load power is checked by
 ``checks/ir_scaled.sh`` against 3% on each rail:
@@ -105,8 +121,8 @@ The sum of the levels' drops at 1.25 times full-load power is checked by
    ====  =================================  =======  ==========
    Net   Head + top at 1.25 x               Limit    Result
    ====  =================================  =======  ==========
-   VDD   0.211% + 1.937%, 2.685%                              3%       met      
-   VSS   0.213% + 2.185%, 2.997%                              3%       met      
+   VDD   0.211% + 1.800%, 2.513%            3%       met
+   VSS   0.213% + 1.575%, 2.235%            3%       met
    ====  =================================  =======  ==========
 
 Every IR figure rests on the 4 mW a bank and 2 mW a register file of the

@@ -35,4 +35,9 @@ global-route overflow and DRC the router's violation count.
    06c  amalfi_dcx  grt repair, stopped  -410   -4,788  -176   n/a       n/a  3,650.6     06_closure.rst
    06d  amalfi_dcx  tree stage, rerun    -62.8  -356    +4.6   n/a       n/a  3,643.0     06_closure.rst
    06e  amalfi_dcx  routed, ECO, GDS     -11.3  -35     -15.2  0         0    3,677.3     06_closure.rst
+   07a  dcx_head    empty folder, pass   pass   0       +7.2   0         0    3,357.1     07_release.rst
+   07b  dcx_head    ECO saved, failed    +11.0  0       +5.4   0         0    3,357.1     07_release.rst
+   07c  amalfi_dcx  bump phase trials    n/a    n/a     n/a    n/a       n/a  3,677.3     07_release.rst
+   07d  amalfi_dcx  routed, ECO, GDS     +23.4  0       +5.0   0         0    3,663.0     07_release.rst
+   07e  amalfi_dcx  release sign-off     pass   0       +2.3   0         0    3,665.5     07_release.rst
    ===  ==========  ===================  =====  ======  =====  ========  ===  ==========  ===========================

@@ -1,4 +1,18 @@
 name,figure,value
+amalfi_dcx,bench_head_pixels_per_kcycle,1000
+amalfi_dcx,cell_area_um2,3665.51
+amalfi_dcx,core_area_um2,114349
+amalfi_dcx,die_area_um2,115904
+amalfi_dcx,excepted_endpoints,2946
+amalfi_dcx,exceptions,16
+amalfi_dcx,hold_slack_ns,0.00226
+amalfi_dcx,max_delays_ns,1
+amalfi_dcx,period_ns,1
+amalfi_dcx,power_mw,146.574
+amalfi_dcx,setup_slack_ns,0.022484
+amalfi_dcx,synth_cells,18517
+amalfi_dcx,timed_endpoints,18456
+amalfi_dcx,wire_length_um,316791
 dcx_head,bench_head_pixels_per_kcycle,1000
 dcx_head,cell_area_um2,3357.1
 dcx_head,core_area_um2,16711.8

@@ -17,51 +17,52 @@ one hardened head partition, `dcx_head`.
 
 ## Status
 
-The design is **not signed off**. Figures below come from run 06
-(`runs/06_closure.rst`): the head rebuilt from its tree stage with the flow of
-commit 45d2865, and the top rebuilt from synthesis with the flow of commits
-45d2865 to 13faea1, as the record gives stage by stage.
+Release 1.0 is tagged `v1.0` (`doc/release.rst`). The figures below come
+from run 07 (`runs/07_release.rst`), in which `make signoff` ran at commit
+a2f3a0c on a build folder that `make` had filled from empty. The commits
+after a2f3a0c up to the tag change only documents, run records and the
+sign-off record `runs/signoff.csv` that run wrote.
 
-The head partition is routed to GDS, and its whole sign-off run gives
-`SIGNOFF PASS dcx_head: 28 passed` (run 06a, recorded in `runs/signoff.csv`).
-
-The top is routed to GDS with no router violation. Its sign-off run ended
-`SIGNOFF FAIL amalfi_dcx (not signed off): 26 passed; failed: ir, slack, clocks, electrical; open: record` (run 06e). The flow's own final report reads -11.3 ps of
-setup, into four plane-size write gates whose enables come from the heads'
-`sl_live` outputs, and -15.2 ps of hold. Every miss stands in
-`signoff/pending`.
+Both levels are signed off by the sign-off command: `SIGNOFF PASS dcx_head:
+28 passed` and `SIGNOFF PASS amalfi_dcx: 30 passed` (run 07e, both recorded
+in `runs/signoff.csv`). The release checks of `signoff run --release` are
+given in `doc/release.rst`. Every project script passes except the
+partial-load cell power, 38.66% of full load against 35%, which stays open
+with its cause and attempts below. The design therefore meets every
+sign-off check and misses one project target.
 
 The table below lists every target of the requirements against its measured
 figure.
 
 | Target | Limit | Head | Top | Run |
 |---|---|---|---|---|
-| Setup slack, every mode and corner | not negative | met (sign-off) | -11.3 ps at SS, four plane-size gate enables (sign-off) | 06a, 06e |
-| Hold slack, every mode and corner | not negative | +7.2 ps (sign-off) | -15.2 ps at FF, 35 endpoints after the ECO reroute (sign-off) | 06a, 06e |
-| Port register skew | 50 ps | 35.4 ps | 33.5 ps | 06a, 06e |
+| Setup slack, every mode and corner | not negative | met (sign-off) | met, +22.5 ps in the flow's final report (sign-off) | 07 |
+| Hold slack, every mode and corner | not negative | +7.2 ps (sign-off) | +2.3 ps at FF (sign-off) | 07 |
+| Port register skew | 50 ps | 35.4 ps | 32.4 ps on `clk` (59.7 ps on `ring_clk` against 250 ps) | 07 |
 | Throughput at full load | 1,000 pixels per 1,000 cycles | 1,000 | 1,000 | bench `test=full_load` |
-| Planned cells | 21,000 / 16,000 | 19,500 synthesized | 18,517 synthesized | 06a, 06e |
-| Partition utilization | 54% routed | 54.1% | n/a | 06a |
+| Planned cells | 21,000 / 16,000 | 19,500 synthesized | 18,517 synthesized | 07 |
+| Partition utilization | 54% routed | 54.1% | n/a | 07 |
 | Outline | 17,000 to 17,650 / 113,500 to 120,700 um2 | 17,286 um2 | 115,904 um2 | sign-off goals |
 | Partition aspect | 1:1 to 1:1.5 | 1:1.498 (core) | 2:1 die | checks/floorplan.tcl |
 | Top channels | at most 12 um | n/a | 9.98 to 10.10 um | checks/floorplan.tcl |
-| SLVT share | at most 32% | 9.8% | 9.4% | checks/slvt_share.tcl |
+| SLVT share | at most 32% | 9.8% | 9.2% | checks/slvt_share.tcl |
 | Flip-flops behind clock gates | at least 90% | 94.4% | 94.1% | checks/gated_flops.tcl |
-| Uncertainty, derates, port budgets | the specification's | sign-off sdc passes | sign-off sdc passes | 06a, 06e |
-| Static IR drop at full load | 0.48% head, 1.92% top | 0.213% (estimate) | VSS 2.185%, VDD 1.937%, not met (estimate) | 06a, 06e |
-| Static IR drop at 1.25 x full load | 3% per rail, both levels | VSS 2.997%, VDD 2.685%, met (estimate) | (both levels summed) | 06, checks/ir_scaled.sh |
-| Idle cell power | at most 15% of full load | 11.55%, met | (both levels together) | 06, checks/power_modes.sh |
-| Partial-load cell power | at most 35% of full load | 39.04%, not met | (both levels together) | 06, checks/power_modes.sh |
-| SRAMs of off heads and unowned planes | none enabled | none | none | 06, checks/power_modes.sh |
-| BIST on all 24 macros | passes on final netlists | passes (both levels together) | passes | 06, checks/bist_netlist.sh |
-| Scan shift through every chain | passes | passes | passes | 06, checks/scan_shift.sh |
-| Four-state reset, no unknown output | none | passes | passes | checks/reset_x.sh (CI) |
-| Flat timing across the levels | not negative | hold inside the heads +4.7 ps | setup -26.6 ps into the plane-size gate enables, hold -15.2 ps | 06, checks/flat_timing.sh |
+| Uncertainty, derates, port budgets | the specification's | sign-off sdc passes | sign-off sdc passes | 07 |
+| Static IR drop at full load | 0.48% head, 1.92% top | 0.213% (estimate) | VDD 1.800%, VSS 1.575% (estimate) | 07 |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | VDD 2.513%, VSS 2.235%, met (estimate) | (both levels summed) | 07, checks/ir_scaled.sh |
+| Idle cell power | at most 15% of full load | 11.07%, met | (both levels together) | 07, checks/power_modes.sh |
+| Partial-load cell power | at most 35% of full load | 38.66%, not met | (both levels together) | 07, checks/power_modes.sh |
+| SRAMs of off heads and unowned planes | none enabled | none | none | 07, checks/power_modes.sh |
+| BIST on all 24 macros | passes on final netlists | passes (both levels together) | passes | 07, checks/bist_netlist.sh |
+| Scan shift through every chain | passes | passes | passes | 07, checks/scan_shift.sh |
+| Four-state reset, no unknown output | none | passes | passes | 07, checks/reset_x.sh |
+| Flat timing across the levels | not negative | setup +8.6 ps, hold +2.3 ps, met | (both levels together) | 07, checks/flat_timing.sh |
 
 The power and IR figures rest on the typical-only SRAM views and the
 requirement's 4 mW a bank and 2 mW a register file, so they are estimates.
 The head alone reads 22.33 mW at full load at sign-off, of which 17.82 mW is
-in its banks. `doc/power.rst` gives the power of both levels by workload and
+in its banks, and the top 146.57 mW with each head counted at its own
+run's power. `doc/power.rst` gives the power of both levels by workload and
 their IR drop.
 
 ## Using the repository
@@ -79,8 +80,8 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels, its early constraint check at both levels, the head's
 flow through global placement with the flow's own checks, the floorplan and
-scan check and the four-state reset simulation. It took 601 s in a clean clone
-at commit dc7edb4.
+scan check and the four-state reset simulation. It took 634 s in a clean clone
+at commit a2f3a0c.
 
 Other targets:
 
@@ -88,7 +89,7 @@ Other targets:
 |---|---|
 | `make LEVEL=dcx_head place` | the head through placement, in `build/dcx_head` |
 | `make LEVEL=amalfi_dcx place` | the top through placement, with the head's views |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` and the project's checks (floorplan, SLVT, gated flip-flops, four-state reset, scan shift, BIST, power by workload and SRAM enables, flat timing, summed IR) |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` and the project's checks (floorplan, SLVT, gated flip-flops, four-state reset, scan shift, BIST, power by workload and SRAM enables, flat timing, summed IR), each step's status listed at the end |
 | `make handoff` | the hand-off views of both levels, as listed below |
 | `make model` | the Murphi models of the handover protocol |
 
@@ -115,31 +116,27 @@ the SoC must provide.
 - `doc/design_review.rst`: the review table of the plan and of later changes
 - `doc/integration.rst`: integration notes for the SoC
 - `doc/power.rst`: power by workload and IR drop of both levels
+- `doc/release.rst`: the release note of 1.0
 - `runs/`: the run records and the table of runs
 
 ## Open items
 
 Every sign-off miss stands in `signoff/pending` with its reason, and
-`runs/06_closure.rst` gives the figures. Open now:
+`runs/07_release.rst` gives the figures. Open in release 1.0:
 
-- setup into four plane-size write gates of the top (-11.3 ps at sign-off,
-  -26.6 ps in flat timing), whose enables come from the heads' `sl_live`
-  outputs through about 500 ps of logic; the routed ECO's one or two clock
-  steps a gate were too few;
-- hold at the top (-15.2 ps, 35 endpoints at the fast corner) and five nets
-  up to 324.4 ps of slew against 320 ps, left by the routed ECO's reroute of
-  7,110 nets;
-- the top's static IR drop (VSS 2.185%, VDD 1.937% against 1.92%) at the
-  register files along the north edge, where the VSS bumps' last row is
-  41 um away; the summed drop at 1.25 times full load passes at 2.997%;
-- partial-load cell power (39.04% against 35%): the top's arbiter has one
-  clock gate for all planes;
-- the top's row in `runs/signoff.csv`, written once its run has no miss;
-- the clocks check of the top's run failed only on two pending rows whose
-  ring-node slew miss is gone, and those rows are removed;
-- the top was routed with the flow of several commits, 45d2865 to 13faea1,
-  and a clean `make signoff` from an empty build folder has not been run on
-  one commit;
+- partial-load cell power, 38.66% of full load against 35% (9.605 of
+  24.842 mW, run 07e). The top's arbiter has one clock gate, open whenever a
+  plane is owned, so its stages for unowned planes run, and the top keeps its
+  clock-tree delay chains ahead of its gates because their enables would
+  lose setup. Three attempts are recorded: the heads' delay chains moved
+  behind their gates (42.26% to 39.04%, run 06), the top's chains moved
+  behind all its gates (setup missed by up to 321 ps, run 06b), and moved
+  only where the enable's setup allowed (three gates missed by up to 143 ps,
+  run 06d). Per-plane gates in the arbiter need an RTL change and a review;
+- the release run ran `make signoff` at commit a2f3a0c on a build folder
+  that was empty at commit 5be9edf, with each stage built at the commit that
+  `runs/07_release.rst` gives and found up to date by its content stamp; one
+  uninterrupted `make signoff` from an empty folder has not been run;
 - mutants that survive the bench, with the reasons in the table below.
 
 Survivors of the mutant runs (head 28 of 30 and 18 of 20, top 29 of 30 and
