@@ -209,8 +209,9 @@ this run.
 
 ``make handoff`` then wrote the views of both levels to ``build/handoff``.
 The head's ``signoff run --release`` on the same head database gave
-``SIGNOFF PASS dcx_head: 29 passed`` (at c73d691). The top's release run is
-given in ``doc/release.rst``.
+``SIGNOFF PASS dcx_head: 29 passed`` (at c73d691), and the top's on the
+build of run 07e, with the figures it recorded, ``SIGNOFF PASS amalfi_dcx:
+31 passed``.
 
 6. Open
 =======

@@ -1,0 +1,108 @@
+.. ============================================================================
+.. release.rst : Amalfi-DCX release 1.0
+.. ============================================================================
+
+==========================
+Amalfi-DCX release 1.0
+==========================
+
+Release 1.0 of Amalfi-DCX is the commit tagged ``v1.0``. It holds the
+frozen RTL of the top ``amalfi_dcx`` and of the head partition ``dcx_head``,
+the flow that builds both levels from RTL to GDS, their constraints, the
+sign-off configuration of each level, the testbench, the protocol models and
+the project's own checks. The figures below come from run 07
+(``runs/07_release.rst``), in which ``make signoff`` ran at commit a2f3a0c on
+a build folder that ``make`` had filled from empty. The commits after a2f3a0c
+up to the tag change only documents, run records, ``runs/signoff.csv``,
+which that run wrote, and the project's row in the pending list.
+
+1. Contents
+===========
+
+The release is the repository. Nothing built is committed, and ``make``
+rebuilds every result from it with the installed tools that the README
+lists.
+
+.. table:: What the release builds
+
+   =====================  ==========================================================
+   Target                 Result
+   =====================  ==========================================================
+   ``make signoff``       both levels to GDS, ``signoff run`` on each level and the
+                          project's checks, with each step's status
+   ``make handoff``       GDS, LEF abstract, Liberty views at WC, TC and BC, netlist,
+                          SPEF and constraints of both levels, in ``build/handoff``
+   ``make ci``            the checks that CI runs on every commit
+   =====================  ==========================================================
+
+The SoC takes the top's views. The head's views are the ones that the top's
+own build and sign-off read. ``doc/integration.rst`` describes the pins,
+clocks, resets, port budgets, bumps and views, and ``doc/power.rst`` the power
+by workload and the IR drop.
+
+2. Sign-off verdicts
+====================
+
+The verdicts of the sign-off command are quoted as it printed them.
+
+The sign-off of both levels in ``make signoff`` (run 07e) passed, and each
+level's figures were recorded in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcx_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS amalfi_dcx: 30 passed; not applicable: frozen, antenna, faults, record
+
+The release bars (``signoff run --release``) gave the following on the same
+databases. The head's release run was made at commit c73d691, whose head
+database is the one of run 07e, and the top's on the build of run 07e with
+the figures that run recorded.
+
+.. code-block:: text
+
+   SIGNOFF PASS dcx_head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS amalfi_dcx: 31 passed; not applicable: frozen, antenna, faults
+
+3. Project checks
+=================
+
+The project's own scripts ran on the final netlists and databases of the same
+run.
+
+Every script passed except the partial-load cell power.
+
+.. table:: Project checks of run 07e
+
+   ====================================  =====================================  ========
+   Check                                 Figure                                 Result
+   ====================================  =====================================  ========
+   floorplan, both levels                every rule                             pass
+   SLVT share, head / top                9.8% / 9.2% against 32%                pass
+   gated flip-flops, head / top          94.4% / 94.1% against 90%              pass
+   four-state reset                      no unknown output in 2,000 cycles      pass
+   scan shift, every chain               both levels                            pass
+   BIST on the final netlists            8 ingress buffers, 16 banks            pass
+   SRAM enables of off heads and planes  none asserted                          pass
+   idle cell power                       11.07% of full load against 15%        pass
+   partial-load cell power               38.66% of full load against 35%        fail
+   flat timing                           setup +8.6 ps, hold +2.3 ps            pass
+   summed IR at 1.25 x full load         VDD 2.513%, VSS 2.235% against 3%      pass
+   ====================================  =====================================  ========
+
+The power and IR figures rest on the typical-only SRAM views and the
+requirement's access figures (4 mW a bank, 2 mW a register file), so they are
+estimates.
+
+4. Open items
+=============
+
+The release has one open target. The partial-load cell power is 38.66% of
+full load against 35%. The top's arbiter has one clock gate, open whenever a
+plane is owned, and the top keeps its clock-tree delay chains ahead of its
+gates, since moving them behind cost the gates' enables up to 321 ps of
+setup. Per-plane gates for the arbiter's stages need an RTL change. The three
+attempts are listed in the sign-off's pending list and in the run records.
+
+The release run was not one uninterrupted ``make signoff`` from an empty
+folder, as ``runs/07_release.rst`` gives in section 1. The limitations of the
+views are listed in ``doc/integration.rst``, section 12.

@@ -20,13 +20,15 @@ one hardened head partition, `dcx_head`.
 Release 1.0 is tagged `v1.0` (`doc/release.rst`). The figures below come
 from run 07 (`runs/07_release.rst`), in which `make signoff` ran at commit
 a2f3a0c on a build folder that `make` had filled from empty. The commits
-after a2f3a0c up to the tag change only documents, run records and the
-sign-off record `runs/signoff.csv` that run wrote.
+after a2f3a0c up to the tag change only documents, run records, the
+sign-off record `runs/signoff.csv` that run wrote and the project's row in
+`signoff/pending`.
 
 Both levels are signed off by the sign-off command: `SIGNOFF PASS dcx_head:
 28 passed` and `SIGNOFF PASS amalfi_dcx: 30 passed` (run 07e, both recorded
-in `runs/signoff.csv`). The release checks of `signoff run --release` are
-given in `doc/release.rst`. Every project script passes except the
+in `runs/signoff.csv`). `signoff run --release` passed at both levels on
+the same build (`SIGNOFF PASS dcx_head: 29 passed`, `SIGNOFF PASS amalfi_dcx:
+31 passed`, `doc/release.rst`). Every project script passes except the
 partial-load cell power, 38.66% of full load against 35%, which stays open
 with its cause and attempts below. The design therefore meets every
 sign-off check and misses one project target.
