@@ -41,7 +41,11 @@ section 5 of the protocol document. Row R24 was found on the first routed top
 level (run 05). Rows R25 to R31 come from an independent review of the clock
 tree and hold repair changes of run 06, made by engineers who had no part in
 them and worked from the requirements and the plan's sections 4.3 and 4.6, on
-a trial tree stage of the head and on copies of the run 05 databases.
+a trial tree stage of the head and on copies of the run 05 databases. Rows
+R32 to R35 come from an independent review of the arbiter's plane gates of
+run 08, worked in the same way from the requirements and the plan's sections
+2.2, 4.3 and 5, with every bench run repeated in lock-step against the top of
+run 07.
 
 .. table:: Review findings
 
@@ -254,4 +258,28 @@ a trial tree stage of the head and on copies of the run 05 databases.
           samples it at the root, but the flip-flop is               corner.
           clocked at the leaves, about 400 ps after the
           gate.
+
+   R32    The stage 3 registers, packed so that each      serious    Each group's plane bits are taken out as a view   four-state reset simulation
+          group's can be written on its own clock, were              of their own, indexed by the generate index.
+          read with a part select behind a loop index.
+          The four-state reset simulation's compiler
+          rejects that, and the check stopped with 8
+          errors.
+
+   R33    The plan's argument for the plane gates said    remark     Section 4.3 states the argument in full.          ``arbiter`` with the gated
+          that a plane's registers are read only while                                                                 planes sequence, lock-step
+          it is owned (stage 3 reads every plane's slack                                                               comparison (run 08)
+          each cycle), that both capture halves hold the
+          new slot (each plane is captured in one), and
+          three cycles where four were seen. It left out
+          delivered beats, ``fe_ready_q`` and the group
+          gate's enable.
+
+   R34    The gated planes sequence had no bench run of   remark     The ``arbiter`` run ends with a core reset and    ``arbiter``, which fails with
+          its own, since the list already holds the                  the gated planes sequence.                        each plane gate opened by
+          twelve runs that the sign-off allows.                                                                        ``owned`` alone
+
+   R35    The partial-load row of the pending list and    remark     Both are rewritten with run 08's figures.         ``checks/power_modes.sh``
+          the plan's section 7.6 still described a
+          single arbiter gate.
    =====  ==============================================  =========  ================================================  ==============================

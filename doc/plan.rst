@@ -354,8 +354,26 @@ The cell's ``SE`` input is ``scan_en`` ORed with ``test_mode``.
 The top has a gate per plane ingress, open while the plane is owned, holds
 beats or is under test, a gate per crossbar slice, open while its head is on,
 and gates for the arbiter, the owner table and the BIST engine. Its reset
-synchronizers and the ring node run on the ungated clock, and its registers sit
-behind write-enable gates.
+synchronizers and the ring node run on the ungated clock, and its registers
+sit behind write-enable gates.
+
+The arbiter's gate is open while any plane is owned or pending. Beside it,
+each plane has a gate for its capture, slack, eligibility and credit registers, open while the
+plane is owned or pending, and each group of four planes a gate for its stage
+3 registers, open while any of the four is. These gates take the ungated
+clock, because behind the arbiter's gate they made the tree's mean latency
+150 ps longer, and every other branch with it (run 08a).
+
+Stage 3 takes a plane's slack only together with its eligibility, and the
+eligibility is clear from the edge on which the plane's gate closes. The
+owner table raises ``owned`` four cycles after ``pending`` at the earliest
+(``sl_active``, the slot's port flip-flop and ``live`` at the boundary come
+between), while the plane's capture register is written on the first or
+second edge after ``pending``, as its half comes round, and ``fe_ready_q`` on
+the first. A plane is released only when it is quiet and its ingress buffer
+is empty, so no credit is outstanding and no beat is delivered while its gate
+is closed. During a move the plane stays owned or pending throughout, and its
+gate stays open.
 
 Each head has an always-on group on the ungated ``clk``, which holds its reset
 synchronizers, the ``clk`` side of its ring node, its configuration and status

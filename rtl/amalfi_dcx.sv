@@ -343,6 +343,7 @@ module amalfi_dcx
     .fl_wait      (fl_wait),
     .fl_size      (fl_size),
     .owned        (owned),
+    .pending      (pending),
     .stop         (stop),
     .source_head  (source_head),
     .source_slot  (source_slot),

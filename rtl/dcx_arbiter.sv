@@ -15,6 +15,7 @@ module dcx_arbiter
   input  logic [HEADS*PLANES_PER_HEAD*SIZE_W-1:0]  fl_size,
 
   input  logic [PLANES-1:0]                       owned,
+  input  logic [PLANES-1:0]                       pending,
   input  logic [PLANES-1:0]                       stop,
   input  logic [2*PLANES-1:0]                     source_head,
   input  logic [2*PLANES-1:0]                     source_slot,
@@ -48,6 +49,44 @@ module dcx_arbiter
   );
 
   // --------------------------------------------------------------------------
+  // Group and plane clocks
+  // --------------------------------------------------------------------------
+
+  // A plane's own stages run while it is owned or waiting for its slot. The
+  // owner table raises owned four cycles after pending at the earliest, once
+  // the new slot shows live, so the plane's capture register holds the new
+  // slot's status before the plane can become eligible.
+  localparam int GROUPS = PLANES / 4;
+
+  logic [PLANES-1:0] plane_busy;
+  logic [GROUPS-1:0] group_clk;
+  logic [PLANES-1:0] plane_clk;
+
+  assign plane_busy = owned | pending;
+
+  // Both gates take the ungated clock, as one more gate in series would
+  // lengthen every branch of the tree by its delay.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_gate
+    dcx_clock_gate u_group_gate (
+      .clk     (clk),
+      .en      (|plane_busy[4*g +: 4]),
+      .rst     (~rst_n),
+      .test_en (test_en),
+      .gclk    (group_clk[g])
+    );
+  end
+
+  for (genvar p = 0; p < PLANES; p++) begin : g_plane_gate
+    dcx_clock_gate u_plane_gate (
+      .clk     (clk),
+      .en      (plane_busy[p]),
+      .rst     (~rst_n),
+      .test_en (test_en),
+      .gclk    (plane_clk[p])
+    );
+  end
+
+  // --------------------------------------------------------------------------
   // Credit state per plane
   // --------------------------------------------------------------------------
 
@@ -59,7 +98,7 @@ module dcx_arbiter
 
   for (genvar p = 0; p < PLANES; p++) begin : g_credit
     dcx_credit u_credit (
-      .clk         (arbiter_clk),
+      .clk         (plane_clk[p]),
       .rst_n       (rst_n),
       .grant       (grant[p]),
       .delivered   (delivered_q[p]),
@@ -80,9 +119,10 @@ module dcx_arbiter
   // which keeps the loop within six cycles.
   localparam int HALF = PLANES / 2;
 
-  logic [LEVEL_W-1:0] level_q [PLANES];
-  logic [WAIT_W-1:0]  wait_q  [PLANES];
-  logic [SIZE_W-1:0]  size_q  [PLANES];
+  // Packed, since each plane's entry is written on its own clock
+  logic [PLANES-1:0][LEVEL_W-1:0] level_q;
+  logic [PLANES-1:0][WAIT_W-1:0]  wait_q;
+  logic [PLANES-1:0][SIZE_W-1:0]  size_q;
   logic [PLANES-1:0]  fe_ready_q;
   logic               upper;
   logic [1:0]         channel_head [HALF];
@@ -111,18 +151,17 @@ module dcx_arbiter
   end
 
   always_ff @(posedge arbiter_clk) begin
-    upper       <= rst_n & ~upper;
-    fe_ready_q  <= fe_ready;
-    delivered_q <= rst_n ? delivered : '0;
-    for (int c = 0; c < HALF; c++) begin
-      if (upper) begin
-        level_q[c+HALF] <= level[c];
-        wait_q[c+HALF]  <= wait_cycles[c];
-        size_q[c+HALF]  <= size[c];
-      end else begin
-        level_q[c] <= level[c];
-        wait_q[c]  <= wait_cycles[c];
-        size_q[c]  <= size[c];
+    upper <= rst_n & ~upper;
+  end
+
+  for (genvar p = 0; p < PLANES; p++) begin : g_capture
+    always_ff @(posedge plane_clk[p]) begin
+      fe_ready_q[p]  <= fe_ready[p];
+      delivered_q[p] <= rst_n & delivered[p];
+      if (upper == (p >= HALF)) begin
+        level_q[p] <= level[p % HALF];
+        wait_q[p]  <= wait_cycles[p % HALF];
+        size_q[p]  <= size[p % HALF];
       end
     end
   end
@@ -131,7 +170,7 @@ module dcx_arbiter
   // Stage 2: slack and eligibility
   // --------------------------------------------------------------------------
 
-  logic [SUM_W-1:0]  slack_q [PLANES];
+  logic [PLANES-1:0][SUM_W-1:0] slack_q;
   logic [PLANES-1:0] eligible_q;
   logic [PLANES-1:0] eligible;
   logic [SUM_W-1:0]  held [PLANES];
@@ -150,11 +189,11 @@ module dcx_arbiter
     end
   end
 
-  always_ff @(posedge arbiter_clk) begin
-    for (int p = 0; p < PLANES; p++) begin
-      slack_q[p] <= held[p] + SUM_W'(wait_q[p]);
+  for (genvar p = 0; p < PLANES; p++) begin : g_slack
+    always_ff @(posedge plane_clk[p]) begin
+      slack_q[p]    <= held[p] + SUM_W'(wait_q[p]);
+      eligible_q[p] <= rst_n & eligible[p];
     end
-    eligible_q <= rst_n ? eligible : '0;
   end
 
   // --------------------------------------------------------------------------
@@ -166,7 +205,6 @@ module dcx_arbiter
   // compare the side with the lower plane numbers wins a tie.
   localparam int KEY_W   = SUM_W + 1;
   localparam int ENTRY_W = KEY_W + 5;
-  localparam int GROUPS  = PLANES / 4;
 
   // An entry is {ready, key, plane}. The plane is one-hot within its group
   // and zero when the entry is not ready, so stage 4 can use it as the grant.
@@ -180,8 +218,10 @@ module dcx_arbiter
   logic [ENTRY_W-1:0] entry [PLANES];
   logic [ENTRY_W-1:0] best [GROUPS];
   logic [ENTRY_W-1:0] runner [GROUPS];
-  logic [ENTRY_W-1:0] best_q [GROUPS];
-  logic [ENTRY_W-1:0] runner_q [GROUPS];
+  logic [GROUPS-1:0][ENTRY_W-1:0] best_q;
+  logic [GROUPS-1:0][ENTRY_W-1:0] runner_q;
+  logic [3:0]                     best_plane [GROUPS];
+  logic [3:0]                     runner_plane [GROUPS];
 
   // The plane granted two cycles ago is left out, because its slack here
   // does not hold that grant yet.
@@ -225,10 +265,13 @@ module dcx_arbiter
       end
     end
 
-    always_ff @(posedge arbiter_clk) begin
+    always_ff @(posedge group_clk[g]) begin
       best_q[g]   <= {rst_n & best[g][ENTRY_W-1], best[g][ENTRY_W-2:4], {4{rst_n}} & best[g][3:0]};
       runner_q[g] <= {rst_n & runner[g][ENTRY_W-1], runner[g][ENTRY_W-2:4], {4{rst_n}} & runner[g][3:0]};
     end
+
+    assign best_plane[g]   = best_q[g][3:0];
+    assign runner_plane[g] = runner_q[g][3:0];
   end
 
   // --------------------------------------------------------------------------
@@ -252,8 +295,8 @@ module dcx_arbiter
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      stale[g]     = |(winner_q[4*g +: 4] & best_q[g][3:0]);
-      contender[g] = stale[g] ? runner_q[g][3:0] : best_q[g][3:0];
+      stale[g]     = |(winner_q[4*g +: 4] & best_plane[g]);
+      contender[g] = stale[g] ? runner_plane[g] : best_plane[g];
     end
 
     case (stale)
@@ -360,8 +403,8 @@ module dcx_arbiter
       quiet[p] = frame_start[p]
                & ~eligible_q[p]
                & (outstanding[p] == 11'd0)
-               & ~best_q[p / 4][p % 4]
-               & ~runner_q[p / 4][p % 4];
+               & ~best_plane[p / 4][p % 4]
+               & ~runner_plane[p / 4][p % 4];
     end
   end
 

@@ -1983,6 +1983,7 @@ module dcx_tb;
     int heads [];
     int slots [];
     int count;
+    int unused;
     u_watchdog.set_limit(90000);
     standard_heads(4'hF, SLOTS);
     heads_on(4'hF);
@@ -2070,6 +2071,11 @@ module dcx_tb;
     ring_wait();
     $display("arbiter: %0d credits checked for order", u_credits.order_checks);
     require(u_credits.order_checks > 100, "too few credits checked for order");
+
+    // The gated planes follow a core reset here, as the bench has no run to spare
+    core_reset_enter();
+    core_reset_leave(0, 1'b0, 0, 0, unused);
+    test_gated_planes();
   endtask
 
   // ==========================================================================
@@ -2153,6 +2159,92 @@ module dcx_tb;
     wait_frames(3, 1);
     check_heads(4'hC, 1);
     ring_wait();
+  endtask
+
+  // ==========================================================================
+  // gated_planes: planes assigned after their arbiter clocks stood still
+  // ==========================================================================
+
+  // The plane's fetch engine is not ready from long before the request until
+  // some cycles after the slot goes live. A credit decided on a fe_ready
+  // captured before the plane's clock stopped would arrive while it is low.
+  task automatic assign_held(int p, int h, int s);
+    int     frame;
+    int     guard;
+    longint credits;
+    fetch[p].hold_off = 1;
+    wait_phase(h, 0, 1);
+    frame = model.head_frame[h];
+    void'(write_reg(0, A_PL_OWNER + 4 * p, owner(h, s)));
+    ring_wait();
+    guard = 0;
+    while (model.head_frame[h] == frame && guard < 20000) begin
+      @(posedge clk);
+      guard++;
+    end
+    require(guard < 20000, $sformatf("head %0d reached no frame boundary after plane %0d was assigned", h, p));
+    pause(40);
+    credits           = model.credits[p];
+    fetch[p].hold_off = 0;
+    guard             = 0;
+    while (model.credits[p] == credits && guard < 2000) begin
+      @(posedge clk);
+      guard++;
+    end
+    require(guard < 2000, $sformatf("plane %0d got no credit in the 2,000 cycles after its slot went live", p));
+    wait_state(p, PLANE_RUNNING);
+    wait_live(h, s);
+  endtask
+
+  task automatic test_gated_planes();
+    logic [31:0] bank_map;
+    u_watchdog.set_limit(cycle + 40000);
+    standard_heads(4'h7, SLOTS);
+
+    // Head 1 gives three banks to slot 0 and one to slot 1, so plane 2 moves
+    // between slots of unlike sizes and plane 7 gets a slot of one bank
+    bank_map = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      bank_map[3*bank +: 3] = {1'b1, 2'(bank == BANKS - 1)};
+    void'(write_reg(2, A_BANK_MAP, bank_map));
+    setup_plane(5, WIDTH, LINES, 64);
+    setup_plane(2, WIDTH, LINES, 96);
+    setup_plane(7, WIDTH, LINES, 48);
+    fetch[2].hold_off = 1;
+    fetch[7].hold_off = 1;
+    heads_on(4'h7);
+    for (int h = 0; h < 3; h++)
+      wait_raster(h);
+    u_credits.check_order = 1;
+
+    // Plane 5 streams alone, so the gate of planes 0 to 3 is closed too
+    assign_group('{5}, '{0}, '{0});
+    wait_frames(0, 1);
+
+    // Lower half, then upper half, each idle since the reset
+    require(cycle > drain_begin + 4000, "planes 2 and 7 idle for fewer than 4,000 cycles");
+    assign_held(2, 1, 0);
+    assign_held(7, 1, 1);
+    wait_frames(1, 2);
+
+    // Plane 2 released, left idle, then assigned on another head
+    wait_move_point(2);
+    void'(write_reg(0, A_PL_OWNER + 4 * 2, 32'h0));
+    ring_wait();
+    wait_state(2, PLANE_IDLE);
+    wait_slot_free(1, 0);
+    fetch[2].hold_off = 1;
+    pause(3000);
+    assign_held(2, 2, 0);
+
+    wait_frames(2, 2);
+    check_heads(4'h7, 1);
+    check_plane_status(2);
+    check_plane_status(5);
+    check_plane_status(7);
+    ring_wait();
+    $display("gated_planes: %0d cycles, %0d credits to planes 2, 5 and 7", cycle,
+             model.credits[2] + model.credits[5] + model.credits[7]);
   endtask
 
   // ==========================================================================
@@ -2257,6 +2349,7 @@ module dcx_tb;
       "regs":         test_regs();
       "arbiter":      test_arbiter();
       "protocol":     test_protocol();
+      "gated_planes": test_gated_planes();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
