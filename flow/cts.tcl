@@ -330,15 +330,39 @@ proc move_delay_behind_gates {} {
 
   set small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set resized 0
+  set links 0
   foreach inst [$block getInsts] {
-    if {[string match delaybuf_* [$inst getName]] &&
-        [clock_source [$inst findITerm A]] eq "" &&
-        ![gates_below [[$inst findITerm Y] getNet]]} {
+    if {![string match delaybuf_* [$inst getName]] ||
+        [clock_source [$inst findITerm A]] ne ""} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {![gates_below $output]} {
       $inst swapMaster $small
       incr resized
+    } elseif {$::resize_chain_links && [chain_link $output]} {
+      $inst swapMaster $small
+      incr links
     }
   }
-  puts "clock: $moved_buffers delay buffers moved behind $moved_gates free-running gates, $kept gates kept theirs for their enable's setup, $resized ahead of registers alone made BUFx4"
+  puts "clock: $moved_buffers delay buffers moved behind $moved_gates free-running gates, $kept gates kept theirs for their enable's setup, $resized ahead of registers alone made BUFx4, $links links of kept chains made BUFx4"
+}
+
+# A kept chain runs on the free-running clock. Its inner stages, each driving
+# only the next delay buffer, can be BUFx4, since the branch balancing below
+# takes up the change of delay. The stage that drives the gates keeps BUFx12.
+if {![info exists resize_chain_links]} {
+  set resize_chain_links 0
+}
+
+proc chain_link {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return [expr {[llength $loads] == 1 && [string match delaybuf_* [[lindex $loads 0] getName]]}]
 }
 move_delay_behind_gates
 

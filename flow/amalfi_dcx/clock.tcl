@@ -26,6 +26,11 @@ set hold_buffer_percent 35
 # moved and missed by up to 143 ps after the first route (second tree stage).
 set move_gate_delay 0
 
+# The kept chains run whenever the clock does. Their 60 BUFx12 took 0.53 mW in
+# every workload, over a third of the top's cell power when idle (run 07e), so
+# their inner links are made BUFx4.
+set resize_chain_links 1
+
 # The register files' clock pins are placed 40 ps before the registers' mean
 # at the slow corner (about 25 ps at the fast one), so that most of their 50 ps
 # input hold comes from the clock rather than from 5,999 hold buffers (run
