@@ -109,68 +109,92 @@ repair_clock_nets
 # A top ring_clk leaf fed eight ring-node flops spread over 93 um straight
 # from a tree buffer, and its far pins saw 77.4 ps of slew at the typical
 # corner against 60 ps (run 05c). A leaf whose sinks span more than the limit
-# (half perimeter) gives its far half a buffer of its own, fed from the net
-# ahead of the leaf's driver, so that both halves keep the same depth.
+# (half perimeter) is cut in two along its longer side, and the half farther
+# from the driver gets a buffer of its own, fed from the net ahead of the
+# driver, so that both halves keep the same depth. Halves are cut again until
+# none is wider than the limit: a single cut by distance from the driver left
+# one half of a top leaf spread 145 um across the driver, with 83.8 ps of
+# slew (run 08c).
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    if {![is_flop [[$iterm getInst] getMaster]]} {
+      return {}
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  return $sinks
+}
+
+proc sink_span {sinks index} {
+  set values [lmap sink $sinks {lindex $sink $index}]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
 proc split_wide_leaves {limit} {
-  set split 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [driver_inst $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    set parent [upstream_net $net]
-    if {$parent eq ""} {
-      continue
-    }
-    # Flops only, besides the tree builder's dummy loads, which stay
-    set sinks {}
-    set others 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+  set total 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set split 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
         continue
       }
-      if {[is_flop [[$iterm getInst] getMaster]]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      } else {
-        incr others
+      set driver [driver_inst $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
       }
+      set parent [upstream_net $net]
+      if {$parent eq ""} {
+        continue
+      }
+      # Flops only, besides the tree builder's dummy loads, which stay
+      set sinks [leaf_sinks $net]
+      if {[llength $sinks] < 2} {
+        continue
+      }
+      set width  [sink_span $sinks 1]
+      set height [sink_span $sinks 2]
+      if {$width + $height <= $limit} {
+        continue
+      }
+      set axis [expr {$width >= $height ? 1 : 2}]
+      set sorted [lsort -real -index $axis $sinks]
+      set middle [expr {[llength $sorted] / 2}]
+      set low  [lrange $sorted 0 [expr {$middle - 1}]]
+      set high [lrange $sorted $middle end]
+
+      lassign [$driver getLocation] dx dy
+      set driver_xy [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]]
+      set halves {}
+      foreach half [list $low $high] {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $half {lindex $sink 1}]] / [llength $half]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $half {lindex $sink 2}]] / [llength $half]}]
+        set distance [expr {abs($x - [lindex $driver_xy 0]) + abs($y - [lindex $driver_xy 1])}]
+        lappend halves [list $half $x $y $distance]
+      }
+      lassign [lindex [lsort -real -index 3 $halves] end] far x y
+
+      set buffer [buffer_ahead $parent {} [list $x $y] [[$driver getMaster] getName] leaf_split]
+      set output [[$buffer findITerm Y] getNet]
+      $output setSigType CLOCK
+      foreach sink $far {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr split
     }
-    if {[llength $sinks] < 2 || $others > 0} {
-      continue
+    incr total $split
+    if {$split == 0} {
+      break
     }
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span <= $limit} {
-      continue
-    }
-    lassign [$driver getLocation] dx dy
-    set dx [ord::dbu_to_microns $dx]
-    set dy [ord::dbu_to_microns $dy]
-    set ranked [lsort -real -index 3 [lmap sink $sinks {
-      lassign $sink iterm x y
-      list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]
-    }]]
-    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / [llength $far]}]
-    set buffer [buffer_ahead $parent {} [list $x $y] [[$driver getMaster] getName] leaf_split]
-    set output [[$buffer findITerm Y] getNet]
-    $output setSigType CLOCK
-    foreach sink $far {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $output
-    }
-    incr split
   }
-  puts "clock: $split leaves wider than $limit um split"
-  if {$split} {
+  puts "clock: $total leaves wider than $limit um split in $pass passes"
+  if {$total} {
     estimate_parasitics -placement
     repair_clock_nets
   }
