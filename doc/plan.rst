@@ -948,8 +948,10 @@ level are listed below.
    cell power, idle            at most 15% of full load  root, plane and slice gates closed, leaving the
                                                          always-on groups, the ring and the clock trunks
    cell power, partial load    at most 35% of full load  one head of four and two planes of eight make about
-                                                         25%, which leaves about 10 points for the arbiter,
-                                                         the always-on groups and the clock trunks
+                                                         25%, which leaves about 10 points for the arbiter's
+                                                         shared stages, the always-on groups and the clock
+                                                         trunks. The stages of unowned planes stop behind
+                                                         their own gates.
    memory enables              none for an off head or   wrapper enables follow ownership and ``hd_on``
                                an unowned plane, in the
                                idle and partial runs

@@ -62,8 +62,11 @@ gates, which it keeps for their enables' setup (the Amalfi-DCX plan, section
 
 In the partial-load run the top takes 4.0 mW. Its arbiter has one clock gate,
 which opens whenever a plane is owned, so its 550 clock pins and their tree
-run for planes that no head shows. The share of 38.66% is open, and the next
-step is a gate for each plane's arbiter stages, an RTL change.
+run for planes that no head shows. The share of 38.66% is open. The arbiter
+now has a gate for each plane and each group of four planes, and the top's
+kept delay chains have ``BUFx4`` links. A trial top with both (run 08b, on
+run 07's head) read 8.873 of 24.990 mW at partial load, 35.51%, and 10.80%
+idle, with the arbiter down from 1.37 to 0.64 mW.
 
 The totals of each workload, both levels together, are given below. The
 macro figures come from the bench's activity on the typical-only views of

@@ -40,4 +40,10 @@ global-route overflow and DRC the router's violation count.
    07c  amalfi_dcx  bump phase trials    n/a    n/a     n/a    n/a       n/a  3,677.3     07_release.rst
    07d  amalfi_dcx  routed, ECO, GDS     +23.4  0       +5.0   0         0    3,663.0     07_release.rst
    07e  amalfi_dcx  release sign-off     pass   0       +2.3   0         0    3,665.5     07_release.rst
+   08a  amalfi_dcx  gates in series,     -41.1  -273    -11.1  n/a       n/a  3,724.2     08_plane_gates.rst
+                    stopped
+   08b  amalfi_dcx  plane gates, GDS     +6.1   0       +5.1   0         0    3,664.2     08_plane_gates.rst
+   08c  dcx_head    empty folder, pass   pass   0       +7.9   0         0    3,357.0     08_plane_gates.rst
+   08c  amalfi_dcx  empty folder, failed +26.3  0       +5.1   0         0    3,627.5     08_plane_gates.rst
+   08d  amalfi_dcx  tree stage only      +3.9   0       +7.0   n/a       n/a  3,631.8     08_plane_gates.rst
    ===  ==========  ===================  =====  ======  =====  ========  ===  ==========  ===========================

@@ -17,24 +17,36 @@ one hardened head partition, `dcx_head`.
 
 ## Status
 
-Release 1.0 is tagged `v1.0` (`doc/release.rst`). The figures below come
-from run 07 (`runs/07_release.rst`), in which `make signoff` ran at commit
-a2f3a0c on a build folder that `make` had filled from empty. The commits
-after a2f3a0c up to the tag change only documents, run records, the
-sign-off record `runs/signoff.csv` that run wrote and the project's row in
-`signoff/pending`.
+Release 1.0 is tagged `v1.0` (`doc/release.rst`). Its sign-off rests on run
+07e (`runs/07_release.rst`), in which `make signoff` ran at commit a2f3a0c
+on a build folder that `make` had filled from empty, stage by stage: `SIGNOFF
+PASS dcx_head: 28 passed` and `SIGNOFF PASS amalfi_dcx: 30 passed`, both
+recorded in `runs/signoff.csv`, with every project script passing except
+the partial-load cell power (38.66% against 35%).
 
-Both levels are signed off by the sign-off command: `SIGNOFF PASS dcx_head:
-28 passed` and `SIGNOFF PASS amalfi_dcx: 30 passed` (run 07e, both recorded
-in `runs/signoff.csv`). `signoff run --release` passed at both levels on
-the same build (`SIGNOFF PASS dcx_head: 29 passed`, `SIGNOFF PASS amalfi_dcx:
-31 passed`, `doc/release.rst`). Every project script passes except the
-partial-load cell power, 38.66% of full load against 35%, which stays open
-with its cause and attempts below. The design therefore meets every
-sign-off check and misses one project target.
+One uninterrupted `make signoff` from an empty folder at the tagged commit
+36973df (run 08c, `runs/08_plane_gates.rst`) did not repeat that result. The
+head passed its sign-off again (`SIGNOFF PASS dcx_head: 28 passed`), but the
+top failed its clock check (8 clock pins at 83.8 ps of slew against 60 ps,
+`SIGNOFF FAIL amalfi_dcx: 29 passed; failed: clocks`), flat timing missed
+hold by 10.1 ps on the ring into head 1, and partial load read 38.82%. The
+head's tree stage wrote a database 12 bytes different from run 07's on equal
+inputs, and the top's margins did not cover the difference. The sign-off of
+1.0 therefore holds for run 07e's build only, and neither level of the
+present commit is signed off.
 
-The table below lists every target of the requirements against its measured
-figure.
+The commits after the tag add a clock gate for each plane and each group of
+four planes in the top's arbiter, `BUFx4` links in the top's kept delay
+chains, and a split of wide clock leaves that left no flip-flop leaf over 60
+um on run 08c's placement. Trial 08b built the top with the first two (run
+07's head, and the changed RTL before the per-group views of design review
+row R32, which change no logic) and read partial load at 35.51% of full load
+(8.873 of 24.990 mW), 0.13 mW short of the bar, with idle at 10.80%. Its
+sign-off failed the clock check on a wide leaf, which the new split removes,
+and a 327.6 ps slew against 320 ps on the test enable at two clock gates.
+
+The table below gives run 07e's figures, the last build that both levels
+signed off.
 
 | Target | Limit | Head | Top | Run |
 |---|---|---|---|---|
@@ -123,22 +135,42 @@ the SoC must provide.
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its reason, and
-`runs/07_release.rst` gives the figures. Open in release 1.0:
+Every sign-off miss stands in `signoff/pending` with its reason, and the run
+records give the figures. Open at the present commit:
 
-- partial-load cell power, 38.66% of full load against 35% (9.605 of
-  24.842 mW, run 07e). The top's arbiter has one clock gate, open whenever a
-  plane is owned, so its stages for unowned planes run, and the top keeps its
-  clock-tree delay chains ahead of its gates because their enables would
-  lose setup. Three attempts are recorded: the heads' delay chains moved
-  behind their gates (42.26% to 39.04%, run 06), the top's chains moved
-  behind all its gates (setup missed by up to 321 ps, run 06b), and moved
-  only where the enable's setup allowed (three gates missed by up to 143 ps,
-  run 06d). Per-plane gates in the arbiter need an RTL change and a review;
-- the release run ran `make signoff` at commit a2f3a0c on a build folder
-  that was empty at commit 5be9edf, with each stage built at the commit that
-  `runs/07_release.rst` gives and found up to date by its content stamp; one
-  uninterrupted `make signoff` from an empty folder has not been run;
+- no build of the present commit has been signed off. The next step is one
+  uninterrupted `make signoff` from an empty folder, on a machine running
+  nothing else, since the flow repeated run 07 exactly on a quiet machine
+  and not beside other runs (run 08c);
+- the top's clock slew on a rebuild (run 08c, 8 pins at 83.8 ps). The tree
+  stage now cuts wide leaves until none is over 60 um (run 08d, tree stage
+  only), which has not yet been through sign-off;
+- the test enable's slew at two ingress clock gates on trial 08b (327.6 ps
+  against 320 ps), which the ECO reported without mending;
+- setup into a size gate's enable in flat timing on trial 08b (-9.1 ps,
+  against +6.1 ps in the top's own timing);
+- hold across the ring into a head whose ring clock pin ends late (run 08c,
+  -10.1 ps in flat timing, head 1's pin 89.5 ps after the top's mean). The
+  ECO steps early head pins only, and the top's sign-off, which reads the
+  head's views, does not see the miss. No fix has been tried;
+- partial-load cell power, 38.66% of full load against 35% in run 07e and
+  35.51% on trial 08b with the arbiter's plane gates. The chain stages that
+  drive the top's gates (27 `BUFx12`, 0.27 mW) and the balancing buffers
+  behind each owned plane's gate (0.09 mW a plane) are the largest parts
+  left. Earlier attempts: the heads' delay chains moved behind their
+  gates (42.26% to 39.04%, run 06), the top's chains moved behind all its
+  gates (setup missed by up to 321 ps, run 06b), and moved only where the
+  enable's setup allowed (three gates missed by up to 143 ps, run 06d);
+- the bench's model takes a register write when its packet enters the ring
+  and allows no frame start of the plane before the top takes it. The
+  design may start one in that window (interface specification, section
+  12), so a release written within a frame's first 45 cycles is reported as
+  a credit for a plane that is not running. The bench's tests wait for a
+  move point first and never meet it (run 08, section 3);
+- the premise of the arbiter's plane gates (`owned` rises only after three
+  cycles of `pending`) is checked only by a checker bound into the design
+  outside the repository (run 08), since the sign-off's bench rules forbid
+  references into the design;
 - mutants that survive the bench, with the reasons in the table below.
 
 Survivors of the mutant runs (head 28 of 30 and 18 of 20, top 29 of 30 and
