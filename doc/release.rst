@@ -106,3 +106,15 @@ attempts are listed in the sign-off's pending list and in the run records.
 The release run was not one uninterrupted ``make signoff`` from an empty
 folder, as ``runs/07_release.rst`` gives in section 1. The limitations of the
 views are listed in ``doc/integration.rst``, section 12.
+
+5. Known issues found after the release
+=======================================
+
+One uninterrupted ``make signoff`` from an empty folder at the tagged commit
+(run 08c, ``runs/08_plane_gates.rst``) did not repeat the release run. The
+head signed off again, but its tree stage wrote a database 12 bytes different
+from the release run's on equal inputs, and the top then failed its clock
+check (a 150 um clock leaf, 8 pins at 83.8 ps of slew against 60 ps), flat
+timing missed hold by 10.1 ps on the ring into head 1, and partial load read
+38.82%. The sign-off of 1.0 holds for the release run's build. The views
+handed off with 1.0 come from that build.

@@ -202,9 +202,10 @@ The top's own sign-off of 08b failed two checks, and flat timing one:
    FLAT_TIMING FAIL: func WC: setup -9.1 ps (across, u_regs.g_size[0].u_size_gate.u_icg/ENA)
 
 The clock miss is the wide leaf of section 1, which the new split removes.
-The gates' test enable now reaches ten more gates, and the ECO reported
-these two slews after every round without mending them. The cause was not
-traced. The size gate's enable missed setup in flat timing by 9.1 ps
+The gates' test enable now reaches ten more gates. Its last net has 35
+clock-gate pins over about 160 um, driven by one ``BUFx16f`` of the
+resizer's, and the ECO reported these two slews after every round without
+mending them. Why the repair left them was not traced. The size gate's enable missed setup in flat timing by 9.1 ps
 against +6.1 ps in the top's own timing, beyond the 30 ps that the ECO's
 steps aim past the miss, which covered run 07. None of these was fixed in
 run 08.
