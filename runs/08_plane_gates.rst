@@ -201,6 +201,13 @@ The top's own sign-off of 08b failed two checks, and flat timing one:
            fail slew/func/TT: 81.235 ps (at most 60), g_plane[7].u_ingress.pl_ready_reg/CLK; 1 of 3999 pins over
    FLAT_TIMING FAIL: func WC: setup -9.1 ps (across, u_regs.g_size[0].u_size_gate.u_icg/ENA)
 
+The verdict was ``SIGNOFF FAIL amalfi_dcx (not signed off): 27 passed;
+failed: clocks, electrical, levels, record``. ``levels`` failed because the
+head's sign-off report, taken over from run 07, predates the change of
+``rtl/amalfi_dcx.sv`` and ``rtl/dcx_arbiter.sv``, and ``record`` because the
+new gates add 20 excepted endpoints (2,966 against 2,946 recorded). Setup
+read +6.1 ps and hold +5.1 ps, and full-load power 146.71 mW.
+
 The clock miss is the wide leaf of section 1, which the new split removes.
 The gates' test enable now reaches ten more gates. Its last net has 35
 clock-gate pins over about 160 um, driven by one ``BUFx16f`` of the
