@@ -33,9 +33,12 @@ The build did not repeat run 07's. The head's databases match run 07's up to
 placement, and its tree stage, with equal stamps and an equal summary line,
 wrote a database that differs from run 07's in 12 bytes. From there the runs
 part (head ECO hold +4.3 against +5.4 ps, top global route -19.6 against -4.7
-ps). Run 07's head had repeated run 06a's byte for byte, so the flow repeats
-at fixed thread counts on a quiet machine but not always beside other runs.
-The cause is not known.
+ps). The head's tree stage was then run once more at a2f3a0c from run 07's
+placed database, on a machine running nothing else (08e, 8 threads, 5.5
+min). It wrote run 07's database byte for byte. Run 07's head had also
+repeated run 06a's, so the flow repeats at fixed thread counts on a quiet
+machine, and run 08c's stage, which ran beside two other builds, did not.
+Where the tree stage depends on the load was not found.
 
 The clock miss comes from the split of wide leaves. A leaf of the top's
 register tree had sinks on both sides of its buffer, and the split, which

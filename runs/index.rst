@@ -46,4 +46,5 @@ global-route overflow and DRC the router's violation count.
    08c  dcx_head    empty folder, pass   pass   0       +7.9   0         0    3,357.0     08_plane_gates.rst
    08c  amalfi_dcx  empty folder, failed +26.3  0       +5.1   0         0    3,627.5     08_plane_gates.rst
    08d  amalfi_dcx  tree stage only      +3.9   0       +7.0   n/a       n/a  3,631.8     08_plane_gates.rst
+   08e  dcx_head    tree stage, repeat   +4.9   0       +7.7   n/a       n/a  3,346.8     08_plane_gates.rst
    ===  ==========  ===================  =====  ======  =====  ========  ===  ==========  ===========================

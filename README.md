@@ -140,8 +140,9 @@ records give the figures. Open at the present commit:
 
 - no build of the present commit has been signed off. The next step is one
   uninterrupted `make signoff` from an empty folder, on a machine running
-  nothing else, since the flow repeated run 07 exactly on a quiet machine
-  and not beside other runs (run 08c);
+  nothing else. The head's tree stage repeated run 07's database byte for
+  byte on a quiet machine (run 08e) and not beside two other builds (run
+  08c);
 - the top's clock slew on a rebuild (run 08c, 8 pins at 83.8 ps). The tree
   stage now cuts wide leaves until none is over 60 um (run 08d, tree stage
   only), which has not yet been through sign-off;
