@@ -192,7 +192,11 @@ The arbiter's share fell by 0.73 mW and the chains' by 0.13 mW, and partial
 load came to 35.51%, 0.13 mW short of the bar. Each owned plane's gate
 drives 16 balancing buffers for its 29 pins (0.09 mW a plane), and the 27
 chain stages that drive gates are still ``BUFx12`` (0.27 mW). Full load
-rose by 0.17 mW in the top's tree.
+rose by 0.17 mW in the top's tree. As an estimate of the next step, those 27
+stages were swapped for ``BUFx4`` in a copy of 08b's netlist, with its
+parasitics and activity unchanged and no timing or slew judged: partial load
+then read 8.760 of 24.892 mW, 35.19%. That step alone does not close the
+target, so the balancing behind the plane gates has to shrink as well.
 
 The top's own sign-off of 08b failed two checks, and flat timing one:
 
