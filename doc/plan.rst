@@ -441,11 +441,30 @@ moved chains left those enables up to 321 ps short of setup (run 06). Only its
 chains ahead of registers alone are resized. The flow then
 balances each gate's branch, taken at the gate's clock pin, and the ungated
 registers at their leaf buffer, to within 15 ps of the mean arrival at the
-slow corner. A late gate with delay behind it loses a stage of it, and an
-early free-running gate gains one there. Each lockup latch is balanced to
+slow corner, in up to twenty passes. A late gate with delay behind it loses a
+stage of it, and an early free-running gate gains one there; at the top an
+early free-running branch gains an ``HB1xp67`` ahead of it. No clock pin moves
+up onto a net driven by a delay cell, since each load slows it and every
+branch below it. Each lockup latch is balanced to
 within 20 ps. A leaf whose registers span more than
-60 um (half perimeter) gives its far half a buffer of its own at the same
-depth.
+60 um (half perimeter) is cut in two along its longer side, and its far half
+gets a buffer of its own at the same depth (a ``BUFx6f`` at the top), until
+no half is wider.
+
+The chains that run whenever the clock does, ahead of the head's always-on
+registers and ahead of the top's gates, are then rebuilt of the kit's delay
+cells. For the same delay an ``HB4xp67`` takes about a sixth of the power of
+``BUFx4`` links (77 against 29 ps a cell at the slow corner, 1.0 against 2.4 uW
+at the typical corner and 1 GHz). The links of each chain, from the tree's net
+to the stage that drives the gates or leaves, are replaced by the cheapest set
+of ``HB1xp67`` to ``HB4xp67`` (or ``BUFx4``) whose delay lies within 8 ps of
+theirs; the set is timed in place, and chosen again for the difference, until
+the gates see the clock within 5 ps of their old arrival. The stage that
+drives the gates stays a buffer, so that their clock pins keep a buffer's
+slew; at the top it becomes a ``BUFx4`` where it drives at most six gates
+within 40 um. At the top the hardened blocks' clock pins are hung on the tree
+last, and the repair of their long wires also buffers wide nets of the top's
+own tree, so the branches are balanced once more after them.
 
 The top's register files need 50 ps of hold on every input at every corner.
 Their clock pins each get a leaf buffer of their own and are placed 40 ps
@@ -471,17 +490,34 @@ Each head's clock pin is fed early by the head's insertion delay. The top's
 tree stage brings each head's registers to within 10 ps of the top's mean with
 ``BUFx4`` steps of about 25 ps. The routed ECO measures the offsets again on the
 extracted parasitics, and ahead of a head pin that is more than 8 ps early it
-puts the one buffer, from ``BUFx2`` to ``BUFx12``, that brings the pin nearest
-the mean. A ``BUFx2`` there adds 28 to 39 ps, so each candidate is timed. A
-late pin is reported. The enables of the top's plane-size write gates come
+puts the buffer, from ``BUFx2`` to ``BUFx12``, that brings the pin nearest the
+mean, up to three a round. A ``BUFx2`` there adds 17 to 39 ps, so each
+candidate is timed. The ring clock's pins moved most from the tree stage's
+estimate after routing: 71 and 76 ps early on trial 08b, and 66 and 62 ps late
+on run 08c, where head 1's ring registers then saw the clock 89.5 ps after the
+top's and the ring data missed hold inside it by 10.1 ps in flat timing. A
+head pin more than 20 ps late therefore delays the top's own tree of that
+clock: the ECO puts the buffer, from ``BUFx4`` to ``BUFx12``, ahead of the
+tree's loads on the clock's root net that brings the latest head nearest the
+mean, up to three a round, and the heads that are then early get their steps.
+The enables of the top's plane-size write gates come
 from the heads' ``sl_live`` outputs through about 500 ps of logic, and missed
 setup by up to 80 ps after the first route (run 06). The routed ECO gives a
-gate whose enable misses setup ``BUFx4`` steps of about 30 ps ahead of its
-clock pin, as many as the miss and 30 ps more need and the setup of its
-registers' own paths allows. The 30 ps cover flat timing, which read these
-paths 15 ps worse than the top's sign-off in run 06e. The head pins are stepped first, since a later
-head clock also delays ``sl_live``. Run 06e did it the other way round and left
-four gates 11.3 ps short.
+gate whose enable has less than 20 ps of setup ``BUFx4`` steps of about 30 ps
+ahead of its clock pin, as many as 30 ps beyond the miss need and the setup of
+its registers' own paths allows. Flat timing read these paths 15 ps worse
+than the top's own timing (run 06e, and 15.2 ps on trial 08b, where a size
+gate at +6.1 ps got no step and read -9.1 ps flat). The head pins are stepped
+first, since a later head clock also delays ``sl_live``. Run 06e did it the
+other way round and left four gates 11.3 ps short.
+
+Scan enable and test mode are held by case analysis in the functional
+constraints, so the resizer leaves their nets alone after the tree stage,
+although sign-off reads their slew. With the arbiter's plane gates the test
+enable reaches 35 gates' ``SE`` pins over about 160 um from one buffer, and two
+read 327.6 ps against 320 ps at the slow corner (trial 08b). The top's routed
+ECO lifts the case analysis on both inputs for its slew and capacitance
+repair.
 
 The routed ECO works in rounds. Each round repairs, legalizes the new and
 resized cells, routes their nets and those of their neighbours again, and

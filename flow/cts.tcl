@@ -178,7 +178,11 @@ proc split_wide_leaves {limit} {
       }
       lassign [lindex [lsort -real -index 3 $halves] end] far x y
 
-      set buffer [buffer_ahead $parent {} [list $x $y] [[$driver getMaster] getName] leaf_split]
+      set master [[$driver getMaster] getName]
+      if {[info exists ::leaf_split_master]} {
+        set master $::leaf_split_master
+      }
+      set buffer [buffer_ahead $parent {} [list $x $y] $master leaf_split]
       set output [[$buffer findITerm Y] getNet]
       $output setSigType CLOCK
       foreach sink $far {
@@ -217,7 +221,7 @@ split_wide_leaves 60.0
 # those gates stands. The chain that is left, ahead of the ungated registers,
 # is made of BUFx4 too. The branch balancing below takes up the difference.
 
-# Whether a gate's output reaches other gates, through buffers
+# Whether a gate's output reaches other gates, through buffers and delay cells
 proc gates_below {net} {
   if {$net eq "NULL"} {
     return 0
@@ -230,7 +234,7 @@ proc gates_below {net} {
     if {[string match ICG* [$master getName]]} {
       return 1
     }
-    if {[string match BUF* [$master getName]] &&
+    if {[regexp {^(BUF|HB)} [$master getName]] &&
         [gates_below [[[$iterm getInst] findITerm Y] getNet]]} {
       return 1
     }
@@ -268,6 +272,35 @@ proc enable_setup_slack {gate} {
     set slack [expr {min($slack, [sta::time_sta_ui [$path_end slack]])}]
   }
   return $slack
+}
+
+# Whether a chain's last stage drives only clock gates, at most six, within
+# 40 um
+proc chain_end_loads_fit {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+    lappend loads $iterm
+  }
+  if {![llength $loads] || [llength $loads] > 6} {
+    return 0
+  }
+  lassign [$inst getLocation] x0 y0
+  set xs [list $x0]
+  set ys [list $y0]
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {[ord::dbu_to_microns $span] <= 40.0}]
 }
 
 if {![info exists move_gate_delay]} {
@@ -391,6 +424,221 @@ proc chain_link {net} {
 move_delay_behind_gates
 
 # ----------------------------------------------------------------------------
+# Delay cells in the kept chains
+# ----------------------------------------------------------------------------
+
+# A level may give the links of its kept chains to the kit's delay cells
+# (chain_delay_cells, each with its delay at the slow corner). A BUFx4 link
+# gives 29 ps at the slow corner for 2.4 uW at the typical one, an HB4xp67
+# 77 ps for 1.0 uW, so the delay cells take about a sixth of the power for
+# the same delay. Each chain's links, from the tree's net down to the stage
+# that drives the gates, are replaced by the cheapest set of delay cells whose
+# delay lies within 8 ps of the links' own, after the gates are balanced,
+# and then timed in place (below). The stage that drives the gates
+# stays a buffer, so that the gates' clock pins keep a buffer's slew. A level
+# may also make that stage a BUFx4 (resize_chain_ends) where it drives only
+# clock gates, at most six, within 40 um.
+proc chain_delay_set {delay cells} {
+  # Every set of at most twelve cells, with at most two of each but the last
+  set sets {{}}
+  set last [expr {[llength $cells] - 1}]
+  foreach entry $cells index [lsearch -all $cells *] {
+    set master [lindex $entry 0]
+    set most [expr {$index == $last ? 12 : 2}]
+    set grown {}
+    foreach set $sets {
+      for {set count 0} {$count <= $most && [llength $set] + $count <= 12} {incr count} {
+        lappend grown [concat $set [lrepeat $count $master]]
+      }
+    }
+    set sets $grown
+  }
+  set best {}
+  set best_power 1e9
+  set best_error 1e9
+  foreach set $sets {
+    if {![llength $set]} {
+      continue
+    }
+    set total 0.0
+    set power 0.0
+    foreach master $set {
+      set entry [lsearch -inline -index 0 $cells $master]
+      set total [expr {$total + [lindex $entry 1]}]
+      set power [expr {$power + [lindex $entry 2]}]
+    }
+    set error [expr {abs($total - $delay)}]
+    set fits [expr {$error <= 8.0}]
+    set best_fits [expr {$best_error <= 8.0}]
+    if {($fits && (!$best_fits || $power < $best_power)) ||
+        (!$fits && !$best_fits && $error < $best_error)} {
+      set best $set
+      set best_power $power
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+
+# Delay cells put in ahead of a chain's last stage, first cell nearest the
+# tree, and taken out again
+proc chain_cells_insert {end_pin set locations} {
+  set made {}
+  set index 0
+  foreach master $set {
+    set location [lindex $locations [expr {$index % [llength $locations]}]]
+    lappend made [buffer_ahead [$end_pin getNet] [list $end_pin] $location $master chain_delay]
+    incr index
+  }
+  return $made
+}
+
+proc chain_cells_remove {end_pin input made} {
+  $end_pin disconnect
+  foreach inst $made {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  $end_pin connect $input
+}
+
+proc delay_cells_in_chains {cells resize_ends} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  # First links: free-running delay buffers that drive only the next one and
+  # are not driven by a link themselves
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]] ||
+        [clock_source [$inst findITerm A]] ne "" ||
+        ![chain_link [[$inst findITerm Y] getNet]]} {
+      continue
+    }
+    set driver [driver_inst [[$inst findITerm A] getNet]]
+    if {$driver ne "" && [string match delaybuf_* [$driver getName]] &&
+        [chain_link [[$driver findITerm Y] getNet]]} {
+      continue
+    }
+    set links [list $inst]
+    set next $inst
+    while {1} {
+      set output [[$next findITerm Y] getNet]
+      set load ""
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          set load [$iterm getInst]
+        }
+      }
+      if {![chain_link [[$load findITerm Y] getNet]]} {
+        break
+      }
+      lappend links $load
+      set next $load
+    }
+    lappend chains [list $links $load]
+  }
+
+  # Each chain's target is the arrival at the first load of the stage that
+  # drives the gates, taken before any edit
+  set plans {}
+  foreach chain $chains {
+    lassign $chain links end
+    set target_pin ""
+    foreach iterm [[[$end findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set target_pin $iterm
+        break
+      }
+    }
+    set delay [expr {[clock_pin_arrival [$end findITerm A]] -
+                     [clock_pin_arrival [[lindex $links 0] findITerm A]]}]
+    lappend plans [list $links $end $delay $target_pin [clock_pin_arrival $target_pin]]
+  }
+
+  # The set is chosen by the cells' own delays and then timed in place, and
+  # chosen again for the difference, up to four times, until the gates see
+  # the clock within 5 ps of their old arrival. The gates are not balanced
+  # again: moved up onto a delay cell's net, they slowed it, and moved the
+  # next ones up, and a second balancing ran away (mean from 496 to 691 ps).
+  set removed 0
+  set added 0
+  set ends 0
+  set small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  foreach plan $plans {
+    lassign $plan links end delay target_pin target
+    set input [[[lindex $links 0] findITerm A] getNet]
+    set end_pin [$end findITerm A]
+    set locations {}
+    set original {}
+    foreach link $links {
+      lappend original [[$link getMaster] getName]
+      lassign [$link getLocation] x y
+      lappend locations [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set output [[$link findITerm Y] getNet]
+      odb::dbInst_destroy $link
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    $end_pin connect $input
+    if {$resize_ends && [string match BUFx12* [[$end getMaster] getName]] &&
+        [chain_end_loads_fit $end]} {
+      $end swapMaster $small
+      incr ends
+    }
+    set wanted $delay
+    set best {}
+    set best_error 1e9
+    for {set try 0} {$try < 4} {incr try} {
+      set set [chain_delay_set $wanted $cells]
+      set made [chain_cells_insert $end_pin $set $locations]
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set error [expr {[clock_pin_arrival $target_pin] - $target}]
+      puts [format "clock: chain to %s, try %d for %.1f ps: %d cells, %+.1f ps" [$end getName] \
+        $try $wanted [llength $set] $error]
+      if {abs($error) < abs($best_error)} {
+        set best $set
+        set best_error $error
+      }
+      if {abs($error) <= 5.0 || $try == 3} {
+        break
+      }
+      chain_cells_remove $end_pin $input $made
+      set wanted [expr {$wanted - $error}]
+    }
+    # Where no set comes within 8 ps, the old links are timed too and kept if
+    # nearer
+    if {abs($best_error) > 8.0} {
+      chain_cells_remove $end_pin $input $made
+      set set $original
+      set made [chain_cells_insert $end_pin $set $locations]
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set error [expr {[clock_pin_arrival $target_pin] - $target}]
+      if {abs($error) < abs($best_error)} {
+        set best $set
+        set best_error $error
+      }
+    }
+    if {$set ne $best} {
+      chain_cells_remove $end_pin $input $made
+      set made [chain_cells_insert $end_pin $best $locations]
+    }
+    incr added [llength $best]
+    puts [format "clock: chain to %s, %d links of %.1f ps, now %s, %+.1f ps at its gates" \
+      [$end getName] [llength $links] $delay [join $best " "] $best_error]
+  }
+  estimate_parasitics -placement
+  puts "clock: [llength $chains] kept chains, $removed links replaced by $added delay cells, $ends chain ends made BUFx4"
+}
+
+
+# ----------------------------------------------------------------------------
 # Gate branches balanced by hand
 # ----------------------------------------------------------------------------
 
@@ -400,10 +648,13 @@ move_delay_behind_gates
 # after. Each branch is taken at its gate's clock pin, or for ungated sinks at
 # the input of their leaf buffer. A branch whose sinks are late moves up to
 # the net ahead of its driving buffer, and one that is early gets a buffer
-# ahead of it, until every branch is within the tolerance of the mean.
+# ahead of it, until every branch is within the tolerance of the mean. A move
+# loads the net it goes to and slows its other branches, so the top, with its
+# plane gates and split leaves, took more than the ten passes first allowed
+# (27 ps left after the tenth, and still moving); it gets twenty.
 proc branch_groups {clock} {
   set groups {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies {}] $clock] {
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
     set iterm [sta::sta_to_db_pin $pin]
     set gate [clock_source $iterm]
     set anchor ""
@@ -441,7 +692,7 @@ proc delay_behind_gate {anchor} {
 }
 
 proc balance_gates {clock tolerance} {
-  for {set pass 0} {$pass < 10} {incr pass} {
+  for {set pass 0} {$pass < 20} {incr pass} {
     estimate_parasitics -placement
     set mean [mean_clock_arrival $clock WC]
     set moved 0
@@ -466,7 +717,7 @@ proc balance_gates {clock tolerance} {
         odb::dbNet_destroy $stage_output
         incr moved
       } elseif {$offset > $tolerance} {
-        set parent [upstream_net $net]
+        set parent [movable_parent $net]
         if {$parent ne ""} {
           $anchor disconnect
           $anchor connect $parent
@@ -489,7 +740,13 @@ proc balance_gates {clock tolerance} {
           }
           buffer_ahead $output $loads $location BUFx4_ASAP7_75t_L gate_delay
         } else {
-          clock_buffer_ahead $net [list $anchor] $location
+          # A level may tune the free-running branches with a delay cell
+          # (balance_tune_master), which runs in every workload
+          set master BUFx4_ASAP7_75t_L
+          if {[info exists ::balance_tune_master] && [clock_source $anchor] eq ""} {
+            set master $::balance_tune_master
+          }
+          clock_buffer_ahead $net [list $anchor] $location $master
         }
         incr buffered
       }
@@ -526,7 +783,7 @@ proc balance_latches {clock tolerance} {
       set offset [expr {[sta::time_sta_ui [dict get $corners WC]] - $mean}]
       puts [format "clock: %s pass %d, %.1f ps from the mean" [$inst getName] $pass $offset]
       if {$offset > $tolerance} {
-        set parent [upstream_net [$iterm getNet]]
+        set parent [movable_parent [$iterm getNet]]
         if {$parent ne ""} {
           set net [$iterm getNet]
           $iterm disconnect
@@ -568,7 +825,7 @@ proc balance_macro_clocks {parked clock early tolerance} {
           continue
         }
         set input [$leaf findITerm A]
-        set parent [upstream_net [$input getNet]]
+        set parent [movable_parent [$input getNet]]
         if {$parent ne ""} {
           set old [$input getNet]
           $input disconnect
@@ -592,13 +849,29 @@ proc balance_macro_clocks {parked clock early tolerance} {
 
 set_propagated_clock [all_clocks]
 balance_gates clk 15.0
+
+# The delay cells go in once the gates are balanced on buffer links, whose
+# steps are fine. Put in before, the balancing moved gates across whole delay
+# cells and did not settle (worst 81 to 105 ps from the mean over five
+# passes).
+if {[info exists chain_delay_cells]} {
+  if {![info exists resize_chain_ends]} {
+    set resize_chain_ends 0
+  }
+  delay_cells_in_chains $chain_delay_cells $resize_chain_ends
+}
 if {[info exists macro_clock_early]} {
   balance_macro_clocks $parked clk $macro_clock_early 10.0
 }
 balance_latches clk 20.0
 balance_latches ring_clk 20.0
+# A level with hardened blocks hangs their clock pins on the tree last. The
+# repair of the long wires to them also buffered wide nets of the top's own
+# tree, and some branches ended up to 100 ps before the mean (top, trial tree
+# stage of run 09), so the branches are balanced once more.
 if {[llength [info procs attach_block_clocks]]} {
   attach_block_clocks
+  balance_gates clk 15.0
 }
 detailed_placement
 

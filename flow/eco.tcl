@@ -137,10 +137,21 @@ proc eco_round {round} {
   if {[llength [info procs eco_edits]]} {
     eco_edits
   }
+  # A level may repair its test nets too (eco_test_nets). Scan enable and test
+  # mode are held by case analysis in the functional constraints, so the
+  # resizer leaves their nets alone, although sign-off reads their slew.
+  global eco_test_nets
+  if {[info exists eco_test_nets] && $eco_test_nets} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
   if {$eco_slew_margin > 0} {
     repair_design -slew_margin $eco_slew_margin
   } else {
     repair_design
+  }
+  if {[info exists eco_test_nets] && $eco_test_nets} {
+    read_constraints
+    set_propagated_clock [all_clocks]
   }
 
   # Buffer removal crashed here on a routed head (in stitchTrees), so it is skipped.

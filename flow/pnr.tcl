@@ -73,20 +73,38 @@ proc driver_inst {net} {
   return ""
 }
 
-# The net ahead of the buffer that drives a net, or none at a gate or port
+# The net ahead of the buffer or delay cell that drives a net, or none at a
+# gate or port
 proc upstream_net {net} {
   set driver [driver_inst $net]
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+  if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
     return ""
   }
   return [[$driver findITerm A] getNet]
 }
 
-# A buffer left without loads by a move goes, with its net
+# The net that a clock pin moved up would take, or none where that net is
+# driven by a delay cell: each load slows a delay cell, and every branch below
+# it, so that moves onto one moved the next branches up too, and a balancing
+# of the top's gates ran away (mean from 496 to 691 ps, trial tree stage of
+# run 09). A pin moves up past a delay cell that balancing put ahead of it.
+proc movable_parent {net} {
+  set parent [upstream_net $net]
+  if {$parent eq ""} {
+    return ""
+  }
+  set above [driver_inst $parent]
+  if {$above ne "" && [string match HB* [[$above getMaster] getName]]} {
+    return ""
+  }
+  return $parent
+}
+
+# A buffer or delay cell left without loads by a move goes, with its net
 proc remove_idle_buffer {net} {
   set driver [driver_inst $net]
   if {[llength [$net getITerms]] == 1 && $driver ne "" &&
-      [string match BUF* [[$driver getMaster] getName]]} {
+      [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
   }
@@ -117,8 +135,8 @@ proc buffer_ahead {net iterms location master_name prefix} {
   return $buffer
 }
 
-proc clock_buffer_ahead {net iterms location} {
-  return [buffer_ahead $net $iterms $location BUFx4_ASAP7_75t_L clock_tune]
+proc clock_buffer_ahead {net iterms location {master BUFx4_ASAP7_75t_L}} {
+  return [buffer_ahead $net $iterms $location $master clock_tune]
 }
 
 # ----------------------------------------------------------------------------

@@ -31,6 +31,30 @@ set move_gate_delay 0
 # their inner links are made BUFx4.
 set resize_chain_links 1
 
+# With BUFx4 links the kept chains still took 0.44 mW in every workload, and
+# partial load read 35.51% against 35% (trial 08b). Their links are made of
+# the kit's delay cells, and the chain stages that drive only a few nearby
+# gates become BUFx4. Each cell with its delay at the slow corner (a chain of
+# its own kind, in ps) and its power at the typical corner (uW at 1 GHz). The
+# BUFx4 serves a link that no delay cell matches (a lone link of 29 ps, which
+# an HB1xp67 in its place left 13.5 ps late); the last cell may be used up to
+# twelve times, the others twice.
+set chain_delay_cells {
+  {BUFx4_ASAP7_75t_L 28.9 2.36}
+  {HB1xp67_ASAP7_75t_L 20.8 0.63}
+  {HB2xp67_ASAP7_75t_L 37.6 0.77}
+  {HB3xp67_ASAP7_75t_L 56.4 0.89}
+  {HB4xp67_ASAP7_75t_L 77.1 1.01}
+}
+set resize_chain_ends 1
+
+# Free-running branches that the balancing finds early get a delay cell ahead
+# of them rather than a BUFx4 (62 BUFx4 on the trial tree stage of run 09),
+# and the buffers that take over half of a wide leaf are BUFx6f rather than
+# the leaf's BUFx12: a half spans at most 60 um and holds a few flops.
+set balance_tune_master HB1xp67_ASAP7_75t_L
+set leaf_split_master   BUFx6f_ASAP7_75t_L
+
 # The register files' clock pins are placed 40 ps before the registers' mean
 # at the slow corner (about 25 ps at the fast one), so that most of their 50 ps
 # input hold comes from the clock rather than from 5,999 hold buffers (run

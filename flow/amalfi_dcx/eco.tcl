@@ -7,6 +7,13 @@ set eco_hold_margin  5
 set eco_slew_margin  5
 set eco_rounds       4
 
+# The test enable reaches every clock gate's SE pin. With the arbiter's plane
+# gates its last net had 35 of them over about 160 um, and two read 327.6 ps
+# of slew against 320 ps at the slow corner (trial 08b), since the resizer
+# leaves nets held by case analysis alone. The routed repair lifts the case
+# analysis on the test inputs.
+set eco_test_nets 1
+
 # ----------------------------------------------------------------------------
 # Head clock pins
 # ----------------------------------------------------------------------------
@@ -60,18 +67,96 @@ proc head_clock_offsets {} {
 }
 
 proc level_eco_needed {} {
-  global head_tolerance
+  global head_tolerance head_late_limit
   set needed 0
   foreach entry [head_clock_offsets] {
     lassign $entry iterm offset
-    if {$offset < -$head_tolerance} {
+    if {$offset < -$head_tolerance || $offset > $head_late_limit} {
       set needed 1
     } elseif {$offset > $head_tolerance} {
-      puts [format "eco: %s/%s is %.1f ps late, which no step ahead of it mends" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $offset]
+      puts [format "eco: %s/%s is %.1f ps late, within the %.0f ps that the top's tree is left for" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $offset $head_late_limit]
+    }
+  }
+  foreach miss [gate_enable_misses] {
+    if {[gate_clock_steps {*}$miss] > 0} {
+      set needed 1
     }
   }
   return $needed
+}
+
+# ----------------------------------------------------------------------------
+# Late heads
+# ----------------------------------------------------------------------------
+
+# The ring clock's tree is short, and after routing its head pins ended up to
+# 66 ps after the top's mean while the tree stage had left them within 11 ps
+# on its estimate (run 08c). Head 1's ring registers then saw the clock 89.5
+# ps late in flat timing, and the ring data from the node ahead of it missed
+# hold inside it by 10.1 ps, which the top's own timing on the head's views
+# did not show. A head pin later than head_late_limit delays the top's own
+# tree of that clock: the one buffer ahead of the tree's loads on the root net
+# that brings the latest head nearest the mean is kept, up to three a round,
+# and the heads that are then early get their steps as before.
+set head_late_limit 20.0
+
+proc top_tree_loads {root} {
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && ![string match head_feed* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc latest_head {clock} {
+  set latest -1e6
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "dcx_head"} {
+      set latest [expr {max($latest, [head_pin_offset [$inst findITerm $clock]])}]
+    }
+  }
+  return $latest
+}
+
+proc delay_top_tree {clock} {
+  global head_late_limit
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $clock] getNet]
+  for {set step 0} {$step < 3} {incr step} {
+    set late [latest_head $clock]
+    if {$late <= $head_late_limit} {
+      break
+    }
+    set loads [top_tree_loads $root]
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set best ""
+    set best_late $late
+    foreach cell {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+      set buffer [buffer_ahead $root $loads $location $cell head_late_trial]
+      set trial [latest_head $clock]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      if {abs($trial) < abs($best_late)} {
+        set best $cell
+        set best_late $trial
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    buffer_ahead $root $loads $location $best top_clock_delay
+    puts [format "eco: %s latest head %.1f ps late, %s ahead of the top's tree, then %.1f ps" \
+      $clock $late $best $best_late]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -103,30 +188,51 @@ proc gate_registers {net {depth 0}} {
   return $registers
 }
 
-proc late_gate_clocks {} {
-  set step 30.0
+# Flat timing read a size gate's enable 15.2 ps worse than the top's own
+# timing (trial 08b: -9.1 against +6.1 ps), so an enable with less than
+# gate_enable_margin of setup is taken as a miss.
+set gate_enable_margin 20.0
+
+proc gate_enable_misses {} {
+  global gate_enable_margin
   set misses {}
   foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 \
-                      -endpoint_path_count 1 -slack_max 0] {
-    lappend misses [list [$path_end pin] [sta::time_sta_ui [$path_end slack]]]
-  }
-  set gates 0
-  foreach miss $misses {
-    lassign $miss pin slack
+                      -endpoint_path_count 1 -slack_max $gate_enable_margin] {
+    set pin [$path_end pin]
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "" || $iterm eq "NULL" || [catch {$iterm getInst} gate] ||
         ![string match ICG* [[$gate getMaster] getName]] || [[$iterm getMTerm] getName] ne "ENA"} {
       continue
     }
-    set spare 1e6
-    foreach register [gate_registers [[$gate findITerm GCLK] getNet]] {
-      foreach path_end [find_timing_paths -from [get_pins [$register getName]/CLK] -path_delay max] {
-        set spare [expr {min($spare, [sta::time_sta_ui [$path_end slack]])}]
-      }
+    lappend misses [list $gate [sta::time_sta_ui [$path_end slack]]]
+  }
+  return $misses
+}
+
+set gate_clock_step 30.0
+
+# Steps of the gate's clock that its miss needs and its registers allow
+proc gate_clock_steps {gate slack} {
+  global gate_clock_step
+  set spare 1e6
+  foreach register [gate_registers [[$gate findITerm GCLK] getNet]] {
+    foreach path_end [find_timing_paths -from [get_pins [$register getName]/CLK] -path_delay max] {
+      set spare [expr {min($spare, [sta::time_sta_ui [$path_end slack]])}]
     }
-    set steps [expr {min(4, int(ceil((30.0 - $slack) / $step)), int(floor(($spare - 20.0) / ($step + 10.0))))}]
-    puts [format "eco: %s enable %.1f ps, its registers' paths %.1f ps, %d clock steps" \
-      [$gate getName] $slack $spare [expr {max(0, $steps)}]]
+  }
+  set steps [expr {min(4, int(ceil((30.0 - $slack) / $gate_clock_step)),
+                       int(floor(($spare - 20.0) / ($gate_clock_step + 10.0))))}]
+  set steps [expr {max(0, $steps)}]
+  puts [format "eco: %s enable %.1f ps, its registers' paths %.1f ps, %d clock steps" \
+    [$gate getName] $slack $spare $steps]
+  return $steps
+}
+
+proc late_gate_clocks {} {
+  set gates 0
+  foreach miss [gate_enable_misses] {
+    lassign $miss gate slack
+    set steps [gate_clock_steps $gate $slack]
     if {$steps < 1} {
       continue
     }
@@ -208,35 +314,44 @@ proc port_repeaters {} {
 proc eco_edits {} {
   global head_tolerance
   port_repeaters
+  foreach clock {clk ring_clk} {
+    delay_top_tree $clock
+  }
+  # An early head pin gets up to three steps a round, each the one cell that
+  # brings it nearest the mean: with one a round, ring pins 71 and 76 ps early
+  # were still 47 ps early after four rounds (trial 08b).
   foreach entry [head_clock_offsets] {
     lassign $entry iterm offset
-    if {$offset >= -$head_tolerance} {
-      continue
-    }
     lassign [$iterm getAvgXY] found x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set best ""
-    set best_offset $offset
-    foreach cell {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
-                  BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
-      set input [$iterm getNet]
-      set buffer [buffer_ahead $input [list $iterm] $location $cell head_clock_trial]
-      set trial [head_pin_offset $iterm]
-      set output [[$buffer findITerm Y] getNet]
-      $iterm disconnect
-      $iterm connect $input
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      if {abs($trial) < abs($best_offset)} {
-        set best $cell
-        set best_offset $trial
+    for {set step 0} {$step < 3 && $offset < -$head_tolerance} {incr step} {
+      set best ""
+      set best_offset $offset
+      foreach cell {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                    BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+        set input [$iterm getNet]
+        set buffer [buffer_ahead $input [list $iterm] $location $cell head_clock_trial]
+        set trial [head_pin_offset $iterm]
+        set output [[$buffer findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $input
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        if {abs($trial) < abs($best_offset)} {
+          set best $cell
+          set best_offset $trial
+        }
       }
+      if {$best ne ""} {
+        buffer_ahead [$iterm getNet] [list $iterm] $location $best head_clock_step
+      }
+      puts [format "eco: %s/%s %.1f ps, %s ahead of it, then %.1f ps" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $offset [expr {$best eq "" ? "nothing" : $best}] $best_offset]
+      if {$best eq ""} {
+        break
+      }
+      set offset $best_offset
     }
-    if {$best ne ""} {
-      buffer_ahead [$iterm getNet] [list $iterm] $location $best head_clock_step
-    }
-    puts [format "eco: %s/%s %.1f ps, %s ahead of it, then %.1f ps" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] $offset [expr {$best eq "" ? "nothing" : $best}] $best_offset]
   }
   late_gate_clocks
 }
