@@ -46,6 +46,10 @@ R32 to R35 come from an independent review of the arbiter's plane gates of
 run 08, worked in the same way from the requirements and the plan's sections
 2.2, 4.3 and 5, with every bench run repeated in lock-step against the top of
 run 07.
+Rows R36 to R42 come from an independent review of the delay cells in the
+free-running clock chains and of the top's routed ECO of run 09, worked in the
+same way from the requirements and the plan's section 4.6, on the trial tree
+stages and the trial route of run 09.
 
 .. table:: Review findings
 
@@ -282,4 +286,42 @@ run 07.
    R35    The partial-load row of the pending list and    remark     Both are rewritten with run 08's figures.         ``checks/power_modes.sh``
           the plan's section 7.6 still described a
           single arbiter gate.
+
+   R36    Chain targets were held as pin handles taken    serious    Each target is kept by name, on a load that       tree stages of run 09
+          before any edit. Where a chain's last stage                stays (or the stage's own output), and chains     (rebuild 09j)              
+          feeds another chain's first link, the chain                are rebuilt from the root down.
+          was timed against a destroyed pin (shown on a
+          chain built by hand in the head's tree stage),
+          and a chain below another was timed before it.
+
+   R37    The routed ECO's trials undo their              moderate   The extraction is read again after each set of    run 09, late-head step on
+          connections, but the moved pins lose their                 trials.                                           trial 08b's route
+          extracted parasitics: one trial on the ring
+          clock's root moved its mean by 5.4 ps, against
+          the heads' tolerance of 8 ps.
+
+   R38    Delay cells lose less delay from the slow to    remark     No change. Sign-off's clock check holds the port  sign-off ``clocks`` and
+          the fast corner than buffers (0.53 against                 registers within 30 ps of the mean at every       ``slack`` of the rebuild
+          0.57 of their delay). Branches behind many of              corner, and hold is repaired at both corners.
+          them read up to 25 ps earlier against the
+          mean at the fast corner than at the slow one
+          (placement estimate).
+
+   R39    The plan said a rebuilt chain lands within 5    remark     Sets already timed are not tried again, and the   tree stages of run 09
+          ps, but up to 8 ps was kept, and the retries               plan states both bounds.
+          could time the same set four times.
+
+   R40    A clock pin could move up past a rebuilt        remark     No pin moves past a rebuilt chain's cell.         tree stages of run 09
+          chain's only delay cell, which would drop the
+          chain's whole delay in one step.
+
+   R41    The new delay cells took the first of the old   remark     They are spread over the old links' places, the   tree stages of run 09
+          links' places, so that the last, weakest one               last beside the chain's last stage.
+          drove up to 21 um to the last stage (85 ps of
+          slew).
+
+   R42    The plan and the top's ECO comments left out    remark     Both are corrected.                               n/a
+          the chains ahead of ungated leaves, still said
+          that a late head pin is only reported, and
+          gave the wrong step of a ``BUFx2``.
    =====  ==============================================  =========  ================================================  ==============================

@@ -452,14 +452,17 @@ gets a buffer of its own at the same depth (a ``BUFx6f`` at the top), until
 no half is wider.
 
 The chains that run whenever the clock does, ahead of the head's always-on
-registers and ahead of the top's gates, are then rebuilt of the kit's delay
-cells. For the same delay an ``HB4xp67`` takes about a sixth of the power of
-``BUFx4`` links (77 against 29 ps a cell at the slow corner, 1.0 against 2.4 uW
-at the typical corner and 1 GHz). The links of each chain, from the tree's net
-to the stage that drives the gates or leaves, are replaced by the cheapest set
-of ``HB1xp67`` to ``HB4xp67`` (or ``BUFx4``) whose delay lies within 8 ps of
-theirs; the set is timed in place, and chosen again for the difference, until
-the gates see the clock within 5 ps of their old arrival. The stage that
+registers and ahead of the top's gates and ungated leaves, are then rebuilt of
+the kit's delay cells. For the same delay an ``HB4xp67`` takes about a sixth of
+the power of ``BUFx4`` links (77 against 29 ps a cell at the slow corner, 1.0
+against 2.4 uW at the typical corner and 1 GHz). The links of each chain, from
+the tree's net to the stage that drives the gates or leaves, are replaced by
+the cheapest set of ``HB1xp67`` to ``HB4xp67`` (or ``BUFx4``) whose delay lies
+within 8 ps of theirs. The set is timed in place and chosen again for the
+difference, up to four different sets, until the loads of that stage see the
+clock within 5 ps of their old arrival. A chain that no set brings within 8 ps
+keeps its old links. Chains are rebuilt from the root down, so that a chain
+below another takes up its error. The stage that
 drives the gates stays a buffer, so that their clock pins keep a buffer's
 slew; at the top it becomes a ``BUFx4`` where it drives at most six gates
 within 40 um. At the top the hardened blocks' clock pins are hung on the tree

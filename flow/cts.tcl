@@ -485,13 +485,29 @@ proc chain_delay_set {delay cells} {
 # tree, and taken out again
 proc chain_cells_insert {end_pin set locations} {
   set made {}
+  set count [llength $set]
+  set places [llength $locations]
   set index 0
   foreach master $set {
-    set location [lindex $locations [expr {$index % [llength $locations]}]]
-    lappend made [buffer_ahead [$end_pin getNet] [list $end_pin] $location $master chain_delay]
+    # Spread over the old links, the last beside the chain's last stage
+    set place [expr {max(0, min($places - 1, round(($index + 1) * double($places) / $count) - 1))}]
+    lappend made [buffer_ahead [$end_pin getNet] [list $end_pin] [lindex $locations $place] \
+                    $master chain_delay]
     incr index
   }
   return $made
+}
+
+# The error of a set at a chain's target, timed in place and taken out again
+proc chain_cells_time {end_pin input set locations target_name target} {
+  set made [chain_cells_insert $end_pin $set $locations]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  lassign $target_name inst_name pin_name
+  set pin [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+  set error [expr {[clock_pin_arrival $pin] - $target}]
+  chain_cells_remove $end_pin $input $made
+  return $error
 }
 
 proc chain_cells_remove {end_pin input made} {
@@ -543,34 +559,40 @@ proc delay_cells_in_chains {cells resize_ends} {
     lappend chains [list $links $load]
   }
 
-  # Each chain's target is the arrival at the first load of the stage that
-  # drives the gates, taken before any edit
+  # Each chain's target is the arrival at a load of the stage that drives the
+  # gates, or at that stage's output where it drives only other chains' links,
+  # which go. It is kept by name and taken before any edit. Chains are rebuilt
+  # from the root down, so that a chain below another is timed after it, and
+  # takes up its error.
   set plans {}
   foreach chain $chains {
     lassign $chain links end
-    set target_pin ""
+    set target_pin [$end findITerm Y]
     foreach iterm [[[$end findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && ![string match delaybuf_* [[$iterm getInst] getName]]} {
         set target_pin $iterm
         break
       }
     }
-    set delay [expr {[clock_pin_arrival [$end findITerm A]] -
-                     [clock_pin_arrival [[lindex $links 0] findITerm A]]}]
-    lappend plans [list $links $end $delay $target_pin [clock_pin_arrival $target_pin]]
+    set target_name [list [[$target_pin getInst] getName] [[$target_pin getMTerm] getName]]
+    set start [clock_pin_arrival [[lindex $links 0] findITerm A]]
+    set delay [expr {[clock_pin_arrival [$end findITerm A]] - $start}]
+    lappend plans [list $start $links $end $delay $target_name [clock_pin_arrival $target_pin]]
   }
+  set plans [lsort -real -index 0 $plans]
 
   # The set is chosen by the cells' own delays and then timed in place, and
-  # chosen again for the difference, up to four times, until the gates see
-  # the clock within 5 ps of their old arrival. The gates are not balanced
-  # again: moved up onto a delay cell's net, they slowed it, and moved the
+  # chosen again for the difference, until the gates see the clock within
+  # 5 ps of their old arrival or no other set is left to try; a chain left
+  # more than 8 ps off keeps its old links. The gates are not balanced again
+  # here: moved up onto a delay cell's net, they slowed it, and moved the
   # next ones up, and a second balancing ran away (mean from 496 to 691 ps).
   set removed 0
   set added 0
   set ends 0
   set small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   foreach plan $plans {
-    lassign $plan links end delay target_pin target
+    lassign $plan start links end delay target_name target
     set input [[[lindex $links 0] findITerm A] getNet]
     set end_pin [$end findITerm A]
     set locations {}
@@ -593,42 +615,33 @@ proc delay_cells_in_chains {cells resize_ends} {
     set wanted $delay
     set best {}
     set best_error 1e9
+    set tried {}
     for {set try 0} {$try < 4} {incr try} {
       set set [chain_delay_set $wanted $cells]
-      set made [chain_cells_insert $end_pin $set $locations]
-      estimate_parasitics -placement
-      sta::worst_slack_cmd max
-      set error [expr {[clock_pin_arrival $target_pin] - $target}]
+      if {[lsearch -exact $tried $set] >= 0} {
+        break
+      }
+      lappend tried $set
+      set error [chain_cells_time $end_pin $input $set $locations $target_name $target]
       puts [format "clock: chain to %s, try %d for %.1f ps: %d cells, %+.1f ps" [$end getName] \
         $try $wanted [llength $set] $error]
       if {abs($error) < abs($best_error)} {
         set best $set
         set best_error $error
       }
-      if {abs($error) <= 5.0 || $try == 3} {
+      if {abs($error) <= 5.0} {
         break
       }
-      chain_cells_remove $end_pin $input $made
       set wanted [expr {$wanted - $error}]
     }
-    # Where no set comes within 8 ps, the old links are timed too and kept if
-    # nearer
     if {abs($best_error) > 8.0} {
-      chain_cells_remove $end_pin $input $made
-      set set $original
-      set made [chain_cells_insert $end_pin $set $locations]
-      estimate_parasitics -placement
-      sta::worst_slack_cmd max
-      set error [expr {[clock_pin_arrival $target_pin] - $target}]
+      set error [chain_cells_time $end_pin $input $original $locations $target_name $target]
       if {abs($error) < abs($best_error)} {
-        set best $set
+        set best $original
         set best_error $error
       }
     }
-    if {$set ne $best} {
-      chain_cells_remove $end_pin $input $made
-      set made [chain_cells_insert $end_pin $best $locations]
-    }
+    chain_cells_insert $end_pin $best $locations
     incr added [llength $best]
     puts [format "clock: chain to %s, %d links of %.1f ps, now %s, %+.1f ps at its gates" \
       [$end getName] [llength $links] $delay [join $best " "] $best_error]
@@ -692,6 +705,7 @@ proc delay_behind_gate {anchor} {
 }
 
 proc balance_gates {clock tolerance} {
+  set history {}
   for {set pass 0} {$pass < 20} {incr pass} {
     estimate_parasitics -placement
     set mean [mean_clock_arrival $clock WC]
@@ -702,6 +716,14 @@ proc balance_gates {clock tolerance} {
       set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
       set worst [expr {max($worst, abs($offset))}]
       set net [$anchor getNet]
+
+      # A branch that has been both moved up and buffered stays, since a step
+      # can be wider than the tolerance band: on the top's last balancing two
+      # branches moved up and back down for twenty passes (rebuild of run 09)
+      set name "[[$anchor getInst] getName]/[[$anchor getMTerm] getName]"
+      if {[dict exists $history $name] && [llength [lsort -unique [dict get $history $name]]] > 1} {
+        continue
+      }
       set behind [delay_behind_gate $anchor]
       if {$offset > $tolerance && $behind ne ""} {
         # A late gate with delay behind it loses one stage of it
@@ -715,6 +737,7 @@ proc balance_gates {clock tolerance} {
         }
         odb::dbInst_destroy $behind
         odb::dbNet_destroy $stage_output
+        dict lappend history $name moved
         incr moved
       } elseif {$offset > $tolerance} {
         set parent [movable_parent $net]
@@ -722,6 +745,7 @@ proc balance_gates {clock tolerance} {
           $anchor disconnect
           $anchor connect $parent
           remove_idle_buffer $net
+          dict lappend history $name moved
           incr moved
         }
       } elseif {$offset < -$tolerance} {
@@ -748,6 +772,7 @@ proc balance_gates {clock tolerance} {
           }
           clock_buffer_ahead $net [list $anchor] $location $master
         }
+        dict lappend history $name buffered
         incr buffered
       }
     }

@@ -87,8 +87,13 @@ proc upstream_net {net} {
 # driven by a delay cell: each load slows a delay cell, and every branch below
 # it, so that moves onto one moved the next branches up too, and a balancing
 # of the top's gates ran away (mean from 496 to 691 ps, trial tree stage of
-# run 09). A pin moves up past a delay cell that balancing put ahead of it.
+# run 09). A pin moves up past a delay cell that balancing put ahead of it,
+# but not past a rebuilt chain's, which would drop the chain's whole delay.
 proc movable_parent {net} {
+  set driver [driver_inst $net]
+  if {$driver ne "" && [string match chain_delay_* [$driver getName]]} {
+    return ""
+  }
   set parent [upstream_net $net]
   if {$parent eq ""} {
     return ""

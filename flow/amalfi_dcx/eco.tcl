@@ -21,10 +21,20 @@ set eco_test_nets 1
 # The tree stage balances the heads' clock pins on placement estimates. After
 # routing, head 3's registers saw the clock 21 ps before the top's mean (flat
 # timing of run 05c). A head pin still more than the tolerance early on the
-# extracted parasitics gets the one buffer ahead of it that brings it nearest
-# the mean. A BUFx2 there adds about 28 to 39 ps, more than the tolerance, so
-# each candidate is tried and timed. A late pin is only reported.
+# extracted parasitics gets the buffer ahead of it that brings it nearest the
+# mean. A BUFx2 there adds about 17 to 39 ps, more than the tolerance, so each
+# candidate is tried and timed. Late pins are met below.
 set head_tolerance 8.0
+
+# A trial's connections are undone exactly, but the moved pins lose their
+# extracted parasitics: undoing one trial on the ring clock's root moved its
+# mean by 5.4 ps. The extraction is read again after each set of trials.
+proc reread_parasitics {} {
+  global build_dir input
+  foreach corner {WC BC} {
+    read_spef -corner $corner $build_dir/$input.spef
+  }
+}
 
 proc head_insertion {clock} {
   global head_views
@@ -150,6 +160,7 @@ proc delay_top_tree {clock} {
         set best_late $trial
       }
     }
+    reread_parasitics
     if {$best eq ""} {
       break
     }
@@ -342,6 +353,7 @@ proc eco_edits {} {
           set best_offset $trial
         }
       }
+      reread_parasitics
       if {$best ne ""} {
         buffer_ahead [$iterm getNet] [list $iterm] $location $best head_clock_step
       }
