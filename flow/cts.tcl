@@ -712,17 +712,35 @@ proc balance_gates {clock tolerance} {
     set moved 0
     set buffered 0
     set worst 0.0
+    set worst_name none
     dict for {anchor times} [branch_groups $clock] {
       set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
-      set worst [expr {max($worst, abs($offset))}]
+      if {abs($offset) > $worst} {
+        set worst [expr {abs($offset)}]
+        set worst_name "[[$anchor getInst] getName] [format %+.1f $offset]"
+      }
       set net [$anchor getNet]
 
-      # A branch that has been both moved up and buffered stays, since a step
-      # can be wider than the tolerance band: on the top's last balancing two
-      # branches moved up and back down for twenty passes (rebuild of run 09)
+      # A branch turns back only if it has gone further off than it was at
+      # its last step, since a step can be wider than the tolerance band: on
+      # the top's last balancing two branches moved up and back down for
+      # twenty passes, 25.5 and 30.1 ps off in turn (run 09i). Freezing a
+      # branch once it had moved both ways left the first balancing at 58 ps
+      # (run 09j), since the mean moves under the branches in the first
+      # passes.
       set name "[[$anchor getInst] getName]/[[$anchor getMTerm] getName]"
-      if {[dict exists $history $name] && [llength [lsort -unique [dict get $history $name]]] > 1} {
+      if {$offset > $tolerance} {
+        set direction moved
+      } elseif {$offset < -$tolerance} {
+        set direction buffered
+      } else {
         continue
+      }
+      if {[dict exists $history $name]} {
+        lassign [dict get $history $name] last_direction last_offset
+        if {$last_direction ne $direction && abs($offset) <= abs($last_offset)} {
+          continue
+        }
       }
       set behind [delay_behind_gate $anchor]
       if {$offset > $tolerance && $behind ne ""} {
@@ -737,7 +755,7 @@ proc balance_gates {clock tolerance} {
         }
         odb::dbInst_destroy $behind
         odb::dbNet_destroy $stage_output
-        dict lappend history $name moved
+        dict set history $name [list moved $offset]
         incr moved
       } elseif {$offset > $tolerance} {
         set parent [movable_parent $net]
@@ -745,7 +763,7 @@ proc balance_gates {clock tolerance} {
           $anchor disconnect
           $anchor connect $parent
           remove_idle_buffer $net
-          dict lappend history $name moved
+          dict set history $name [list moved $offset]
           incr moved
         }
       } elseif {$offset < -$tolerance} {
@@ -772,12 +790,12 @@ proc balance_gates {clock tolerance} {
           }
           clock_buffer_ahead $net [list $anchor] $location $master
         }
-        dict lappend history $name buffered
+        dict set history $name [list buffered $offset]
         incr buffered
       }
     }
-    puts [format "clock: %s branches pass %d, worst %.1f ps from the mean %.1f ps, %d moved up, %d buffered" \
-      $clock $pass $worst $mean $moved $buffered]
+    puts [format "clock: %s branches pass %d, worst %.1f ps from the mean %.1f ps, %d moved up, %d buffered (worst: %s)" \
+      $clock $pass $worst $mean $moved $buffered $worst_name]
     if {$moved + $buffered == 0} {
       break
     }

@@ -47,4 +47,12 @@ global-route overflow and DRC the router's violation count.
    08c  amalfi_dcx  empty folder, failed +26.3  0       +5.1   0         0    3,627.5     08_plane_gates.rst
    08d  amalfi_dcx  tree stage only      +3.9   0       +7.0   n/a       n/a  3,631.8     08_plane_gates.rst
    08e  dcx_head    tree stage, repeat   +4.9   0       +7.7   n/a       n/a  3,346.8     08_plane_gates.rst
+   09a  amalfi_dcx  tree stage, stopped  n/a    n/a     n/a    n/a       n/a  n/a         09_delay_cells.rst
+   09b  amalfi_dcx  tree stage, stopped  n/a    n/a     n/a    n/a       n/a  n/a         09_delay_cells.rst
+   09c  amalfi_dcx  tree stage           +7.7   0       +5.4   n/a       n/a  3,672.5     09_delay_cells.rst
+   09d  amalfi_dcx  tree stage, stopped  n/a    n/a     n/a    n/a       n/a  n/a         09_delay_cells.rst
+   09e  amalfi_dcx  global route         -48.3  -359    +1.3   0         n/a  3,664.8     09_delay_cells.rst
+   09f  amalfi_dcx  tree stage, stopped  n/a    n/a     n/a    n/a       n/a  n/a         09_delay_cells.rst
+   09g  dcx_head    tree stage           +4.9   0       +8.7   n/a       n/a  3,316.7     09_delay_cells.rst
+   09h  amalfi_dcx  ECO, two rounds      +31.0  0       +4.0   0         n/a  n/a         09_delay_cells.rst
    ===  ==========  ===================  =====  ======  =====  ========  ===  ==========  ===========================

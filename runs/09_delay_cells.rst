@@ -1,0 +1,176 @@
+.. ============================================================================
+.. 09_delay_cells.rst : delay cells in the free-running clock chains
+.. ============================================================================
+
+===================================================
+Run 09: delay cells in the free-running clock trees
+===================================================
+
+Run 09 worked on the three items that failed on run 08: partial-load power
+(35.51% against 35% on trial 08b), the test enable's slew at the new clock
+gates, and flat timing across the ring and into the size gates. The trials
+started from run 08b's databases: the top's tree stage from its placement, the
+routed ECO from its detailed route, and the head's tree stage from run 08c's
+placement. They ran 4 to 8 threads at a time beside each other, so their
+figures show the effect of each change and are not a build of any commit.
+
+1. Free-running clock power
+===========================
+
+Partial load needs 0.13 mW less than trial 08b. A saving in cells that run in
+every workload counts with 0.65 of its value against the 35% bar, since full
+load falls with it. A saving behind the plane gates counts with less than
+nothing, since all eight planes run at full load and two at partial load.
+Only the free-running clock cells were worked on.
+
+Delay in the tree's kept chains was made of ``BUFx4`` links. In a chain of its
+own kind, an ``HB4xp67`` gives 77 ps at the slow corner for 1.0 uW at the
+typical corner and 1 GHz, and a ``BUFx4`` 29 ps for 2.4 uW. The links of each
+free-running chain are now replaced by the cheapest set of delay cells of the
+same delay, timed in place until the gates below see the clock within 5 ps of
+their old arrival:
+
+.. code-block:: text
+
+   clock: chain to delaybuf_107_clk, try 0 for 453.0 ps: 7 cells, -25.1 ps
+   clock: chain to delaybuf_107_clk, try 3 for 499.4 ps: 7 cells, +1.9 ps
+   clock: 1 kept chains, 18 links replaced by 7 delay cells, 0 chain ends made BUFx4
+
+The first three trials of the top's tree stage show where this breaks the
+balancing. Put in before the balancing (09a), the delay cells gave it steps of
+20 to 80 ps, and it had not settled after five passes (worst 81 to 105 ps from
+the mean). Put in after it and followed by a second balancing (09b), gates
+moved up onto a delay cell's net slowed it and every branch below it, and the
+second balancing ran away:
+
+.. code-block:: text
+
+   clock: clk branches pass 7, worst 328.1 ps from the mean 577.8 ps, 12 moved up, 97 buffered
+   clock: clk branches pass 9, worst 550.6 ps from the mean 690.7 ps, 0 moved up, 97 buffered
+
+Timed in place with no second balancing (09c), the chains kept their gates'
+arrival, but the registers' spread at the slow corner came out at 124 ps
+against 40 ps on trial 08b. The registers under some leaves saw the clock up to
+100 ps before the mean. A print of the worst branches after each step showed
+them within 21 ps until the heads' clock pins were hung on the tree, whose
+long-wire repair also buffers wide nets of the top's own tree. The top now
+balances its branches once more after that step.
+
+In trial 09d the top's early free-running branches were tuned with an
+``HB1xp67`` in place of a ``BUFx4``, with moves onto a delay cell's net barred.
+Moves went through buffers only, so that a branch could not move back past
+its own tune cell, and the balancing stopped at 93 ps. A clock pin now moves
+up through a delay cell but never onto a net that a delay cell drives
+(``movable_parent``). Trial 09e has every change:
+
+.. table:: Top's tree stage, trial 08b and trial 09e
+
+   ======================================  ==========  ==========
+   Figure                                  08b         09e
+   ======================================  ==========  ==========
+   balancing passes, worst from mean       6, 14.1 ps  13, 16.8 ps
+   last balancing, after the heads         none        6, 14.9 ps
+   register spread, slow / fast corner     40.4 /      46.6 /
+                                           47.6 ps     47.9 ps
+   free-running clock cells                205         243
+   their power, placement estimate         1.153 mW    1.073 mW
+   setup / hold after the stage            +3.9 /      -1.8 /
+                                           +7.1 ps     +6.3 ps
+   setup at global route, after repair     -28.5 ps    -48.3 ps
+   ======================================  ==========  ==========
+
+The power is the free-running clock cells' own at the typical corner, on the
+stage's placement estimate (a script outside the flow, reading each stage's
+database). Of the 243 cells, 75 are ``HB1xp67`` tune cells, 26 the chains'
+delay cells and 17 the ``BUFx6f`` of split leaves. The eight worst endpoints at
+global route are the size gates' enables (-39.7 to -48.3 ps), which the routed
+ECO meets with clock steps.
+
+A sixth trial (09f) also made ``BUFx4`` of the free-running stages with at
+most three loads within 40 um. The balancing then moved the same three
+branches up and back down for twenty passes (36.5 and 39.2 ps), and the
+change was dropped.
+
+The head's tree stage with the same chain rebuild (09g, 4 threads, from run
+08c's placement) replaced its chain of 18 ``BUFx4`` links ahead of the
+always-on registers:
+
+.. table:: Head's tree stage, run 08c and trial 09g
+
+   ======================================  ==========  ==========
+   Figure                                  08c         09g
+   ======================================  ==========  ==========
+   free-running clock cells                53          42
+   their power, placement estimate         0.179 mW    0.144 mW
+   register spread, slow corner            71.3 ps     74.7 ps
+   setup / hold after the stage            +4.9 /      +4.9 /
+                                           +7.7 ps     +8.7 ps
+   ======================================  ==========  ==========
+
+Together the top's 0.081 mW and the heads' 4 x 0.035 mW come to 0.22 mW in
+every workload, about 0.14 mW against the bar at partial load. That is an
+estimate from the placement, within 0.02 mW of what is needed.
+
+2. Routed ECO
+=============
+
+The ECO was run on trial 08b's detailed route with the new top ECO (09h). The
+test inputs' case analysis is lifted for the slew repair, early head pins take
+up to three steps a round, and every gate enable under 20 ps of setup gets
+clock steps:
+
+.. code-block:: text
+
+   eco: u_head0/ring_clk -71.4 ps, BUFx2_ASAP7_75t_L ahead of it, then -44.0 ps
+   eco: u_head0/ring_clk -44.0 ps, BUFx2_ASAP7_75t_L ahead of it, then -26.8 ps
+   eco: u_head0/ring_clk -26.8 ps, BUFx2_ASAP7_75t_L ahead of it, then -9.5 ps
+   eco: u_regs.g_size\[0\].u_size_gate.u_icg enable 3.0 ps, its registers' paths 236.4 ps, 1 clock steps
+
+.. table:: Routed ECO on trial 08b's route
+
+   =====  ==========================  ==========================
+   Round  08b: setup, hold, slews     09h: setup, hold, slews
+   =====  ==========================  ==========================
+   start  -13.9, -10.6, 55            -13.9, -10.6, 55
+   1      +7.5, +0.6, 6               +15.9, +1.3, 0
+   2      +6.1, +4.3, 2               +31.0, +4.0, 0
+   =====  ==========================  ==========================
+
+The trial was stopped in its third round to free the machine. No head pin
+was late on that route, so the new step that delays the top's own tree was
+tried alone on the second round's database with its limit lowered: the ring
+clock's latest head went from 9.5 to 0.8 ps with a ``BUFx6f`` ahead of the
+top's tree, and the other heads then read 6 to 13 ps early, which the early
+steps mend.
+
+3. Rebuild from an empty folder
+===============================
+
+Run 09i built commit 75408f1 by ``make signoff SIGNOFF_FLAGS=--record`` from
+an empty folder. Trial tree stages of both levels ran beside it from the top's
+tree stage on, at 3 and 4 threads. The machine stopped while the top was in its
+tree stage, and its build folder was lost, so run 09i has no sign-off of the
+top and no record row. What it gave before that:
+
+.. code-block:: text
+
+   dcx_head placement       same database as run 08c
+   dcx_head tree stage      setup +4.9 ps, hold +8.7 ps; 18 links replaced by 7 delay cells, +1.9 ps at the gates
+   dcx_head global route    setup +3.4 ps, hold +4.8 ps
+   dcx_head final           setup +13.6 ps, hold +6.5 ps
+   dcx_head sign-off        SIGNOFF PASS dcx_head: 28 passed (power 22.288 mW, cell area 3,327.1 um2)
+   amalfi_dcx placement     setup +56.4 ps
+   amalfi_dcx tree stage    first and last balancing ended on the pass limit
+
+The top's last balancing did not settle: from pass 17 on, two branches moved
+up and back down each pass, and the worst branch read 25.5 and 30.1 ps from
+the mean (696.6 ps) in turn. An independent review of the chain rebuild and
+the routed ECO (design review rows R36 to R42) found the chain targets held
+as pin handles across edits, the ECO's trials leaving moved pins without
+extracted parasitics, and the delay cells placed on the first of the old
+links. Commit da42edb fixes these, and the balancing now keeps a branch that
+has been both moved up and buffered where it is.
+
+Run 09j builds commit da42edb by ``make signoff SIGNOFF_FLAGS=--record``
+from an empty folder, alone on the machine except for one CI run in its first
+quarter hour.
