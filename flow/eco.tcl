@@ -118,6 +118,61 @@ if {![info exists eco_slew_margin]} {
   set eco_slew_margin 0
 }
 
+# The resizer leaves clock nets alone, and the tree stage judges their wires
+# on placement estimates. Routed, a head feed of the top's tree drove 232 um
+# of wire to the next buffer at 343.5 ps of slew against 320 ps (run 09j, third
+# ECO round), and each round reported it without mending it. A clock net with
+# one load, driven by a buffer, whose slew at that load is over
+# clock_wire_slew gets a buffer of the driver's master at the middle of the
+# wire. It comes after the level's steps on its heads' clock pins, which time
+# on the extracted wires: the new nets have none until the round is routed,
+# and with them ideal a head's ring clock pin read 107 ps early. The next
+# round balances the head again.
+if {![info exists clock_wire_slew]} {
+  set clock_wire_slew 250.0
+}
+
+proc repair_clock_wires {} {
+  global clock_wire_slew
+  set block [ord::get_db_block]
+  set wires {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] != 1 ||
+        ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+    if {$slew > $clock_wire_slew} {
+      lappend wires [list $net $driver $load $slew]
+    }
+  }
+  foreach wire $wires {
+    lassign $wire net driver load slew
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [[$load getInst] getLocation] x1 y1
+    set location [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] \
+                       [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
+    set master [[[$driver getInst] getMaster] getName]
+    buffer_ahead $net [list $load] $location $master clock_wire
+    puts [format "eco: %s, %.1f ps of slew at %s, %s at the middle of its wire" [$net getName] \
+      $slew [[$load getInst] getName] $master]
+  }
+  puts "eco: [llength $wires] clock wires given a buffer"
+}
+
 proc eco_round {round} {
   global build_dir eco_setup_margin eco_hold_margin eco_slew_margin
   set before [cell_snapshot]
@@ -137,6 +192,7 @@ proc eco_round {round} {
   if {[llength [info procs eco_edits]]} {
     eco_edits
   }
+  repair_clock_wires
   # A level may repair its test nets too (eco_test_nets). Scan enable and test
   # mode are held by case analysis in the functional constraints, so the
   # resizer leaves their nets alone, although sign-off reads their slew.

@@ -171,6 +171,91 @@ extracted parasitics, and the delay cells placed on the first of the old
 links. Commit da42edb fixes these, and the balancing now keeps a branch that
 has been both moved up and buffered where it is.
 
-Run 09j builds commit da42edb by ``make signoff SIGNOFF_FLAGS=--record``
-from an empty folder, alone on the machine except for one CI run in its first
-quarter hour.
+Run 09j built commit da42edb the same way, with one CI run beside it in its
+first quarter hour. The head repeated run 09i up to its tree stage and then
+signed off:
+
+.. code-block:: text
+
+   summary: 4_cts wns 4.9 ps tns 0.0 ps hold 8.7 ps cells 21966 ...
+   summary: 5_1_grt wns 3.1 ps tns 0.0 ps hold 4.8 ps cells 21985 ...
+   summary: final wns 16.5 ps tns 0.0 ps hold 7.1 ps cells 22066 ...
+   SIGNOFF PASS dcx_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(power 22.287 mW, cell area 3,327.2 um2, hold slack 7.1 ps). The top's tree
+stage showed that the balancing's new rule was wrong. A branch that had been
+both moved up and buffered was left where it was, and in the first passes the
+mean moves by up to 30 ps under the branches, so that many branches turn back
+once for a good reason:
+
+.. code-block:: text
+
+   clock: clk branches pass 5, worst 50.1 ps from the mean 522.1 ps, 9 moved up, 9 buffered
+   clock: clk branches pass 6, worst 58.0 ps from the mean 523.3 ps, 0 moved up, 0 buffered
+   clock: clk branches pass 5, worst 52.8 ps from the mean 654.1 ps, 0 moved up, 0 buffered
+   clock: clk WC insertion 681.3 ps spread 81.4 ps registers 3747
+
+The registers' spread at the slow corner rose from 46.6 ps (trial 09e) to
+81.4 ps. A branch now turns back only if it is further off than it was at its
+last step, which stops the limit cycle of run 09i, where each step took the
+branch from 25.5 ps on one side to 30.1 ps on the other, and lets a branch
+follow the mean. The tree stage alone with this rule, at the same thread count
+on run 09j's placement (09jt):
+
+.. code-block:: text
+
+   clock: clk branches pass 7, worst 22.6 ps from the mean 528.4 ps, 0 moved up, 0 buffered (worst: u_owner.u_owner_gate.u_icg -22.6)
+   clock: 17 kept chains, 65 links replaced by 44 delay cells, 3 chain ends made BUFx4
+   clock: clk branches pass 2, worst 14.6 ps from the mean 658.5 ps, 0 moved up, 0 buffered (worst: _31470_ +14.6)
+   summary: 4_cts wns -21.1 ps tns -76.0 ps hold 5.8 ps cells 24239 ...
+   clock: clk WC insertion 660.3 ps spread 56.7 ps registers 3747
+   clock: clk BC insertion 374.4 ps spread 36.2 ps registers 3747
+
+The four setup misses left after the stage are size gates' enables (worst
+``u_regs.g_size[5]``, -19.4 ps), which the routed ECO gives clock steps. The
+rest of run 09j went on at the lowest priority beside the next rebuild, for
+what its routed ECO and checks show; its tree is not the committed one.
+
+Run 09k builds commit b12d3dc by ``make signoff SIGNOFF_FLAGS=--record`` from
+an empty folder.
+
+4. Clock wires after routing
+============================
+
+Run 09j's routed ECO went on at the lowest priority until its fourth round,
+and was then stopped to free the machine for run 09k. Each round reported one
+slew violation that the resizer left, since it does not edit clock nets. A
+script outside the flow read the third round's database with its extraction:
+
+.. code-block:: text
+
+   wire5692/A                            320.00  343.53  -23.53 (VIOLATED)
+   Net head_feed_net_269
+    Wire capacitance: 38.32-38.32
+    head_feed_269/Y output (BUFx12_ASAP7_75t_L) (238, 71)
+    wire5692/A input (BUFx16f_ASAP7_75t_SL) 1.72-2.34 (106, 173)
+   head_feed_net_269 sig CLOCK M3 732 M4 131940 M5 100608
+
+The feed of head 0's ring clock pin drives 232 um of M4 and M5 to the next
+buffer of the tree stage's long-wire repair. The ECO now gives a clock net
+with one load, driven by a buffer, whose slew there is over 250 ps a buffer of
+the driver's size at the middle of the wire, after the steps on the heads'
+clock pins. A first try put it ahead of them: the new nets have no extraction
+until the round is routed, and head 0's ring pin read 107 ps early on them.
+
+One round of the changed ECO on the third round's database (09l, 4 threads):
+
+.. code-block:: text
+
+   eco: head_feed_net_269, 343.5 ps of slew at wire5692, BUFx12_ASAP7_75t_L at the middle of its wire
+   eco: setup 38.7 ps hold 5.4 ps slew violations 0 unbuffered ports 0
+   eco: u_head0/ring_clk -46.9 ps from the top's mean (WC)
+
+The slew is mended, and head 0's ring pin, 4.3 ps early before, is now 46.9
+ps early, which the early-head steps of the next round mend. This comes after
+commit b12d3dc and is not part of run 09k.
+
+Across runs 08c, 09i, 09j and 09k the heads' ring clock pins were within 6
+ps of the top's mean at the tree stage's estimate and up to 109 ps after it
+once routed, so the ECO spends its rounds on the ring. The cause is not yet
+found: the head feeds' long wires on M4 and M5 are one candidate.

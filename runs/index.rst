@@ -55,4 +55,9 @@ global-route overflow and DRC the router's violation count.
    09f  amalfi_dcx  tree stage, stopped  n/a    n/a     n/a    n/a       n/a  n/a         09_delay_cells.rst
    09g  dcx_head    tree stage           +4.9   0       +8.7   n/a       n/a  3,316.7     09_delay_cells.rst
    09h  amalfi_dcx  ECO, two rounds      +31.0  0       +4.0   0         n/a  n/a         09_delay_cells.rst
+   09i  dcx_head    empty folder, pass   pass   0       +6.5   0         0    3,327.1     09_delay_cells.rst
+   09i  amalfi_dcx  cut off in tree      n/a    n/a     n/a    n/a       n/a  n/a         09_delay_cells.rst
+   09j  dcx_head    empty folder, pass   pass   0       +7.1   0         0    3,327.2     09_delay_cells.rst
+   09j  amalfi_dcx  tree stage, spread   +2.7   0       +5.1   n/a       n/a  3,662.1     09_delay_cells.rst
+   09jt amalfi_dcx  tree stage, rule     -21.1  -76     +5.8   n/a       n/a  3,650.4     09_delay_cells.rst
    ===  ==========  ===================  =====  ======  =====  ========  ===  ==========  ===========================
