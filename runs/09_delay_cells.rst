@@ -255,7 +255,39 @@ The slew is mended, and head 0's ring pin, 4.3 ps early before, is now 46.9
 ps early, which the early-head steps of the next round mend. This comes after
 commit b12d3dc and is not part of run 09k.
 
-Across runs 08c, 09i, 09j and 09k the heads' ring clock pins were within 6
-ps of the top's mean at the tree stage's estimate and up to 109 ps after it
-once routed, so the ECO spends its rounds on the ring. The cause is not yet
-found: the head feeds' long wires on M4 and M5 are one candidate.
+5. Heads' ring clock pins
+=========================
+
+In runs 08c, 09j and 09k the tree stage's last report put the heads' ring
+clock pins within 6 ps of the top's mean, and the routed ECO's first round
+found one up to 109 ps late and another up to 61 ps early, so that the ECO
+spent most of its rounds on the ring. A script outside the flow read run
+09k's tree-stage database back, with the flow's own arrival measure, its
+placement estimate and one or both corners loaded (the same figures either
+way):
+
+.. code-block:: text
+
+   u_head0/ring_clk flow 3.137155951682402e-10 max 332.725830 ...
+   u_head1/ring_clk flow 3.1125921284846925e-10 max 329.425323 ...
+   u_head2/ring_clk flow 2.0898734132135388e-10 max 222.072510 ...
+   u_head3/ring_clk flow 2.9757975250621627e-10 max 315.189636 ...
+
+and the stage's own clock skew report, which follows its last legalization,
+reads the same:
+
+.. code-block:: text
+
+   clock: u_head2/ring_clk 5.4 ps from the top's mean (WC)
+   Clock ring_clk
+     329.8 source latency u_head1/ring_clk ^
+    -196.1 target latency u_head2/ring_clk ^
+
+Head 2's ring pin is about 100 ps before the others when the stage ends,
+although the stage's balancing of the head pins left it within 5.4 ps. The
+steps between the two are the last balancing of the core clock's branches and
+the legalization, which moves the delay buffers ahead of each head pin: they
+are put at the pin, inside the head's outline, and legalization puts them
+outside it. Which of the two moves head 2's pin is not yet known, and is the
+next step. The same read of the routed database, before the ECO, gave 320,
+315, 199 and 270 ps, so routing adds little to the skew that the stage left.
