@@ -68,6 +68,13 @@ kept delay chains have ``BUFx4`` links. A trial top with both (run 08b, on
 run 07's head) read 8.873 of 24.990 mW at partial load, 35.51%, and 10.80%
 idle, with the arbiter down from 1.37 to 0.64 mW.
 
+The rebuild of run 09k (the Amalfi-DCX runs, record 09, section 6), with
+the arbiter's plane gates and delay cells in the free-running clock chains,
+read 24.785 mW of cell power at full load, 2.450 mW idle (9.89%) and 8.650
+mW at partial load (34.90%), so both bars are met; its macro figures are the
+same as below (3.120 mW idle, 12.688 mW partial). The tables above and below
+are run 07e's.
+
 The totals of each workload, both levels together, are given below. The
 macro figures come from the bench's activity on the typical-only views of
 the SRAMs and register files, so they and the totals are estimates.

@@ -118,3 +118,9 @@ check (a 150 um clock leaf, 8 pins at 83.8 ps of slew against 60 ps), flat
 timing missed hold by 10.1 ps on the ring into head 1, and partial load read
 38.82%. The sign-off of 1.0 holds for the release run's build. The views
 handed off with 1.0 come from that build.
+
+Run 09k, a rebuild from an empty folder of a later commit with the
+arbiter's plane gates and delay cells in the free-running clock chains,
+signed off the head, met partial load (34.90%) and passed every project
+script, but the top's sign-off found one clock pin over the slew limit
+(``runs/09_delay_cells.rst``, section 6). It is not a release.

@@ -291,3 +291,63 @@ are put at the pin, inside the head's outline, and legalization puts them
 outside it. Which of the two moves head 2's pin is not yet known, and is the
 next step. The same read of the routed database, before the ECO, gave 320,
 315, 199 and 270 ps, so routing adds little to the skew that the stage left.
+
+6. Rebuild from an empty folder at b12d3dc (09k)
+================================================
+
+Run 09k ran ``make signoff SIGNOFF_FLAGS=--record`` at commit b12d3dc from an
+empty folder, from 13:42 to 18:01 on the machine's clock. Run 09j's top went
+on beside it at the lowest priority for its first 1 h 40 min, and trials 09l
+and a CI run beside it for about 45 minutes. The head's stages repeated run
+09j's figures. The top's tree stage repeated trial 09jt. Its figures by
+stage:
+
+.. code-block:: text
+
+   summary: 3_place wns 54.0 ps tns 0.0 ps hold -10.5 ps cells 19971 ...
+   summary: 4_cts wns -21.1 ps tns -76.0 ps hold 5.8 ps cells 24239 ...
+   summary: 5_1_grt wns -15.9 ps tns -60.5 ps hold 2.8 ps cells 24265 ...
+   summary: 5_2_route wns 11.9 ps tns 0.0 ps hold -6.3 ps cells 24265 ...
+   eco: round 1 ... setup 21.2 ps hold -15.3 ps slew violations 2
+   eco: round 2 ... setup 37.4 ps hold -4.9 ps slew violations 1
+   eco: round 3 ... setup 37.4 ps hold 5.1 ps slew violations 1
+   eco: round 4 ... setup 37.4 ps hold 5.0 ps slew violations 1
+   summary: final wns 30.3 ps tns 0.0 ps hold 5.4 ps cells 24497 ...
+
+The ECO's first round put two ``BUFx4`` ahead of the top's ring tree for head
+0's pin, 104.9 ps late, and steps ahead of heads 2 and 3, 57.4 and 42.0 ps
+early; the later rounds took the four pins to within 14.5 ps, and gave six
+clock gates a later clock for their enables' setup. The sign-off verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcx_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  clocks       16 of 17 items passed, 1224 s
+           fail pending/*: nothing fails under the pending row amalfi_dcx:clocks: remove the row
+   OPEN  electrical   7 of 13 items passed, 733 s
+           fail slew/func/SS: 1 pins over; worst wire5692/A 0.3436 ns (at most 0.32) [open: ...]
+   SIGNOFF FAIL amalfi_dcx (not signed off): 28 passed; failed: clocks; open: electrical; not applicable: frozen, antenna, faults, record
+
+The clock check measured every item within its limit (port register skew
+46.6 ps on ``clk`` against 50 ps, 12.2 ps on ``ring_clk``, clock slew 48.1 ps
+against 60 ps) and failed on the pending list's row only, which still named
+run 08c's wide leaf. The electrical miss is the clock wire of section 4, and
+the pending row now names it. The test enable's slew at the clock gates'
+``SE`` pins, open since trial 08b, is met: the ECO lifts the test inputs'
+case analysis for its slew repair. Every project script passed:
+
+.. code-block:: text
+
+   idle: cells 9.89% of full load (2.450 of 24.785 mW, bar 15%)
+   partial: cells 34.90% of full load (8.650 of 24.785 mW, bar 35%)
+   POWER_MODES PASS (1835 s)
+   FLAT_TIMING PASS: worst setup 16.5 ps (func_WC), worst hold 4.1 ps (func_BC), every net annotated, no endpoint unconstrained (450 s)
+   IR_SCALED PASS: worst rail VDD at 2.512% against 3.00%, at 1.25 times full load
+   BIST PASS: 8 ingress buffers and 16 banks (308 s)
+
+Partial load passes for the first time, by 0.10 points. Against trial 08b,
+full load fell from 24.990 to 24.785 mW and partial load from 8.873 to 8.650
+mW; section 1's placement estimate put the saving in the free-running clock
+cells at about 0.22 mW. In flat timing the heads' core
+clock registers see the clock 3.5 to 9.8 ps after the top's at the slow
+corner, and the ring registers 18.2 ps before to 23.4 ps after.

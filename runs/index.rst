@@ -58,6 +58,9 @@ global-route overflow and DRC the router's violation count.
    09i  dcx_head    empty folder, pass   pass   0       +6.5   0         0    3,327.1     09_delay_cells.rst
    09i  amalfi_dcx  cut off in tree      n/a    n/a     n/a    n/a       n/a  n/a         09_delay_cells.rst
    09j  dcx_head    empty folder, pass   pass   0       +7.1   0         0    3,327.2     09_delay_cells.rst
-   09j  amalfi_dcx  tree stage, spread   +2.7   0       +5.1   n/a       n/a  3,662.1     09_delay_cells.rst
+   09j  amalfi_dcx  ECO, stopped         +38.6  0       +5.4   0         n/a  3,678.6     09_delay_cells.rst
    09jt amalfi_dcx  tree stage, rule     -21.1  -76     +5.8   n/a       n/a  3,650.4     09_delay_cells.rst
+   09k  dcx_head    empty folder, pass   pass   0       +7.1   0         0    3,327.2     09_delay_cells.rst
+   09k  amalfi_dcx  empty folder, failed +37.4  0       +5.0   0         0    3,679.0     09_delay_cells.rst
+   09l  amalfi_dcx  ECO trial round      +38.7  0       +5.4   0         n/a  3,680.1     09_delay_cells.rst
    ===  ==========  ===================  =====  ======  =====  ========  ===  ==========  ===========================

@@ -18,66 +18,67 @@ one hardened head partition, `dcx_head`.
 ## Status
 
 Release 1.0 is tagged `v1.0` (`doc/release.rst`). Its sign-off rests on run
-07e (`runs/07_release.rst`), in which `make signoff` ran at commit a2f3a0c
-on a build folder that `make` had filled from empty, stage by stage: `SIGNOFF
-PASS dcx_head: 28 passed` and `SIGNOFF PASS amalfi_dcx: 30 passed`, both
-recorded in `runs/signoff.csv`, with every project script passing except
-the partial-load cell power (38.66% against 35%).
+07e (`runs/07_release.rst`), a build at commit a2f3a0c that `make` had filled
+from empty stage by stage: `SIGNOFF PASS` at both levels, with every project
+script passing except the partial-load cell power (38.66% against 35%). One
+uninterrupted rebuild of the tagged commit (run 08c) did not repeat it, so
+that sign-off holds for run 07e's build only.
 
-One uninterrupted `make signoff` from an empty folder at the tagged commit
-36973df (run 08c, `runs/08_plane_gates.rst`) did not repeat that result. The
-head passed its sign-off again (`SIGNOFF PASS dcx_head: 28 passed`), but the
-top failed its clock check (8 clock pins at 83.8 ps of slew against 60 ps,
-`SIGNOFF FAIL amalfi_dcx: 29 passed; failed: clocks`), flat timing missed
-hold by 10.1 ps on the ring into head 1, and partial load read 38.82%. The
-head's tree stage wrote a database 12 bytes different from run 07's on equal
-inputs, and the top's margins did not cover the difference. The sign-off of
-1.0 therefore holds for run 07e's build only, and neither level of the
-present commit is signed off.
+The latest build is run 09k (`runs/09_delay_cells.rst`): one `make signoff
+SIGNOFF_FLAGS=--record` from an empty folder at commit b12d3dc, with other
+work beside it at times (its record, section 6). It gave:
 
-The commits after the tag add a clock gate for each plane and each group of
-four planes in the top's arbiter, `BUFx4` links in the top's kept delay
-chains, and a split of wide clock leaves that left no flip-flop leaf over 60
-um on run 08c's placement. Trial 08b built the top with the first two (run
-07's head, and the changed RTL before the per-group views of design review
-row R32, which change no logic) and read partial load at 35.51% of full load
-(8.873 of 24.990 mW), 0.13 mW short of the bar, with idle at 10.80%. Its
-sign-off failed the clock check on a wide leaf, which the new split removes,
-and a 327.6 ps slew against 320 ps on the test enable at two clock gates.
+    SIGNOFF PASS dcx_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL amalfi_dcx (not signed off): 28 passed; failed: clocks; open: electrical; not applicable: frozen, antenna, faults, record
 
-The table below gives run 07e's figures, the last build that both levels
-signed off.
+and every project script passed: floorplan, SLVT, gated flip-flops, four-state
+reset, scan shift, BIST on the final netlists, power by workload and SRAM
+enables (partial load 34.90%, met for the first time), flat timing and the
+summed IR. The top is not signed off. Its clock check measured every item
+within its limit and failed only on the pending list's row for it, which was
+out of date and is now removed. Its electrical check found one clock pin over
+the slew limit (343.6 ps against 320 ps, after head 0's ring clock feed),
+which stands in `signoff/pending`. `runs/signoff.csv` holds run 09k's
+figures of both levels, the top's from that failing run.
+
+Commit f7876e3 adds a step to the ECO that mends that clock wire (trial 09l),
+and has not been through a build. The commits after it change only documents,
+records and the pending list. So neither level of the present commit is
+signed off; the next step is one `make signoff` from an empty folder.
+
+The table below gives run 09k's figures.
 
 | Target | Limit | Head | Top | Run |
 |---|---|---|---|---|
-| Setup slack, every mode and corner | not negative | met (sign-off) | met, +22.5 ps in the flow's final report (sign-off) | 07 |
-| Hold slack, every mode and corner | not negative | +7.2 ps (sign-off) | +2.3 ps at FF (sign-off) | 07 |
-| Port register skew | 50 ps | 35.4 ps | 32.4 ps on `clk` (59.7 ps on `ring_clk` against 250 ps) | 07 |
+| Setup slack, every mode and corner | not negative | met (sign-off) | +37.4 ps (sign-off) | 09k |
+| Hold slack, every mode and corner | not negative | +7.1 ps (sign-off) | +5.0 ps (sign-off) | 09k |
+| Port register skew, slow corner | 50 ps | 35.5 ps on `clk` | 46.6 ps on `clk` (12.2 ps on `ring_clk` against 250 ps) | 09k |
+| Clock slew at register clock pins | 60 ps | 50.2 ps | 48.1 ps | 09k |
+| Slew at every pin | 320 ps | met | 343.6 ps at one clock pin, not met | 09k |
 | Throughput at full load | 1,000 pixels per 1,000 cycles | 1,000 | 1,000 | bench `test=full_load` |
-| Planned cells | 21,000 / 16,000 | 19,500 synthesized | 18,517 synthesized | 07 |
-| Partition utilization | 54% routed | 54.1% | n/a | 07 |
+| Planned cells | 21,000 / 16,000 | 19,500 synthesized | 18,689 synthesized | 09k |
+| Partition utilization | 54% routed | 53.9% | n/a | 09k |
 | Outline | 17,000 to 17,650 / 113,500 to 120,700 um2 | 17,286 um2 | 115,904 um2 | sign-off goals |
 | Partition aspect | 1:1 to 1:1.5 | 1:1.498 (core) | 2:1 die | checks/floorplan.tcl |
 | Top channels | at most 12 um | n/a | 9.98 to 10.10 um | checks/floorplan.tcl |
-| SLVT share | at most 32% | 9.8% | 9.2% | checks/slvt_share.tcl |
+| SLVT share | at most 32% | 9.9% | 8.6% | checks/slvt_share.tcl |
 | Flip-flops behind clock gates | at least 90% | 94.4% | 94.1% | checks/gated_flops.tcl |
-| Uncertainty, derates, port budgets | the specification's | sign-off sdc passes | sign-off sdc passes | 07 |
-| Static IR drop at full load | 0.48% head, 1.92% top | 0.213% (estimate) | VDD 1.800%, VSS 1.575% (estimate) | 07 |
-| Static IR drop at 1.25 x full load | 3% per rail, both levels | VDD 2.513%, VSS 2.235%, met (estimate) | (both levels summed) | 07, checks/ir_scaled.sh |
-| Idle cell power | at most 15% of full load | 11.07%, met | (both levels together) | 07, checks/power_modes.sh |
-| Partial-load cell power | at most 35% of full load | 38.66%, not met | (both levels together) | 07, checks/power_modes.sh |
-| SRAMs of off heads and unowned planes | none enabled | none | none | 07, checks/power_modes.sh |
-| BIST on all 24 macros | passes on final netlists | passes (both levels together) | passes | 07, checks/bist_netlist.sh |
-| Scan shift through every chain | passes | passes | passes | 07, checks/scan_shift.sh |
-| Four-state reset, no unknown output | none | passes | passes | 07, checks/reset_x.sh |
-| Flat timing across the levels | not negative | setup +8.6 ps, hold +2.3 ps, met | (both levels together) | 07, checks/flat_timing.sh |
+| Uncertainty, derates, port budgets | the specification's | sign-off sdc passes | sign-off sdc passes | 09k |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | VDD 2.512%, VSS 2.238%, met (estimate) | (both levels summed) | 09k, checks/ir_scaled.sh |
+| Idle cell power | at most 15% of full load | 9.89%, met | (both levels together) | 09k, checks/power_modes.sh |
+| Partial-load cell power | at most 35% of full load | 34.90%, met | (both levels together) | 09k, checks/power_modes.sh |
+| SRAMs of off heads and unowned planes | none enabled | none | none | 09k, checks/power_modes.sh |
+| BIST on all 24 macros | passes on final netlists | passes (both levels together) | passes | 09k, checks/bist_netlist.sh |
+| Scan shift through every chain | passes | passes | passes | 09k, checks/scan_shift.sh |
+| Four-state reset, no unknown output | none | passes | passes | 09k, checks/reset_x.sh |
+| Flat timing across the levels | not negative | setup +16.5 ps, hold +4.1 ps, met | (both levels together) | 09k, checks/flat_timing.sh |
 
 The power and IR figures rest on the typical-only SRAM views and the
 requirement's 4 mW a bank and 2 mW a register file, so they are estimates.
-The head alone reads 22.33 mW at full load at sign-off, of which 17.82 mW is
-in its banks, and the top 146.57 mW with each head counted at its own
-run's power. `doc/power.rst` gives the power of both levels by workload and
-their IR drop.
+The partial-load share passes by 0.10 percentage points (8.650 of 24.785 mW).
+The head alone reads 22.29 mW at full load at sign-off and the top 146.52 mW
+with each head counted at its own run's power. `doc/power.rst` gives the
+power of both levels by workload and their IR drop.
 
 ## Using the repository
 
@@ -138,30 +139,25 @@ the SoC must provide.
 Every sign-off miss stands in `signoff/pending` with its reason, and the run
 records give the figures. Open at the present commit:
 
-- no build of the present commit has been signed off. The next step is one
-  uninterrupted `make signoff` from an empty folder, on a machine running
-  nothing else. The head's tree stage repeated run 07's database byte for
-  byte on a quiet machine (run 08e) and not beside two other builds (run
-  08c);
-- the top's clock slew on a rebuild (run 08c, 8 pins at 83.8 ps). The tree
-  stage now cuts wide leaves until none is over 60 um (run 08d, tree stage
-  only), which has not yet been through sign-off;
-- the test enable's slew at two ingress clock gates on trial 08b (327.6 ps
-  against 320 ps), which the ECO reported without mending;
-- setup into a size gate's enable in flat timing on trial 08b (-9.1 ps,
-  against +6.1 ps in the top's own timing);
-- hold across the ring into a head whose ring clock pin ends late (run 08c,
-  -10.1 ps in flat timing, head 1's pin 89.5 ps after the top's mean). The
-  ECO steps early head pins only, and the top's sign-off, which reads the
-  head's views, does not see the miss. No fix has been tried;
-- partial-load cell power, 38.66% of full load against 35% in run 07e and
-  35.51% on trial 08b with the arbiter's plane gates. The chain stages that
-  drive the top's gates (27 `BUFx12`, 0.27 mW) and the balancing buffers
-  behind each owned plane's gate (0.09 mW a plane) are the largest parts
-  left. Earlier attempts: the heads' delay chains moved behind their
-  gates (42.26% to 39.04%, run 06), the top's chains moved behind all its
-  gates (setup missed by up to 321 ps, run 06b), and moved only where the
-  enable's setup allowed (three gates missed by up to 143 ps, run 06d);
+- neither level of the present commit is signed off: commit f7876e3 changed
+  the ECO stage after run 09k, and no build has run it;
+- one clock pin of the top over the slew limit in run 09k (`wire5692/A`,
+  343.6 ps against 320 ps): head 0's ring clock feed drives 232 um of wire to
+  the first repeater. The resizer leaves clock nets alone. The ECO now puts a
+  buffer at the middle of such a wire, which mended it in one trial round on
+  run 09j's routed top (09l) and left head 0's ring pin 46.9 ps early for the
+  next round to step;
+- the heads' ring clock pins leave the top's tree stage up to 100 ps apart
+  (run 09, section 5), although the stage's own balancing of them ends within
+  6 ps. The routed ECO then spends its rounds on the ring: four rounds in run
+  09k, ending within 15 ps. Which step after the balancing moves them is not
+  yet known;
+- the top's port register skew on `clk` is 46.6 ps against 50 ps, and the
+  registers' spread at the slow corner after the tree stage was 56.7 ps,
+  against 40.4 ps before the delay cells (trial 08b): the tree's balancing
+  ends with a branch 22.6 ps off in its first pass and 14.6 ps in its last;
+- the partial-load share passes by 0.10 points (34.90% against 35%), on
+  typical-only SRAM views;
 - the bench's model takes a register write when its packet enters the ring
   and allows no frame start of the plane before the top takes it. The
   design may start one in that window (interface specification, section
@@ -172,6 +168,10 @@ records give the figures. Open at the present commit:
   cycles of `pending`) is checked only by a checker bound into the design
   outside the repository (run 08), since the sign-off's bench rules forbid
   references into the design;
+- delay cells lose less delay from the slow to the fast corner than buffers,
+  so branches behind many of them read up to 25 ps earlier against the mean
+  at the fast corner (design review row R38; sign-off's clock check and hold
+  pass in run 09k);
 - mutants that survive the bench, with the reasons in the table below.
 
 Survivors of the mutant runs (head 28 of 30 and 18 of 20, top 29 of 30 and
