@@ -95,8 +95,9 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels, its early constraint check at both levels, the head's
 flow through global placement with the flow's own checks, the floorplan and
-scan check and the four-state reset simulation. It passed in 743 s in a clean
-clone with an empty home folder at commit f7876e3, beside a build of the top.
+scan check and the four-state reset simulation. It passed in 691 s in a clean
+clone with an empty home folder at commit eb37dbe, beside an ECO run of the
+top.
 
 Other targets:
 
