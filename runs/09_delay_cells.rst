@@ -351,3 +351,21 @@ mW; section 1's placement estimate put the saving in the free-running clock
 cells at about 0.22 mW. In flat timing the heads' core
 clock registers see the clock 3.5 to 9.8 ps after the top's at the slow
 corner, and the ring registers 18.2 ps before to 23.4 ps after.
+
+7. The changed ECO on run 09k's route (09m)
+===========================================
+
+The ECO of commit f7876e3 was started on a copy of run 09k's detailed route
+at 8 threads, beside a CI run, after run 09k had ended. Its first round gave
+head 0's ring clock feed its buffer; a repeater that the same round's
+repair put on a data wire (``wire8533``, a ``BUFx2`` 188 um from its load,
+467.7 ps) was mended by the second round:
+
+.. code-block:: text
+
+   eco: head_feed_net_270, 343.5 ps of slew at wire5692, BUFx12_ASAP7_75t_L at the middle of its wire
+   eco: round 1 ... setup 21.5 ps hold -15.1 ps slew violations 1
+   eco: round 2 ... setup 37.4 ps hold -5.2 ps slew violations 0
+
+Its third round was still running when this record was written, so 09m has
+no final database and no sign-off.

@@ -146,8 +146,9 @@ records give the figures. Open at the present commit:
   343.6 ps against 320 ps): head 0's ring clock feed drives 232 um of wire to
   the first repeater. The resizer leaves clock nets alone. The ECO now puts a
   buffer at the middle of such a wire, which mended it in one trial round on
-  run 09j's routed top (09l) and left head 0's ring pin 46.9 ps early for the
-  next round to step;
+  run 09j's routed top (09l). On a copy of run 09k's route the changed ECO
+  had no slew violation left after its second round (09m, not finished, no
+  sign-off);
 - the heads' ring clock pins leave the top's tree stage up to 100 ps apart
   (run 09, section 5), although the stage's own balancing of them ends within
   6 ps. The routed ECO then spends its rounds on the ring: four rounds in run
