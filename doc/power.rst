@@ -72,8 +72,10 @@ The rebuild of run 09k (the Amalfi-DCX runs, record 09, section 6), with
 the arbiter's plane gates and delay cells in the free-running clock chains,
 read 24.785 mW of cell power at full load, 2.450 mW idle (9.89%) and 8.650
 mW at partial load (34.90%), so both bars are met; its macro figures are the
-same as below (3.120 mW idle, 12.688 mW partial). The tables above and below
-are run 07e's.
+same as below (3.120 mW idle, 12.688 mW partial). The signed-off rebuild of
+run 10 (record 10, section 4) read 24.750 mW at full load, 2.435 mW idle
+(9.84%) and 8.606 mW at partial load (34.77%), with the same macro figures.
+The tables above and below are run 07e's.
 
 The totals of each workload, both levels together, are given below. The
 macro figures come from the bench's activity on the typical-only views of
@@ -120,7 +122,8 @@ The register files' own grid took the top's drop from 3.19% (VDD) and 3.15%
 to the figures above. The worst nodes are still the register files' centres
 along the north of the strip (``runs/amalfi_dcx_ir_vss.png``,
 ``runs/amalfi_dcx_ir_vdd.png``, painted by ``checks/ir_map.py``: green no drop,
-yellow half the limit, red the limit, magenta above it). The bump array now
+yellow half the limit, red the limit, magenta above it; the maps are run
+10's, which read 1.800% and 1.576%, both at ``g_plane[6]``'s register file). The bump array now
 puts a row of each rail over them (VSS at 211 um, VDD at 236 um).
 
 The sum of the levels' drops at 1.25 times full-load power is checked by

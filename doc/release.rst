@@ -124,3 +124,8 @@ arbiter's plane gates and delay cells in the free-running clock chains,
 signed off the head, met partial load (34.90%) and passed every project
 script, but the top's sign-off found one clock pin over the slew limit
 (``runs/09_delay_cells.rst``, section 6). It is not a release.
+
+Run 10, a rebuild from an empty folder at commit a3352b1, signed off both
+levels and passed every project script (``runs/10_rebuild.rst``, section
+4). No hand-off views have been written from it and no release has been made
+of it, so 1.0 remains the release.

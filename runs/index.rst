@@ -64,4 +64,7 @@ global-route overflow and DRC the router's violation count.
    09k  amalfi_dcx  empty folder, failed +37.4  0       +5.0   0         0    3,679.0     09_delay_cells.rst
    09l  amalfi_dcx  ECO trial round      +38.7  0       +5.4   0         n/a  3,680.1     09_delay_cells.rst
    09m  amalfi_dcx  ECO, two rounds      +37.4  0       -5.2   0         n/a  3,676.5     09_delay_cells.rst
+   10a  amalfi_dcx  ring feed, stopped   +35.9  0       +5.2   0         n/a  3,680.4     10_rebuild.rst
+   10   dcx_head    empty folder, pass   pass   0       +6.7   0         0    3,327.2     10_rebuild.rst
+   10   amalfi_dcx  empty folder, pass   +8.5   0       +5.5   0         0    3,677.3     10_rebuild.rst
    ===  ==========  ===================  =====  ======  =====  ========  ===  ==========  ===========================

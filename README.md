@@ -17,68 +17,60 @@ one hardened head partition, `dcx_head`.
 
 ## Status
 
-Release 1.0 is tagged `v1.0` (`doc/release.rst`). Its sign-off rests on run
-07e (`runs/07_release.rst`), a build at commit a2f3a0c that `make` had filled
-from empty stage by stage: `SIGNOFF PASS` at both levels, with every project
-script passing except the partial-load cell power (38.66% against 35%). One
-uninterrupted rebuild of the tagged commit (run 08c) did not repeat it, so
-that sign-off holds for run 07e's build only.
-
-The latest build is run 09k (`runs/09_delay_cells.rst`): one `make signoff
-SIGNOFF_FLAGS=--record` from an empty folder at commit b12d3dc, with other
-work beside it at times (its record, section 6). It gave:
+Both levels are signed off at commit a3352b1 by run 10
+(`runs/10_rebuild.rst`): one `make signoff SIGNOFF_FLAGS=--record` from an
+empty build folder, in one go, with trials beside it at times (its record,
+section 4). It gave:
 
     SIGNOFF PASS dcx_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL amalfi_dcx (not signed off): 28 passed; failed: clocks; open: electrical; not applicable: frozen, antenna, faults, record
+    SIGNOFF PASS amalfi_dcx: 30 passed; not applicable: frozen, antenna, faults, record
 
 and every project script passed: floorplan, SLVT, gated flip-flops, four-state
 reset, scan shift, BIST on the final netlists, power by workload and SRAM
-enables (partial load 34.90%, met for the first time), flat timing and the
-summed IR. The top is not signed off. Its clock check measured every item
-within its limit and failed only on the pending list's row for it, which was
-out of date and is now removed. Its electrical check found one clock pin over
-the slew limit (343.6 ps against 320 ps, after head 0's ring clock feed),
-which stands in `signoff/pending`. `runs/signoff.csv` holds run 09k's
-figures of both levels, the top's from that failing run.
+enables, flat timing and the summed IR. `signoff/pending` is empty, and
+`runs/signoff.csv` holds run 10's figures of both levels. The commits after
+a3352b1 change only documents, records and pictures.
 
-Commit f7876e3 adds a step to the ECO that mends that clock wire (trial 09l),
-and has not been through a build. The commits after it change only documents,
-records and the pending list. So neither level of the present commit is
-signed off; the next step is one `make signoff` from an empty folder.
+Release 1.0 is tagged `v1.0` (`doc/release.rst`) and rests on the earlier
+run 07e, whose partial-load power was over its bar. Run 10 is not a release:
+no hand-off views of it have been written or released.
 
-The table below gives run 09k's figures.
+The table below gives run 10's figures.
 
 | Target | Limit | Head | Top | Run |
 |---|---|---|---|---|
-| Setup slack, every mode and corner | not negative | met (sign-off) | +37.4 ps (sign-off) | 09k |
-| Hold slack, every mode and corner | not negative | +7.1 ps (sign-off) | +5.0 ps (sign-off) | 09k |
-| Port register skew, slow corner | 50 ps | 35.5 ps on `clk` | 46.6 ps on `clk` (12.2 ps on `ring_clk` against 250 ps) | 09k |
-| Clock slew at register clock pins | 60 ps | 50.2 ps | 48.1 ps | 09k |
-| Slew at every pin | 320 ps | met | 343.6 ps at one clock pin, not met | 09k |
+| Setup slack, every mode and corner | not negative | met (sign-off; 0 ps at the lockup latch that borrows) | +8.5 ps (sign-off) | 10 |
+| Hold slack, every mode and corner | not negative | +6.7 ps (sign-off) | +5.5 ps (sign-off) | 10 |
+| Port register skew, slow corner | 50 ps | 35.1 ps on `clk` | 40.2 ps on `clk` (16.1 ps on `ring_clk` against 250 ps) | 10 |
+| Clock slew at register clock pins | 60 ps | 49.6 ps | 54.9 ps | 10 |
+| Slew at every pin | 320 ps | 306 ps, met | 302 ps, met | 10 |
 | Throughput at full load | 1,000 pixels per 1,000 cycles | 1,000 | 1,000 | bench `test=full_load` |
-| Planned cells | 21,000 / 16,000 | 19,500 synthesized | 18,689 synthesized | 09k |
-| Partition utilization | 54% routed | 53.9% | n/a | 09k |
+| Planned cells | 21,000 / 16,000 | 19,500 synthesized | 18,689 synthesized | 10 |
+| Partition utilization | 54% routed | 53.9% | n/a | 10 |
 | Outline | 17,000 to 17,650 / 113,500 to 120,700 um2 | 17,286 um2 | 115,904 um2 | sign-off goals |
 | Partition aspect | 1:1 to 1:1.5 | 1:1.498 (core) | 2:1 die | checks/floorplan.tcl |
 | Top channels | at most 12 um | n/a | 9.98 to 10.10 um | checks/floorplan.tcl |
-| SLVT share | at most 32% | 9.9% | 8.6% | checks/slvt_share.tcl |
+| SLVT share | at most 32% | 9.9% | 8.5% | checks/slvt_share.tcl |
 | Flip-flops behind clock gates | at least 90% | 94.4% | 94.1% | checks/gated_flops.tcl |
-| Uncertainty, derates, port budgets | the specification's | sign-off sdc passes | sign-off sdc passes | 09k |
-| Static IR drop at 1.25 x full load | 3% per rail, both levels | VDD 2.512%, VSS 2.238%, met (estimate) | (both levels summed) | 09k, checks/ir_scaled.sh |
-| Idle cell power | at most 15% of full load | 9.89%, met | (both levels together) | 09k, checks/power_modes.sh |
-| Partial-load cell power | at most 35% of full load | 34.90%, met | (both levels together) | 09k, checks/power_modes.sh |
-| SRAMs of off heads and unowned planes | none enabled | none | none | 09k, checks/power_modes.sh |
-| BIST on all 24 macros | passes on final netlists | passes (both levels together) | passes | 09k, checks/bist_netlist.sh |
-| Scan shift through every chain | passes | passes | passes | 09k, checks/scan_shift.sh |
-| Four-state reset, no unknown output | none | passes | passes | 09k, checks/reset_x.sh |
-| Flat timing across the levels | not negative | setup +16.5 ps, hold +4.1 ps, met | (both levels together) | 09k, checks/flat_timing.sh |
+| Uncertainty, derates, port budgets | the specification's | sign-off sdc passes | sign-off sdc passes | 10 |
+| Static IR drop, each level | 0.48% / 1.92% | VDD 0.210%, VSS 0.211% | VDD 1.800%, VSS 1.576% (estimate) | 10 |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | VDD 2.512%, VSS 2.234%, met (estimate) | (both levels summed) | 10, checks/ir_scaled.sh |
+| Idle cell power | at most 15% of full load | 9.84%, met | (both levels together) | 10, checks/power_modes.sh |
+| Partial-load cell power | at most 35% of full load | 34.77%, met | (both levels together) | 10, checks/power_modes.sh |
+| SRAMs of off heads and unowned planes | none enabled | none | none | 10, checks/power_modes.sh |
+| BIST on all 24 macros | passes on final netlists | passes (both levels together) | passes | 10, checks/bist_netlist.sh |
+| Scan shift through every chain | passes | passes | passes | 10, checks/scan_shift.sh |
+| Four-state reset, no unknown output | none | passes | passes | 10, checks/reset_x.sh |
+| Flat timing across the levels | not negative | setup +7.1 ps, hold +4.4 ps, met | (both levels together) | 10, checks/flat_timing.sh |
 
 The power and IR figures rest on the typical-only SRAM views and the
 requirement's 4 mW a bank and 2 mW a register file, so they are estimates.
-The partial-load share passes by 0.10 percentage points (8.650 of 24.785 mW).
-The head alone reads 22.29 mW at full load at sign-off and the top 146.52 mW
-with each head counted at its own run's power. `doc/power.rst` gives the
-power of both levels by workload and their IR drop.
+The partial-load share passes by 0.23 percentage points (8.606 of 24.750 mW
+of cell power). The head alone reads 22.29 mW at full load at sign-off and
+the top 146.48 mW with each head counted at its own run's power.
+`doc/power.rst` gives the power of both levels by workload and their IR drop,
+and `runs/amalfi_dcx_ir_vdd.png` and `runs/amalfi_dcx_ir_vss.png` the top's
+drop maps from run 10.
 
 ## Using the repository
 
@@ -137,28 +129,37 @@ the SoC must provide.
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its reason, and the run
-records give the figures. Open at the present commit:
+`signoff/pending` is empty: both levels pass every sign-off item at commit
+a3352b1 (run 10). Open, with the run records that give the figures:
 
-- neither level of the present commit is signed off: commit f7876e3 changed
-  the ECO stage after run 09k, and no build has run it;
-- one clock pin of the top over the slew limit in run 09k (`wire5692/A`,
-  343.6 ps against 320 ps): head 0's ring clock feed drives 232 um of wire to
-  the first repeater. The resizer leaves clock nets alone. The ECO now puts a
-  buffer at the middle of such a wire, which mended it in one trial round on
-  run 09j's routed top (09l). On a copy of run 09k's route the changed ECO
-  had no slew violation left after its second round (09m, not finished, no
-  sign-off);
-- the heads' ring clock pins leave the top's tree stage up to 100 ps apart
-  (run 09, section 5), although the stage's own balancing of them ends within
-  6 ps. The routed ECO then spends its rounds on the ring: four rounds in run
-  09k, ending within 15 ps. Which step after the balancing moves them is not
-  yet known;
-- the top's port register skew on `clk` is 46.6 ps against 50 ps, and the
-  registers' spread at the slow corner after the tree stage was 56.7 ps,
-  against 40.4 ps before the delay cells (trial 08b): the tree's balancing
-  ends with a branch 22.6 ps off in its first pass and 14.6 ps in its last;
-- the partial-load share passes by 0.10 points (34.90% against 35%), on
+- the heads' ring clock pins leave the top's tree stage up to 110 ps apart.
+  The balancing measures its delay buffers where it puts them, at the pin
+  inside the head's outline, and legalization then moves those of heads 0, 1
+  and 3 into the strip 71 um away (run 10 record, section 1). The ECO
+  balances the pins after routing, and flat timing of run 10 puts the heads'
+  `ring_clk` registers 5.1 to 35.4 ps after the top's at the slow corner. A
+  fix, which legalizes before each measure, is on branch `ring-feed` (commit
+  8d1e43b): on a copy of run 09k's placement it left the ring pins within
+  14.4 ps at the end of the stage and 28 ps at the routed ECO's start
+  (trial 10a), at 148 ps more ring clock insertion. No build has run it;
+- the flow's ECO and final stages read the constraints before the
+  parasitics, so their port budgets count from a register picked without
+  parasitics. Sign-off reads them the other way round. On run 10 the final
+  stage read hold -2.0 ps on input ports where sign-off read +5.5 ps, and the
+  ECO's balancing of the head pins measured other offsets (run 10 record,
+  section 6). The fix is on branch `ring-feed` (commit 4d0ab80), not built;
+- the top ECO's first round in run 10 ended its router's 64 iterations with
+  2,697 violations, which its second round cleared; sign-off found no
+  violation. The cause is not known, since the second round's report
+  replaced the first's. Branch `ring-feed` keeps each round's report and
+  runs another round while violations are left (commit efe1b74, not built);
+- detailed routing does not repeat at 8 threads: from the same placement the
+  head's route gave +11.5 / -6.4 ps in run 10 against +12.4 / -6.3 ps in run
+  09k, and the top's placement differs from there on (run 10 record,
+  section 3). A rebuild is therefore not the same layout as run 10's;
+- the top's port register skew on `clk` is 40.2 ps against 50 ps, and its
+  clock slew 54.9 ps against 60 ps;
+- the partial-load share passes by 0.23 points (34.77% against 35%), on
   typical-only SRAM views;
 - the bench's model takes a register write when its packet enters the ring
   and allows no frame start of the plane before the top takes it. The
@@ -173,11 +174,11 @@ records give the figures. Open at the present commit:
 - delay cells lose less delay from the slow to the fast corner than buffers,
   so branches behind many of them read up to 25 ps earlier against the mean
   at the fast corner (design review row R38; sign-off's clock check and hold
-  pass in run 09k);
+  pass in run 10);
 - mutants that survive the bench, with the reasons in the table below.
 
 Survivors of the mutant runs (head 28 of 30 and 18 of 20, top 29 of 30 and
-20 of 20, all above the bars), with the reason that no bench run shows each:
+20 of 20, all above the bars, run 10), with the reason that no bench run shows each:
 
 | Level | Mutant | Why no test catches it |
 |---|---|---|
