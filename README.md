@@ -87,9 +87,9 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels, its early constraint check at both levels, the head's
 flow through global placement with the flow's own checks, the floorplan and
-scan check and the four-state reset simulation. It passed in 691 s in a clean
-clone with an empty home folder at commit eb37dbe, beside an ECO run of the
-top.
+scan check and the four-state reset simulation. It passed in 575 s in a clean
+clone with an empty home folder at commit 183d9ea, beside a trial of the
+top's tree stage.
 
 Other targets:
 
