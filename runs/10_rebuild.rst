@@ -100,8 +100,21 @@ The trial's ECO rounds (4 threads):
    eco: round 2 ... 0 clock wires given a buffer
    eco: setup 35.9 ps hold 5.2 ps slew violations 0 unbuffered ports 0
 
-Its third round was stopped to free the cores once the second had ended, so
-the trial has no final database and no sign-off. Branch ``ring-feed`` holds
+Trial 10b ran branch ``ring-feed`` (commit efe1b74, 4 threads) from run 10's
+own placement through global route, after run 10 had ended. Read back with
+the same script, the tree-stage databases give:
+
+.. code-block:: text
+
+                          run 10            trial 10b
+   ring pins, 4_cts       221.6 to 332.4    367.4 to 381.1 ps   slow corner, 110.8 against 13.7 ps
+   clk pins, 4_cts        181.9 to 190.1    182.0 to 190.2 ps
+   ring_clk insertion     354.3             475.8 ps            slow corner, register mean
+   4_cts                  +5.7 / +3.8       +5.0 / +3.8 ps      setup / hold
+   5_1_grt                -21.1 / -13.8     +2.0 / -12.1 ps     no overflow in either
+
+Trial 10a's third ECO round was stopped to free the cores once its second
+had ended, so neither trial has a final database or a sign-off. Branch ``ring-feed`` holds
 the change (commit 8d1e43b) and the two fixes of sections 5 and 6; none of
 them has been through a build from an empty folder.
 

@@ -141,7 +141,9 @@ a3352b1 (run 10). Open, with the run records that give the figures:
   fix, which legalizes before each measure, is on branch `ring-feed` (commit
   8d1e43b): on a copy of run 09k's placement it left the ring pins within
   14.4 ps at the end of the stage and 28 ps at the routed ECO's start
-  (trial 10a), at 148 ps more ring clock insertion. No build has run it;
+  (trial 10a), at 148 ps more ring clock insertion, and on run 10's own
+  placement within 13.7 ps against 110.8 ps (trial 10b, through global
+  route). No build from an empty folder has run it;
 - the flow's ECO and final stages read the constraints before the
   parasitics, so their port budgets count from a register picked without
   parasitics. Sign-off reads them the other way round. On run 10 the final
