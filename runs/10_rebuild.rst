@@ -112,6 +112,26 @@ the same script, the tree-stage databases give:
    ring_clk insertion     354.3             475.8 ps            slow corner, register mean
    4_cts                  +5.7 / +3.8       +5.0 / +3.8 ps      setup / hold
    5_1_grt                -21.1 / -13.8     +2.0 / -12.1 ps     no overflow in either
+   5_2_route              +14.6 / -40.9     +14.9 / -49.3 ps    10b: constraints read after the SPEF
+   ECO, routed pins       -28.0 to +45.2    -30.8 to +5.4 ps    head pins against the top's mean
+
+Trial 10b went on through detailed route and the ECO at 8 threads. With the
+constraints read after the parasitics, the measure that ends a round and the
+one that starts the next agree, and the first round's router ended clean:
+
+.. code-block:: text
+
+   eco: round 1 ... 0 clock wires given a buffer
+   eco: 277 new or resized cells, 6039 nets rerouted
+   eco: round 1, 0 routing violations left
+   eco: setup 36.2 ps hold -4.5 ps slew violations 3 unbuffered ports 0     (end of round 1)
+   eco: setup 36.2 ps hold -4.5 ps slew violations 3 unbuffered ports 0     (start of round 2)
+
+Its second round (25 new or resized cells, 2,048 nets rerouted) met the
+router fault of section 5 again: 2,725 violations after the first
+iteration, with the same profile (449 shorts on M2, 321 on M3, 543
+end-of-line keep-out on M2). The trial was stopped there, so the fault's
+place is still not known; the next build writes each round's report.
 
 Trial 10a's third ECO round was stopped to free the cores once its second
 had ended, so neither trial has a final database or a sign-off. Branch ``ring-feed`` holds

@@ -67,5 +67,5 @@ global-route overflow and DRC the router's violation count.
    10a  amalfi_dcx  ring feed, stopped   +35.9  0       +5.2   0         n/a  3,680.4     10_rebuild.rst
    10   dcx_head    empty folder, pass   pass   0       +6.7   0         0    3,327.2     10_rebuild.rst
    10   amalfi_dcx  empty folder, pass   +8.5   0       +5.5   0         0    3,677.3     10_rebuild.rst
-   10b  amalfi_dcx  ring feed, global   +2.0   0       -12.1  0         n/a  3,664.7     10_rebuild.rst
+   10b  amalfi_dcx  ring feed, stopped   +36.2  0       -4.5   0         0    3,692.5     10_rebuild.rst
    ===  ==========  ===================  =====  ======  =====  ========  ===  ==========  ===========================

@@ -153,7 +153,8 @@ a3352b1 (run 10). Open, with the run records that give the figures:
 - the top ECO's first round in run 10 ended its router's 64 iterations with
   2,697 violations, which its second round cleared; sign-off found no
   violation. The cause is not known, since the second round's report
-  replaced the first's. Branch `ring-feed` keeps each round's report and
+  replaced the first's; trial 10b met the same fault in its second round
+  (2,725 violations, same profile) and was stopped there. Branch `ring-feed` keeps each round's report and
   runs another round while violations are left (commit efe1b74, not built);
 - detailed routing does not repeat at 8 threads: from the same placement the
   head's route gave +11.5 / -6.4 ps in run 10 against +12.4 / -6.3 ps in run
