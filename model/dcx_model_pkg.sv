@@ -26,6 +26,16 @@ package dcx_model_pkg;
   localparam int SWITCH_OFF_MAX  = 80;
   localparam int DISPLAY_LAG_MAX = 64;
 
+  // The delay from a beat taken at the link to its pixels being readable in
+  // the head is not stated. A pixel is required to show only when its beat
+  // was taken this many cycles before the raster reached it, and required to
+  // be transparent only when its beat was not yet taken at the output.
+  localparam int ARRIVAL_MARGIN  = 40;
+
+  // Ring answer time of the core side, in ring cycles from the header
+  localparam int ANSWER_RING_CYCLES = 11;
+  localparam int RING_PERIOD_NS     = 5;
+
   // ==========================================================================
   // Ring status byte
   // ==========================================================================
@@ -232,6 +242,13 @@ package dcx_model_pkg;
     EXPECT_LATE         // the core clock stood still while the node held the access
   } expect_t;
 
+  // Whether a slot's pixel had arrived when the raster reached it
+  typedef enum int {
+    PIXEL_SHOWN,        // arrived with margin: must be shown
+    PIXEL_EITHER,       // arrived close to the raster: shown or underrun
+    PIXEL_UNDERRUN      // not arrived by the output cycle: must be transparent
+  } arrival_t;
+
   typedef enum int {PLANE_IDLE, PLANE_ASSIGNING, PLANE_RUNNING, PLANE_MOVING, PLANE_RELEASING} plane_state_t;
 
   typedef struct {
@@ -319,6 +336,18 @@ package dcx_model_pkg;
     longint       active_cycles [HEADS];
     longint       correct_pixels [HEADS];
 
+    // Underrun pixels per head: those that cannot have been shown, those
+    // reached before their beat was taken, and those that may have underrun
+    longint       underrun_least [HEADS];
+    longint       underrun_late [HEADS];
+    longint       underrun_most [HEADS];
+    longint       recovered [HEADS];
+    longint       freed_time [HEADS][SLOTS];
+
+    // Link cycle of every beat taken, by frame and beat of the frame
+    longint       beat_cycle [PLANES][longint];
+    bit           opaque [PLANES];
+
     // Fetch-side statistics
     longint       beats_taken [PLANES];
     longint       stall_cycles [PLANES];
@@ -345,7 +374,15 @@ package dcx_model_pkg;
       for (int h = 0; h < HEADS; h++) begin
         active_cycles[h]  = 0;
         correct_pixels[h] = 0;
+        underrun_least[h] = 0;
+        underrun_late[h]  = 0;
+        underrun_most[h]  = 0;
+        recovered[h]      = 0;
+        for (int s = 0; s < SLOTS; s++)
+          freed_time[h][s] = -1;
       end
+      for (int p = 0; p < PLANES; p++)
+        opaque[p] = 0;
       for (int p = 0; p < PLANES; p++) begin
         beats_taken[p]        = 0;
         stall_cycles[p]       = 0;
@@ -821,15 +858,16 @@ package dcx_model_pkg;
         if (slot[h][s].live && slot[h][s].closing) begin
           if (frame_number > slot[h][s].live_frame + slot[h][s].last_frame - slot[h][s].first_frame ||
               slot[h][s].first_frame < 0)
-            release_slot(h, s);
+            release_slot(h, s, seen);
         end
       end
 
     endfunction
 
-    function void release_slot(int h, int s);
+    function void release_slot(int h, int s, longint seen);
       int p;
       p = slot[h][s].plane;
+      freed_time[h][s] = seen;
       if (p >= 0 && plane[p].state == PLANE_RELEASING && plane[p].head == h && plane[p].slot == s) begin
         plane[p].state = PLANE_IDLE;
         plane[p].head  = -1;
@@ -975,6 +1013,51 @@ package dcx_model_pkg;
       if (frame > slot[h][s].last_frame)
         return 0;
       return 1;
+    endfunction
+
+    // ========================================================================
+    // Pixels and their arrival
+    // ========================================================================
+
+    function logic [31:0] plane_pixel(int p, int frame, int line, int column);
+      logic [31:0] pixel;
+      pixel = pattern_pixel(p, frame, line, column);
+      if (opaque[p])
+        pixel[31:30] = 2'b11;
+      return pixel;
+    endfunction
+
+    function longint beat_key(int frame, int beat);
+      return (longint'(frame) << 24) + beat;
+    endfunction
+
+    // The old slot of a move can still show several held frames after the
+    // new slot has started, so beats are kept for a long run of frames
+    function void beat_taken(int p, int frame, int beat, longint now);
+      longint key;
+      if (beat == 0)
+        while (beat_cycle[p].first(key) && key < beat_key(frame - 1024, 0))
+          beat_cycle[p].delete(key);
+      beat_cycle[p][beat_key(frame, beat)] = now;
+    endfunction
+
+    // Link cycle of the beat holding pixel index of a frame, -1 if not taken
+    function longint pixel_taken(int p, int frame, int index);
+      longint key;
+      key = beat_key(frame, index / 2);
+      return beat_cycle[p].exists(key) ? beat_cycle[p][key] : -1;
+    endfunction
+
+    // Arrival class of a pixel seen at the outputs in cycle shown. The raster
+    // reached it OUTPUT_LATENCY cycles earlier.
+    function arrival_t pixel_arrival(int p, int frame, int index, longint shown);
+      longint taken;
+      taken = pixel_taken(p, frame, index);
+      if (taken < 0 || taken >= shown)
+        return PIXEL_UNDERRUN;
+      if (taken + ARRIVAL_MARGIN <= shown - OUTPUT_LATENCY)
+        return PIXEL_SHOWN;
+      return PIXEL_EITHER;
     endfunction
 
     // ========================================================================

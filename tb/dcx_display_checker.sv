@@ -32,19 +32,35 @@ module dcx_display_checker
   longint      stop_until;
   logic [31:0] crc;
   bit          measuring;
+  int          frame_reports;
   logic [3:0]  history [HISTORY];
 
+  // Slots that take a pixel at the current position
+  bit          part [SLOTS];
+  logic [31:0] part_pixel [SLOTS];
+  logic [7:0]  part_alpha [SLOTS];
+  arrival_t    part_arrival [SLOTS];
+  int          part_plane [SLOTS];
+  int          part_frame [SLOTS];
+  int          part_index [SLOTS];
+  bit          behind [SLOTS];
+
   initial begin
-    model        = null;
-    mode         = MODE_OFF;
-    x            = 0;
-    y            = 0;
-    frame_number = 0;
-    seen_resets  = 0;
-    synced       = 0;
-    stop_until   = 0;
-    crc          = '1;
-    measuring    = 0;
+    model         = null;
+    mode          = MODE_OFF;
+    x             = 0;
+    y             = 0;
+    frame_number  = 0;
+    seen_resets   = 0;
+    synced        = 0;
+    stop_until    = 0;
+    crc           = '1;
+    measuring     = 0;
+    frame_reports = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      part[s]   = 0;
+      behind[s] = 0;
+    end
   end
 
   function automatic void connect(dcx_model handle);
@@ -64,18 +80,18 @@ module dcx_display_checker
   // Expected pixel
   // ==========================================================================
 
-  function automatic logic [29:0] expected_pixel();
-    logic [29:0] exact;
-    logic [31:0] pixel;
-    logic [7:0]  plane_alpha;
+  // Finds the slots taking part, with the arrival of each one's pixel, and
+  // counts the underruns that the head may report
+  function automatic void find_parts();
     int p;
     int frame;
     int x0;
     int y0;
     int width;
     int height;
-    exact = model.head_app[HEAD][A_BG_COLOR][29:0];
+    longint taken;
     for (int s = 0; s < SLOTS; s++) begin
+      part[s] = 0;
       if (!model.slot_view(HEAD, s, frame_number, p, frame))
         continue;
       x0     = field_low(A_SLOT_POS + s);
@@ -84,21 +100,91 @@ module dcx_display_checker
       height = field_high(A_SLOT_SIZE + s);
       if (x < x0 || x >= x0 + width || y < y0 || y >= y0 + height)
         continue;
-      plane_alpha = model.head_app[HEAD][A_SLOT_ALPHA + s][7:0];
-      pixel       = pattern_pixel(p, frame, y - y0, x - x0);
-      exact       = blend(exact, pixel, plane_alpha);
+      part[s]         = 1;
+      part_plane[s]   = p;
+      part_frame[s]   = frame;
+      part_index[s]   = (y - y0) * width + x - x0;
+      part_pixel[s]   = model.plane_pixel(p, frame, y - y0, x - x0);
+      part_alpha[s]   = model.head_app[HEAD][A_SLOT_ALPHA + s][7:0];
+      part_arrival[s] = model.pixel_arrival(p, frame, part_index[s], cycle);
       model.plane[p].consumed++;
       model.slot[HEAD][s].consumed++;
+
+      // Underrun counts and recovery within the frame
+      taken = model.pixel_taken(p, frame, part_index[s]);
+      if (part_index[s] == 0)
+        behind[s] = 0;
+      if (taken < 0 || taken > cycle - OUTPUT_LATENCY)
+        model.underrun_late[HEAD]++;
+      if (part_arrival[s] != PIXEL_SHOWN)
+        model.underrun_most[HEAD]++;
+      if (part_arrival[s] == PIXEL_UNDERRUN) begin
+        model.underrun_least[HEAD]++;
+        behind[s] = 1;
+      end
+      else if (part_arrival[s] == PIXEL_SHOWN && behind[s]) begin
+        model.recovered[HEAD]++;
+      end
     end
-    return exact;
+  endfunction
+
+  function automatic logic [29:0] compose(logic [SLOTS-1:0] shown);
+    logic [29:0] result;
+    result = model.head_app[HEAD][A_BG_COLOR][29:0];
+    for (int s = 0; s < SLOTS; s++)
+      if (part[s] && shown[s])
+        result = blend(result, part_pixel[s], part_alpha[s]);
+    return result;
+  endfunction
+
+  function automatic logic [SLOTS-1:0] parts_with(arrival_t arrival);
+    logic [SLOTS-1:0] mask;
+    for (int s = 0; s < SLOTS; s++)
+      mask[s] = part[s] && part_arrival[s] == arrival;
+    return mask;
+  endfunction
+
+  // Whether the output matches the slots that must show, with any of those
+  // that may have underrun left out
+  function automatic bit output_matches(logic [29:0] value, logic [SLOTS-1:0] sure, logic [SLOTS-1:0] open);
+    for (int m = 0; m < (1 << SLOTS); m++)
+      if ((SLOTS'(m) & ~open) == 0 && value == compose(sure | SLOTS'(m)))
+        return 1;
+    return 0;
+  endfunction
+
+  // Names the slot whose arrival the output contradicts, if one does
+  function automatic string arrival_fault(logic [29:0] value);
+    logic [SLOTS-1:0] sure;
+    logic [SLOTS-1:0] open;
+    logic [SLOTS-1:0] absent;
+    longint           taken;
+    sure   = parts_with(PIXEL_SHOWN);
+    open   = parts_with(PIXEL_EITHER);
+    absent = parts_with(PIXEL_UNDERRUN);
+    for (int s = 0; s < SLOTS; s++) begin
+      taken = part[s] ? model.pixel_taken(part_plane[s], part_frame[s], part_index[s]) : -1;
+      if (sure[s] && output_matches(value, sure & ~(SLOTS'(1) << s), open))
+        return $sformatf("slot %0d transparent at pixel %0d of plane %0d frame %0d, whose beat was taken at the link at cycle %0d, %0d cycles before the raster reached it",
+                         s, part_index[s], part_plane[s], part_frame[s], taken, cycle - OUTPUT_LATENCY - taken);
+      if (absent[s] && output_matches(value, sure | (SLOTS'(1) << s), open))
+        return $sformatf("slot %0d showed pixel %0d of plane %0d frame %0d before its beat was taken at the link",
+                         s, part_index[s], part_plane[s], part_frame[s]);
+    end
+    return "";
   endfunction
 
   // ==========================================================================
   // Raster
   // ==========================================================================
 
+  // A few reports a frame, so that one bad frame does not hide the next
   function automatic void error(string text);
-    model.error($sformatf("head %0d cycle %0d x %0d y %0d frame %0d: %s", HEAD, cycle, x, y, frame_number, text));
+    if (frame_reports < 4)
+      model.error($sformatf("head %0d cycle %0d x %0d y %0d frame %0d: %s", HEAD, cycle, x, y, frame_number, text));
+    else
+      model.errors++;
+    frame_reports++;
   endfunction
 
   function automatic bit sync_matches(int position, int sync_addr, logic value);
@@ -162,25 +248,29 @@ module dcx_display_checker
   endfunction
 
   function automatic void check_cycle(bit zero_allowed);
-    bit          boundary;
-    logic [31:0] old_h_sync;
-    logic [31:0] old_v_sync;
-    bit          expect_de;
-    logic [29:0] exact;
-    bit          data_ok;
-    bit          hsync_ok;
-    bit          vsync_ok;
-    bit          all_zero;
-    int          last_live;
-    bit          any_live;
-    int          p;
-    int          frame;
+    bit               boundary;
+    logic [31:0]      old_h_sync;
+    logic [31:0]      old_v_sync;
+    bit               expect_de;
+    logic [29:0]      exact;
+    logic [SLOTS-1:0] sure;
+    logic [SLOTS-1:0] open;
+    string            fault;
+    bit               data_ok;
+    bit               hsync_ok;
+    bit               vsync_ok;
+    bit               all_zero;
+    int               last_live;
+    bit               any_live;
+    int               p;
+    int               frame;
 
     all_zero   = px_data == 0 && !px_de && !px_hsync && !px_vsync;
     boundary   = x == 0 && y == field_low(A_V_TIMING);
     old_h_sync = model.head_app[HEAD][A_H_SYNC];
     old_v_sync = model.head_app[HEAD][A_V_SYNC];
     if (boundary && !zero_allowed) begin
+      frame_reports = 0;
       frame_number++;
       model.head_boundary(HEAD, frame_number, cycle);
       model.note_boundary(HEAD, frame_number, cycle);
@@ -218,14 +308,20 @@ module dcx_display_checker
     end
 
     // A slot takes pixels in blanking as well, where the output shows 0
-    exact = expected_pixel();
+    find_parts();
+    sure  = parts_with(PIXEL_SHOWN);
+    open  = parts_with(PIXEL_EITHER);
+    exact = compose(sure | open);
     if (!expect_de)
       exact = 30'h0;
-    data_ok = px_data == exact;
+    data_ok = expect_de ? output_matches(px_data, sure, open) : px_data == exact;
 
     if (!(px_de == expect_de && hsync_ok && vsync_ok && data_ok) && !(zero_allowed && all_zero)) begin
+      fault = (data_ok || !expect_de) ? "" : arrival_fault(px_data);
       if (px_de != expect_de || !hsync_ok || !vsync_ok)
         error($sformatf("de/hsync/vsync %b%b%b, expected de %b", px_de, px_hsync, px_vsync, expect_de));
+      else if (fault != "")
+        error(fault);
       else
         error($sformatf("pixel %s, expected %s", describe_pixel(px_data), describe_pixel(exact)));
     end

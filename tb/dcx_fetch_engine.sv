@@ -46,6 +46,8 @@ module dcx_fetch_engine
   int     width;
   int     height;
   int     seen_resets;
+  int     frame_credits;
+  int     frame_beats;
 
   // Link side, driven on the falling edge so that flip-flops behind clock
   // gates, which the simulator may evaluate later in the rising edge, still
@@ -60,6 +62,8 @@ module dcx_fetch_engine
   int      drop_left;
   int      low_edges;
   int      credits_low;
+  int      stall_left;
+  int      stalled_beats;
   logic [31:0] lfsr;
 
   initial begin
@@ -77,6 +81,10 @@ module dcx_fetch_engine
     drop_left     = 0;
     low_edges     = 0;
     credits_low   = 0;
+    stall_left    = 0;
+    stalled_beats = 0;
+    frame_credits = 0;
+    frame_beats   = 0;
     lfsr          = 32'hACE1_0000 + PLANE * 32'h1357;
     pl_valid      = 0;
     pl_data       = '0;
@@ -129,11 +137,13 @@ module dcx_fetch_engine
       if (frame_open)
         error($sformatf("first credit of a new frame after %0d of %0d lines of frame %0d", line, height, frame));
       frame++;
-      width      = settings.width;
-      height     = settings.height;
-      line       = 0;
-      beat       = 0;
-      frame_open = 1;
+      width         = settings.width;
+      height        = settings.height;
+      line          = 0;
+      beat          = 0;
+      frame_open    = 1;
+      frame_credits = 0;
+      frame_beats   = 0;
     end
     else if (!frame_open) begin
       error("credit beyond the end of the frame");
@@ -153,6 +163,16 @@ module dcx_fetch_engine
       model.short_bursts[PLANE]++;
     if (!model.credit(PLANE, sof, 2 * burst.beats, cycle, reason))
       error(reason);
+    frame_credits++;
+    frame_beats += burst.beats;
+
+    // A stop set for this credit of the frame holds fe_ready low from the
+    // next cycle; the top may still give the credits it decided before
+    if (settings.stop_credit > 0 && frame_credits == settings.stop_credit) begin
+      settings.stop_credit = 0;
+      stall_left           = settings.stop_length;
+    end
+
     beat += burst.beats;
     if (beat >= width / 2) begin
       beat = 0;
@@ -183,6 +203,8 @@ module dcx_fetch_engine
     holding = pl_valid && !pl_ready;
     if (pl_valid && pl_ready) begin
       model.beats_taken[PLANE]++;
+      model.beat_taken(PLANE, bursts[0].frame,
+                       bursts[0].line * (bursts[0].width / 2) + bursts[0].beat + sent_in_burst, cycle);
       if (bursts[0].last_line && pl_eol)
         model.frame_delivered(PLANE, bursts[0].frame, cycle);
       sent_in_burst++;
@@ -226,8 +248,8 @@ module dcx_fetch_engine
         burst    = bursts[0];
         column   = 2 * (burst.beat + sent_in_burst);
         next_valid = 1;
-        next_data  = {pattern_pixel(PLANE, burst.frame, burst.line, column + 1),
-                      pattern_pixel(PLANE, burst.frame, burst.line, column)};
+        next_data  = {model.plane_pixel(PLANE, burst.frame, burst.line, column + 1),
+                      model.plane_pixel(PLANE, burst.frame, burst.line, column)};
         next_sof   = burst.first && sent_in_burst == 0 && burst.line == 0 && burst.beat == 0;
         next_eol   = burst.beat + sent_in_burst == burst.width / 2 - 1;
       end
@@ -241,6 +263,12 @@ module dcx_fetch_engine
     // Credit readiness
     if (settings.hold_off) begin
       next_ready = 0;
+    end
+    else if (stall_left > 0) begin
+      stall_left--;
+      next_ready = 0;
+      if (stall_left == 0)
+        stalled_beats = frame_beats;
     end
     else if (drop_left > 0) begin
       drop_left--;

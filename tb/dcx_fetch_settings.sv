@@ -14,6 +14,8 @@ package dcx_fetch_settings_pkg;
     int drop_length;
     int queue_limit;
     bit hold_off;
+    int stop_credit;
+    int stop_length;
 
     function new();
       latency     = 16;
@@ -24,6 +26,8 @@ package dcx_fetch_settings_pkg;
       drop_length = 1;
       queue_limit = 0;
       hold_off    = 0;
+      stop_credit = 0;
+      stop_length = 0;
     endfunction
 
   endclass

@@ -21,6 +21,7 @@ module dcx_ring_master
     int          hop;
     int          addr;
     logic [31:0] data;
+    int          length;
     expect_t     kind;
     longint      drive_edge;
     longint      entry_ring;
@@ -80,6 +81,7 @@ module dcx_ring_master
     packet.hop        = hop;
     packet.addr       = addr;
     packet.data       = data;
+    packet.length     = 7;
     packet.kind       = kind;
     packet.drive_edge = drive_edge;
     packet.entry_ring = 0;
@@ -91,6 +93,14 @@ module dcx_ring_master
     packets.push_back(packet);
     waiting.push_back(packets.size() - 1);
     return packets.size() - 1;
+  endfunction
+
+  // A packet cut after its first bytes, followed by idle cycles
+  function automatic int send_short(bit write, int hop, int addr, logic [31:0] data, int length);
+    int id;
+    id = send(write, hop, addr, data);
+    packets[id].length = length;
+    return id;
   endfunction
 
   task automatic wait_done(int id);
@@ -152,7 +162,7 @@ module dcx_ring_master
     packets[id].entry_ring = ring_cycle + 1;
     packets[id].entry_clk  = cycle + longint'(model.ring_ratio);
     node = packets[id].hop;
-    if (node < NODES && packets[id].kind == EXPECT_MODEL)
+    if (node < NODES && packets[id].kind == EXPECT_MODEL && packets[id].length == 7)
       packets[id].answer = model.access(packets[id].write, node, packets[id].addr, packets[id].data,
                                         packets[id].entry_clk);
   endfunction
@@ -177,8 +187,17 @@ module dcx_ring_master
       hop_out = {packets[id].write, 3'b000, 4'(packets[id].hop - NODES)};
     if (byte_of(id, 0) != hop_out)
       error($sformatf("%s left with header %02h, expected %02h", what, byte_of(id, 0), hop_out));
-    if (byte_of(id, 1) != 8'(packets[id].addr))
+    if (packets[id].length > 1 && byte_of(id, 1) != 8'(packets[id].addr))
       error($sformatf("%s left with address %02h", what, byte_of(id, 1)));
+
+    // A short packet does no access and leaves as it came, its hop aside
+    if (packets[id].length < 7) begin
+      for (int index = 2; index < packets[id].length; index++)
+        if (byte_of(id, index) != payload(id, index))
+          error($sformatf("%s of %0d bytes left with byte %0d %02h, sent as %02h", what, packets[id].length,
+                          index, byte_of(id, index), payload(id, index)));
+      return;
+    end
 
     // Packets that no node takes pass unchanged
     if (packets[id].hop >= NODES) begin
@@ -263,11 +282,11 @@ module dcx_ring_master
       id    = -1;
       index = -1;
     end
-    if (id >= 0 && index >= 0 && index < 7) begin
+    if (id >= 0 && index >= 0 && index < packets[id].length) begin
       if (!ring_out_valid && packets[id].kind != EXPECT_ANY)
         error($sformatf("packet %0d byte %0d missing at ring_out", id, index));
       received[longint'(id) * 8 + index] = ring_out_data;
-      if (index == 6) begin
+      if (index == packets[id].length - 1) begin
         void'(flight.pop_front());
         finish_packet(id);
       end
@@ -279,7 +298,7 @@ module dcx_ring_master
     // Input side
     if (sending >= 0) begin
       byte_index++;
-      if (byte_index < 7) begin
+      if (byte_index < packets[sending].length) begin
         next_valid = 1;
         next_data  = payload(sending, byte_index);
       end

@@ -372,6 +372,41 @@ module dcx_tb;
       fail($sformatf("head %0d counted %0d underrun pixels", h, value[31:16]));
   endtask
 
+  typedef struct {
+    int     count;
+    longint least;
+    longint late;
+    longint most;
+    longint recovered;
+  } underrun_mark_t;
+
+  // Taken while head h has no live slot, so that FRAMES stands still
+  task automatic mark_underruns(int h, output underrun_mark_t mark);
+    logic [31:0] value;
+    read_now(1 + h, A_FRAMES, value);
+    mark.count     = value[31:16];
+    mark.least     = model.underrun_least[h];
+    mark.late      = model.underrun_late[h];
+    mark.most      = model.underrun_most[h];
+    mark.recovered = model.recovered[h];
+  endtask
+
+  // The head must count every pixel that cannot have been shown, and none
+  // whose beat came with margin before the raster
+  task automatic judge_underruns(int h, underrun_mark_t earlier, underrun_mark_t later, string what,
+                                 output underrun_mark_t change);
+    change.count     = later.count - earlier.count;
+    change.least     = later.least - earlier.least;
+    change.late      = later.late - earlier.late;
+    change.most      = later.most - earlier.most;
+    change.recovered = later.recovered - earlier.recovered;
+    $display("%s: head %0d counted %0d underrun pixels, %0d reached before their beat was taken, %0d to %0d allowed",
+             what, h, change.count, change.late, change.least, change.most);
+    if (change.count < change.least || change.count > change.most)
+      fail($sformatf("%s: head %0d counted %0d underrun pixels, expected %0d to %0d (%0d reached before their beat was taken)",
+                     what, h, change.count, change.least, change.most, change.late));
+  endtask
+
   // ==========================================================================
   // Configuration
   // ==========================================================================
@@ -575,7 +610,8 @@ module dcx_tb;
   // The core clock stops at a swept offset after a read reaches the node and
   // runs again once the read has left, so the read may end DONE or LATE and
   // its answer may be left half done. The clock then stops again under a
-  // second read, which can get no answer and must end LATE.
+  // second read, which can get no answer and must end LATE. The offsets run
+  // one ring cycle past the core side's answer time.
   task automatic stopped_clock_reads(int node);
     int first_id;
     int second_id;
@@ -583,7 +619,7 @@ module dcx_tb;
     int done;
     late = 0;
     done = 0;
-    for (int offset = 0; offset < 60; offset += 3) begin
+    for (int offset = 0; offset < (ANSWER_RING_CYCLES + 1) * RING_PERIOD_NS; offset += 3) begin
       ring_wait();
       first_id = u_ring.send(1'b0, node, A_ID, 32'h0, EXPECT_LOOSE);
       while (!u_ring.packets[first_id].sent)
@@ -1016,6 +1052,8 @@ module dcx_tb;
     require(moves == 6, "handovers missing");
 
     slot_rounds();
+    u_watchdog.set_limit(cycle + 30000);
+    late_pixel_releases();
   endtask
 
   // Round r gives plane p the slot (p + r) mod 8, so that after eight rounds
@@ -1069,6 +1107,117 @@ module dcx_tb;
     for (int p = 0; p < PLANES; p++)
       check_plane_status(p);
     ring_wait();
+  endtask
+
+  // ==========================================================================
+  // Releases with the last pixel just before the frame boundary
+  // ==========================================================================
+
+  // Plane p shows one frame in slot (h, s) and is released meanwhile.
+  // STATUS is read back to back until a frame after the model frees the
+  // slot: the live bit must fall at that boundary, and FRAMES must count no
+  // underrun. The plane stops after its second credit for a while, so that
+  // the release is taken before the frame's last credit.
+  task automatic timed_release(int p, int h, int s);
+    int             reads [$];
+    bit             polling;
+    int             frame_cycles;
+    longint         live_seen;
+    longint         freed;
+    longint         first;
+    longint         last;
+    logic [31:0]    value;
+    logic [31:0]    size;
+    int             late_reads;
+    underrun_mark_t earlier;
+    underrun_mark_t later;
+    underrun_mark_t change;
+    string          what;
+    size = model.head_reg[h][A_SLOT_SIZE + s];
+    what = $sformatf("slot %0d.%0d of %0d x %0d at column %0d", h, s, size[11:0], size[27:16],
+                     model.head_reg[h][A_SLOT_POS + s][11:0]);
+    mark_underruns(h, earlier);
+    fetch[p].stop_credit = 2;
+    fetch[p].stop_length = 150;
+    wait_phase(h, 0, 1);
+    void'(write_reg(0, A_PL_OWNER + 4 * p, owner(h, s)));
+    wait_move_point(p);
+    void'(write_reg(0, A_PL_OWNER + 4 * p, 32'h0));
+
+    frame_cycles = model.head_app[h][A_H_TIMING][27:16] * model.head_app[h][A_V_TIMING][27:16];
+    polling      = 1;
+    fork
+      while (polling) begin
+        reads.push_back(read_reg(1 + h, A_HEAD_STATUS));
+        u_ring.wait_input_idle();
+      end
+      begin
+        wait_live(h, s);
+        live_seen = model.boundary_seen[h][model.slot[h][s].live_frame % 16];
+        wait_slot_free(h, s);
+        pause(frame_cycles + 200);
+        polling = 0;
+      end
+    join
+    ring_wait();
+
+    // Live from its first boundary up to the one after its frame, and not
+    // after that
+    freed      = model.freed_time[h][s];
+    late_reads = 0;
+    foreach (reads[i]) begin
+      model.node_window(u_ring.entry_of(reads[i]), 1 + h, first, last);
+      value = u_ring.data_of(reads[i]);
+      if (first > live_seen + 16 && last < freed - OUTPUT_LATENCY - 4 && !value[s])
+        fail($sformatf("%s: not live in STATUS %08h read in cycles %0d..%0d, before the boundary at cycle %0d", what,
+                       value, first, last, freed));
+      if (first > freed + 16 && value[s]) begin
+        if (late_reads == 0)
+          fail($sformatf("%s: still live in STATUS %08h read in cycles %0d..%0d, after the boundary at cycle %0d that followed its last pixel",
+                         what, value, first, last, freed));
+        late_reads++;
+      end
+    end
+    require(reads.size() > 20, "too few STATUS reads around a release");
+
+    mark_underruns(h, later);
+    judge_underruns(h, earlier, later, $sformatf("timed_release: %s", what), change);
+    if (change.count != 0)
+      fail($sformatf("%s: head %0d counted %0d underrun pixels across the release", what, h, change.count));
+  endtask
+
+  // Head 0 with 20 cycles of horizontal blanking and 3 lines of vertical
+  // blanking, each rectangle's last pixel 1 to 5 cycles before the boundary.
+  // Then 20 cycles and 2 lines, with the last pixel 1 cycle before it.
+  task automatic late_pixel_releases();
+    int unused;
+    core_reset_enter();
+    core_reset_leave(0, 1'b0, 0, 0, unused);
+    setup_head(0, 100, 120, 5, 8, background(0));
+    setup_slot(0, 0, 0, 0, 120, 5, ALPHA[0]);
+    setup_slot(0, 1, 0, 0, 116, 5, ALPHA[1]);
+    setup_plane(0, 120, 5, 30);
+    setup_plane(1, 116, 5, 30);
+    heads_on(4'h1);
+    wait_raster(0);
+    while (cycle < model.drain_end + 10)
+      @(posedge clk);
+    timed_release(0, 0, 0);
+    timed_release(1, 0, 1);
+    wait_phase(0, 1, 3);
+    setup_slot(0, 1, 0, 0, 118, 5, ALPHA[1]);
+    setup_plane(1, 118, 5, 30);
+    ring_wait();
+    timed_release(1, 0, 1);
+
+    write_expect(0, A_HEAD_CTRL, 32'h0, STATUS_DONE, "switch-off of head 0");
+    pause(200);
+    setup_head(0, 40, 60, 4, 6, background(0));
+    setup_slot(0, 0, 52, 0, 8, 4, ALPHA[0]);
+    setup_plane(0, 8, 4, 30);
+    heads_on(4'h1);
+    wait_raster(0);
+    timed_release(0, 0, 0);
   endtask
 
   // ==========================================================================
@@ -1343,6 +1492,103 @@ module dcx_tb;
   endtask
 
   // ==========================================================================
+  // Underruns: late first frames, stalls mid-frame, lone beats
+  // ==========================================================================
+
+  // Plane p shows one frame in slot (h, s). It is released right after its
+  // first credit, so that the top stops after that frame's last burst.
+  task automatic one_frame(int p, int h, int s);
+    wait_phase(h, 0, 1);
+    void'(write_reg(0, A_PL_OWNER + 4 * p, owner(h, s)));
+    wait_move_point(p);
+    void'(write_reg(0, A_PL_OWNER + 4 * p, 32'h0));
+    wait_state(p, PLANE_IDLE);
+    wait_slot_free(h, s);
+  endtask
+
+  // Plane 4 alone on head 0, whose 2 lines of vertical blanking (264 cycles)
+  // are shorter than the fetch latency, so the first frame starts late. The
+  // last round stalls the plane mid-frame instead.
+  task automatic late_frames();
+    localparam int LATE_WIDTH = 122;
+    int latencies [3] = '{280, 320, 40};
+    underrun_mark_t earlier;
+    underrun_mark_t later;
+    underrun_mark_t change;
+    string what;
+    setup_head(0, 103, 132, 7, 9, background(0));
+    setup_slot(0, 1, 4, 0, LATE_WIDTH, 7, 8'hFF);
+    setup_plane(4, LATE_WIDTH, 7, latencies[0]);
+    model.opaque[4] = 1;
+    heads_on(4'h1);
+    wait_raster(0);
+    while (cycle < model.drain_end + 10)
+      @(posedge clk);
+    mark_underruns(0, earlier);
+    foreach (latencies[i]) begin
+      fetch[4].latency = latencies[i];
+      what = $sformatf("late_frames: first frame at fetch latency %0d", latencies[i]);
+      if (latencies[i] < 100) begin
+        fetch[4].stop_credit = 24;
+        fetch[4].stop_length = 700;
+        what = "late_frames: fe_ready low for 700 cycles after credit 24";
+      end
+      one_frame(4, 0, 1);
+      mark_underruns(0, later);
+      judge_underruns(0, earlier, later, what, change);
+      if (latencies[i] < 100)
+        require(change.least > 0 && change.recovered > 0, "stall mid-frame left no underrun with a recovery");
+      else
+        require(change.late > 0 && change.late < LATE_WIDTH, "late first frame not late by less than a line");
+      earlier = later;
+    end
+    model.opaque[4] = 0;
+  endtask
+
+  // Plane 2 on head 1 stops after a few credits of its first frame and is
+  // not ready again until the raster has passed most of the frame. Stops
+  // after credits 3, 4 and 9 leave an odd number of beats taken (a beat with
+  // no partner in its four-pixel word), whatever credit the top still gives.
+  task automatic lone_beats();
+    int stops [4] = '{3, 4, 9, 6};
+    int beats;
+    int odd;
+    underrun_mark_t earlier;
+    underrun_mark_t later;
+    underrun_mark_t change;
+    setup_head(1, 60, 80, 8, 30, background(1));
+    setup_slot(1, 0, 0, 0, 38, 8, 8'hFF);
+    setup_plane(2, 38, 8, 40);
+    model.opaque[2] = 1;
+    heads_on(4'h3);
+    wait_raster(1);
+    odd = 0;
+    mark_underruns(1, earlier);
+    foreach (stops[i]) begin
+      fetch[2].stop_credit = stops[i];
+      fetch[2].stop_length = 2000;
+      one_frame(2, 1, 0);
+      mark_underruns(1, later);
+      beats = g_plane[2].u_engine.stalled_beats;
+      if (beats % 2 == 1)
+        odd++;
+      judge_underruns(1, earlier, later, $sformatf("lone_beats: stop after credit %0d, %0d beats taken", stops[i], beats),
+                      change);
+      require(change.least > 0 && change.recovered > 0, "stall left no underrun with a recovery");
+      earlier = later;
+    end
+    require(odd >= 3, "fewer than three stalls left an odd number of beats");
+    model.opaque[2] = 0;
+  endtask
+
+  task automatic underrun_steps();
+    late_frames();
+    lone_beats();
+    write_expect(0, A_HEAD_CTRL, 32'h0, STATUS_DONE, "switch-off of heads 0 and 1");
+    pause(200);
+  endtask
+
+  // ==========================================================================
   // backpressure: link stalls, fe_ready drops and short bursts
   // ==========================================================================
 
@@ -1358,7 +1604,9 @@ module dcx_tb;
     longint shorts;
     int after_drop;
     int last_drop;
-    u_watchdog.set_limit(30000);
+    u_watchdog.set_limit(45000);
+    underrun_steps();
+    u_watchdog.set_limit(cycle + 30000);
     setup_head(0, WIDTH, H_TOTAL, LINES, V_TOTAL, background(0));
     setup_head(1, WIDTH, H_TOTAL, LINES, V_TOTAL, background(1));
     planes = new[2 * SLOTS];
@@ -2159,6 +2407,38 @@ module dcx_tb;
     wait_frames(3, 1);
     check_heads(4'hC, 1);
     ring_wait();
+    short_packets();
+  endtask
+
+  // ==========================================================================
+  // Ring packets of fewer than 7 bytes
+  // ==========================================================================
+
+  // Write packets cut after 1 to 6 bytes, to every node, each followed by
+  // the idle cycle before the next packet and then a read of its register.
+  // None may write, and each must leave the ring as sent, with hop 15 and no
+  // status byte.
+  task automatic short_packets();
+    localparam logic [31:0] VALUE = 32'h0C98_0390;
+    int          reads [$];
+    logic [31:0] kept [$];
+    int          addr;
+    logic [31:0] value;
+    for (int length = 1; length < 7; length++)
+      for (int node = 0; node < NODES; node++) begin
+        addr = (node == 0) ? A_PL_SIZE : A_BG_COLOR;
+        kept.push_back((node == 0) ? model.pl_size[0] : model.head_reg[node - 1][A_BG_COLOR]);
+        void'(u_ring.send_short(1'b1, node, addr, VALUE, length));
+        reads.push_back(read_reg(node, addr));
+      end
+    ring_wait();
+
+    foreach (reads[i]) begin
+      value = u_ring.data_of(reads[i]);
+      if (value != kept[i])
+        fail($sformatf("write packet of %0d bytes to node %0d changed register %02h from %08h to %08h",
+                       1 + i / NODES, i % NODES, u_ring.packets[reads[i]].addr, kept[i], value));
+    end
   endtask
 
   // ==========================================================================
