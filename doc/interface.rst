@@ -312,7 +312,7 @@ start it did not see (one that began during its reset or was cut by it), so no
 fragment travels on.
 
 A LATE access can still be carried out after its status has left, but before
-the node's next access. The core side answers within 11 ring cycles of the
+the node's next access. The core side answers within 12 ring cycles of the
 header, so LATE is seen only with ``clk`` stopped.
 
 8.2 Resets and the ring

@@ -896,7 +896,7 @@ which is why it is refused while the window is open.
 
 A ring node delays the byte stream by D = 16 ring cycles. Counting from the
 ring edge t0 at which the header enters the node's input register, the node
-launches its ``clk``-side access once byte 5 is held and writes the answer
+launches its ``clk``-side access once byte 6 is held and writes the answer
 (read data into bytes 2 to 5, the status into byte 6) behind the header as it
 leaves, at t0 + D. Each crossing below counts two flip-flops and one cycle of
 phase.
@@ -907,21 +907,21 @@ phase.
    Step                                                                    Ring edge
    ======================================================================  ==============
    header in the input register                                            t0
-   request raised, access fields held                                      t0 + 6
-   request into ``clk`` (3 ns), register access and acknowledge (3 ns)     t0 + 7 to 8
-   answer captured in ``ring_clk``                                         t0 + 11
-   request low seen in ``clk``, acknowledge dropped (4 ns)                 t0 + 11 to 12
-   handshake idle in ``ring_clk``                                          t0 + 13
-   next packet's request, header at t0 + 8 at the earliest                 t0 + 14
+   request raised, access fields held                                      t0 + 7
+   request into ``clk`` (3 ns), register access and acknowledge (3 ns)     t0 + 8 to 9
+   answer captured in ``ring_clk``                                         t0 + 12
+   request low seen in ``clk``, acknowledge dropped (4 ns)                 t0 + 12 to 13
+   handshake idle in ``ring_clk``                                          t0 + 14
+   next packet's request, header at t0 + 8 at the earliest                 t0 + 15
    answer written behind the header                                        t0 + 16
-   next packet's answer captured, at the earliest                          t0 + 17
+   next packet's answer captured, at the earliest                          t0 + 18
    ======================================================================  ==============
 
-The answer must be captured by t0 + D - 1, so D must be at least 12. The
+The answer must be captured by t0 + D - 1, so D must be at least 13. The
 handshake is idle before the next packet can launch. The next packet's answer
-can overwrite the node's single answer register from t0 + 17, after the answer
-of this packet has left, so one answer register suffices for D up to 17.
-D = 16 leaves 4 ring cycles (20 core cycles) for a slower register access
+can overwrite the node's single answer register from t0 + 18, after the answer
+of this packet has left, so one answer register suffices for D up to 18.
+D = 16 leaves 3 ring cycles (15 core cycles) for a slower register access
 before the node reports LATE. Five nodes give 80 ring cycles from ``ring_in``
 to ``ring_out``, and the top adds no register between ``u_head3`` and
 ``ring_out``.

@@ -33,7 +33,7 @@ package dcx_model_pkg;
   localparam int ARRIVAL_MARGIN  = 40;
 
   // Ring answer time of the core side, in ring cycles from the header
-  localparam int ANSWER_RING_CYCLES = 11;
+  localparam int ANSWER_RING_CYCLES = 12;
   localparam int RING_PERIOD_NS     = 5;
 
   // ==========================================================================

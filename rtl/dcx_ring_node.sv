@@ -26,9 +26,9 @@ module dcx_ring_node (
   // ==========================================================================
 
   // Output stage, where the answer is written behind the leaving header, and
-  // the header stage while byte 5 is in the input register
+  // the header stage while byte 6 is in the input register
   localparam int LAST   = dcx_pkg::RING_DELAY - 1;
-  localparam int LAUNCH = 5;
+  localparam int LAUNCH = 6;
 
   localparam logic [1:0] TAG_NONE  = 2'd0;
   localparam logic [1:0] TAG_TAKEN = 2'd1;
@@ -97,7 +97,7 @@ module dcx_ring_node (
 
   assign handshake_idle = !req & (ack_seen == 2'b00);
 
-  // Bytes 1 to 5 follow the header without a gap
+  // Bytes 1 to 6 follow the header without a gap
   assign packet_whole = (&line_valid[LAUNCH-1:1]) & in_valid_q;
   assign launch_taken = (line_tag[LAUNCH] == TAG_TAKEN);
   assign launch       = launch_taken & packet_whole & core_rst_ring_n & handshake_idle;
@@ -133,8 +133,8 @@ module dcx_ring_node (
   always_ff @(posedge ring_clk) begin
     if (launch) begin
       access_write <= line_data[LAUNCH][7];
-      access_addr  <= line_data[4];
-      access_wdata <= {in_data_q, line_data[1], line_data[2], line_data[3]};
+      access_addr  <= line_data[LAUNCH-1];
+      access_wdata <= {line_data[1], line_data[2], line_data[3], line_data[4]};
     end
   end
 
@@ -175,7 +175,7 @@ module dcx_ring_node (
   // answer to it is never taken because req is low by then.
   assign abort = load_asked & !answered;
 
-  // The next request is launched up to two cycles before the previous packet
+  // The next request is launched up to one cycle before the previous packet
   // takes its answer. A core reset can end that request at once, so it waits
   // for the answer slot to be free. A real answer needs at least three cycles
   // and never meets this case.
