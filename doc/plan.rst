@@ -191,8 +191,8 @@ The head partition contains the units listed below.
                                     in bits 63:0, and parks the second half of a word that loses
                                     its bank to a read
    line-buffer bank          4      256 words of four pixels, with the bank scheduler
-   slot read engine          S      one word every four cycles, two-word prefetch buffer, one
-                                    pixel a cycle to the blender
+   slot read engine          S      one word every two cycles at most, two-word prefetch buffer,
+                                    one pixel a cycle to the blender, drops owed pixels
    timing generator          1      raster counters, frame boundary and ``sl_frame``
    blender                   1      S slot stages over ``BG_COLOR``
    output CRC                1      CRC-32 of the active pixels of each frame
@@ -220,25 +220,38 @@ puts on a bank is shown below.
    Access                                      Rate          Bank share
    ==========================================  ============  ==========
    read, one word of 4 pixels for the engine   1 in 4        1/4
+   read, while the engine catches up           1 in 2        1/2 at most
    write, two beats at the link's 2 pixels     1 in 2        1/2 at most
-   total                                                     3/4 at most
    ==========================================  ============  ==========
 
-A bank therefore has at least one free cycle in four. Reads of one slot are
-four cycles apart, so a parked half is always written before the slot's next
-word is complete.
+Reads of one slot are at least two cycles apart, so a parked half is always
+written in the next cycle, before the slot's next word is complete. The engine
+reads every other cycle only to refill its prefetch buffer, after blanking or
+after an underrun, and one word in four cycles while it follows the raster.
 
-A stream can end on a lone beat, the last beat of a frame of an odd number of
-beats before a release. Once the slot is no longer requested every beat has
-arrived, and the packer writes that beat as a padded half word. The frame is
-shown whole, and the slot empties and can be released.
+A beat can arrive without its partner, at the end of a stream or when the
+fetch engine stops a plane's credits in mid-frame. When the partner is two
+cycles late and the slot holds nothing else, the packer writes the beat as a
+padded half word, and the next beat starts a new word. The half word is then
+the next word that the read engine takes, so the engine knows it holds two
+pixels. A stream that arrives every other cycle stays in whole words.
 
 2.6 Read engines and blender
 ----------------------------
 
-A slot's read engine fetches one word every four cycles into its prefetch
-buffer and gives the blender one pixel a cycle while the raster is inside the
-slot's rectangle. The blender composes slots 0 to S-1 upward over
+A slot's read engine fetches words into its two-word prefetch buffer and gives
+the blender one pixel a cycle while the raster is inside the slot's rectangle.
+A pixel that has not arrived when the raster reaches it is an underrun, and the
+slot owes it. The engine drops owed pixels as they arrive, the rest of a
+buffered word in one cycle and a word still in the bank without reading it, so
+it catches up at the rate that the pixels arrive. A pixel of the raster that
+comes while pixels are owed is taken that many places behind the head of the
+buffer, and every pixel that has arrived is shown.
+
+Slot s pops its pixels 1 + 2s cycles after the raster takes them, so at a frame
+boundary the last pixels of the frame can still be in the prefetch buffer. The
+slot is released at the boundary when it holds no pixel beyond those already
+taken, and the engine keeps its buffer until their strobes have passed. The blender composes slots 0 to S-1 upward over
 ``BG_COLOR``, two pipeline stages per slot, as shown below.
 
 .. table:: Blender stages of one slot

@@ -126,6 +126,8 @@ module dcx_head_core
   logic [128*BANKS-1:0]      write_data;
   logic [BANKS-1:0]          write_grant;
   logic [S-1:0]              slot_beat;
+  logic [S-1:0]              slot_flush;
+  logic [S-1:0]              slot_lone;
   logic [S-1:0]              slot_commit;
 
   dcx_write_packer u_packer (
@@ -136,7 +138,7 @@ module dcx_head_core
     .xb_slot       (xb_slot),
     .xb_data       (xb_data),
     .slot_live     (sl_live),
-    .slot_active   (slot_active),
+    .slot_lone     (slot_lone),
     .bank_map      (bank_map),
     .bank_order    (bank_order),
     .bank_count    (bank_count),
@@ -145,6 +147,7 @@ module dcx_head_core
     .write_data    (write_data),
     .write_grant   (write_grant),
     .slot_beat     (slot_beat),
+    .slot_flush    (slot_flush),
     .slot_commit   (slot_commit)
   );
 
@@ -153,6 +156,7 @@ module dcx_head_core
   // ==========================================================================
 
   logic [S-1:0]        read_request;
+  logic [S-1:0]        read_skip;
   logic [SLOT_W*S-1:0] read_bank;
   logic [8*S-1:0]      read_addr;
 
@@ -187,6 +191,7 @@ module dcx_head_core
   logic [S-1:0]    underrun;
 
   for (genvar slot = 0; slot < S; slot++) begin : g_slot
+    logic take_next;
     logic take;
     logic words_ready;
     logic level_half;
@@ -210,6 +215,7 @@ module dcx_head_core
       .engine_bit     (engine_bit),
       .since_boundary (since_boundary),
       .frame_last     (frame_last),
+      .take_next      (take_next),
       .take           (take),
       .fl_wait        (fl_wait[WAIT_W*slot +: WAIT_W])
     );
@@ -223,13 +229,16 @@ module dcx_head_core
       .bank_count     (bank_count[SIZE_W*slot +: SIZE_W]),
       .beat           (slot_beat[slot]),
       .commit         (slot_commit[slot]),
+      .flush          (slot_flush[slot]),
       .read_request   (read_request[slot]),
+      .read_skip      (read_skip[slot]),
       .reader_drained (drained),
       .live           (sl_live[slot]),
       .active         (slot_active[slot]),
       .level          (fl_level[LEVEL_W*slot +: LEVEL_W]),
       .words_ready    (words_ready),
       .level_half     (level_half),
+      .level_lone     (slot_lone[slot]),
       .xb_ready       (xb_ready[slot])
     );
 
@@ -244,12 +253,14 @@ module dcx_head_core
       .level_half   (level_half),
       .bank_order   (bank_order[SLOT_W*BANKS*slot +: SLOT_W*BANKS]),
       .bank_count   (bank_count[SIZE_W*slot +: SIZE_W]),
+      .take_next    (take_next),
       .take         (take),
       .show         (take & video_active),
       .apply        (apply),
       .table_load   (apply_line[2+2*slot]),
       .slot_alpha   (slot_alpha[8*slot +: 8]),
       .read_request (read_request[slot]),
+      .read_skip    (read_skip[slot]),
       .read_bank    (read_bank[SLOT_W*slot +: SLOT_W]),
       .read_addr    (read_addr[8*slot +: 8]),
       .bank_rdata   (bank_rdata),

@@ -16,7 +16,9 @@ module dcx_slot_ctrl
   // Buffer events
   input  logic                beat,
   input  logic                commit,
+  input  logic                flush,
   input  logic                read_request,
+  input  logic                read_skip,
   input  logic                reader_drained,
 
   output logic                live,
@@ -24,6 +26,7 @@ module dcx_slot_ctrl
   output logic [LEVEL_W-1:0]  level,
   output logic                words_ready,
   output logic                level_half,
+  output logic                level_lone,
   output logic                xb_ready
 );
 
@@ -32,7 +35,8 @@ module dcx_slot_ctrl
   // ==========================================================================
 
   // A slot goes live at the boundary after it is requested, and is released
-  // at the first boundary after the request ends at which it holds nothing.
+  // at the first boundary after the request ends at which it holds no pixel
+  // beyond those already taken by the raster.
   logic empty;
 
   assign empty = (level == '0) & reader_drained;
@@ -54,24 +58,33 @@ module dcx_slot_ctrl
   // Fill
   // ==========================================================================
 
-  // level counts pixels from the input stage until their word is read. A
-  // read at level 2 is the padded half word that ends a stream.
+  // level counts pixels from the input stage until their word is read or
+  // skipped. A lone beat is written as a padded half word only when it is
+  // all the slot holds, so that half word is always the next one read.
   logic [LEVEL_W-1:0] level_next;
   logic [LEVEL_W-1:0] read_pixels;
   logic [10:0]        word_count;
+  logic               word_taken;
 
-  assign read_pixels = !read_request ? 13'd0 : (level_half ? 13'd2 : 13'd4);
+  assign word_taken  = read_request | read_skip;
+  assign read_pixels = !word_taken ? 13'd0 : (level_half ? 13'd2 : 13'd4);
   assign level_next  = level + (beat ? 13'd2 : 13'd0) - read_pixels;
-  assign level_half  = (level == 13'd2);
+  assign level_lone  = (level == 13'd2);
   assign words_ready = (word_count != 11'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       level      <= '0;
       word_count <= '0;
+      level_half <= 1'b0;
     end else begin
       level      <= level_next;
-      word_count <= word_count + 11'(commit) - 11'(read_request);
+      word_count <= word_count + 11'(commit) - 11'(word_taken);
+      if (flush) begin
+        level_half <= 1'b1;
+      end else if (word_taken) begin
+        level_half <= 1'b0;
+      end
     end
   end
 

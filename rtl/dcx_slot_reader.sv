@@ -19,6 +19,7 @@ module dcx_slot_reader
   input  logic [SIZE_W-1:0]         bank_count,
 
   // Raster strobes, one cycle after the counters
+  input  logic                      take_next,
   input  logic                      take,
   input  logic                      show,
 
@@ -29,6 +30,7 @@ module dcx_slot_reader
 
   // Bank reads
   output logic                      read_request,
+  output logic                      read_skip,
   output logic [SLOT_W-1:0]         read_bank,
   output logic [7:0]                read_addr,
   input  logic [128*BANKS-1:0]      bank_rdata,
@@ -67,6 +69,12 @@ module dcx_slot_reader
   assign strobe  = take_line[DELAY];
   assign visible = show_line[DELAY];
 
+  // After a release the strobes of pixels taken before the boundary still
+  // pop, so the slot's state clears only once they have passed.
+  logic clear;
+
+  assign clear = rst | !live & !(|take_line);
+
   // ==========================================================================
   // Read issue
   // ==========================================================================
@@ -82,33 +90,47 @@ module dcx_slot_reader
   logic              land_half;
   logic [1:0]        word_valid;
   logic [1:0]        held_words;
+  logic              read_room;
+  logic [4:0]        held_pixels;
+  logic [23:0]       debt;
+  logic [24:0]       skip_limit;
 
-  // One read at most every four cycles, which keeps each bank at most three
-  // quarters busy and lets a parked write go in the next cycle.
+  // Reads are at least two cycles apart, so a write that loses to a read
+  // goes in the next cycle. A word whose pixels are all owed is skipped
+  // without a read, so a slot in debt catches up at the rate its pixels
+  // arrive.
   assign held_words   = 2'(word_valid[0]) + 2'(word_valid[1]) + 2'(fetch_wait) + 2'(fetch_land);
-  assign read_request = live & words_ready & (held_words < 2'd2) & (gap == 2'd0);
+  assign read_room    = (held_words < 2'd2);
+  assign skip_limit   = 25'(held_pixels) + (level_half ? 25'd2 : 25'd4);
+  assign read_skip    = live & words_ready & ({1'b0, debt} >= skip_limit);
+  assign read_request = live & words_ready & !read_skip & read_room & (gap == 2'd0);
   assign read_bank    = bank_order[SLOT_W*32'(read_entry) +: SLOT_W];
   assign entry_next   = (32'(read_entry) + 1 == 32'(bank_count)) ? 2'd0 : (read_entry + 2'd1);
 
   always_ff @(posedge clk) begin
-    if (rst | !live) begin
+    if (clear) begin
       read_entry <= 2'd0;
       read_addr  <= 8'd0;
       gap        <= 2'd0;
-    end else if (read_request) begin
-      read_addr <= read_addr + 8'd1;
-      gap       <= 2'd3;
-      if (read_addr == 8'hFF) begin
-        read_entry <= entry_next;
+    end else begin
+      if (read_request | read_skip) begin
+        read_addr <= read_addr + 8'd1;
+        if (read_addr == 8'hFF) begin
+          read_entry <= entry_next;
+        end
       end
-    end else if (gap != 2'd0) begin
-      gap <= gap - 2'd1;
+
+      if (read_request) begin
+        gap <= 2'd1;
+      end else if (gap != 2'd0) begin
+        gap <= gap - 2'd1;
+      end
     end
   end
 
   // Request flops, macro, then the data lands two cycles after the request
   always_ff @(posedge clk) begin
-    if (rst | !live) begin
+    if (clear) begin
       fetch_wait <= 1'b0;
       fetch_land <= 1'b0;
     end else begin
@@ -179,27 +201,43 @@ module dcx_slot_reader
   // Pixel pop
   // ==========================================================================
 
-  // A strobe with no pixel ready is an underrun, and the slot owes a pixel.
-  // Owed pixels are dropped as they arrive, one a cycle, so the plane stays
-  // aligned to its frame. While pixels are owed, a strobe drops one stale
-  // pixel and is itself an underrun.
+  // A strobe whose pixel has not arrived is an underrun, and the slot owes a
+  // pixel. Owed pixels are dropped as they arrive, a word or the rest of one
+  // a cycle, and the pixel of a strobe that comes while pixels are owed lies
+  // that many places behind the head.
   logic        available;
-  logic        owing;
-  logic        pop;
-  logic        word_end;
+  logic [2:0]  word_size;
+  logic [2:0]  rest;
+  logic        drop_word;
+  logic        hit;
+  logic [2:0]  advance;
+  logic [1:0]  pick;
   logic        shown;
+  logic [4:0]  pending;
+  logic [4:0]  queued;
+  logic [23:0] skipped;
   logic [31:0] head_pixel;
-  logic [23:0] debt;
 
-  assign available  = word_valid[head];
-  assign owing      = (debt != 24'd0);
-  assign pop        = available & (strobe | owing);
-  assign word_end   = (index == (word_half[head] ? 2'd1 : 2'd3));
-  assign shown      = strobe & visible & available & !owing;
-  assign head_pixel = head ? word1_data[32*index +: 32] : word0_data[32*index +: 32];
+  assign available = word_valid[head];
+  assign word_size = word_half[head] ? 3'd2 : 3'd4;
+  assign rest      = word_size - 3'(index);
+  assign drop_word = available & (debt >= 24'(rest));
+  assign hit       = strobe & available & !drop_word;
+  assign pick      = index + debt[1:0];
+  assign advance   = 3'(index) + 3'(debt[1:0]) + 3'(strobe);
+  assign shown     = hit & visible;
+
+  assign head_pixel = head ? word1_data[32*pick +: 32] : word0_data[32*pick +: 32];
+
+  // Pixels held ahead of the banks
+  assign queued = (word_valid[!head] ? (word_half[!head] ? 5'd2 : 5'd4) : 5'd0)
+                + (fetch_wait ? (wait_half ? 5'd2 : 5'd4) : 5'd0)
+                + (fetch_land ? (land_half ? 5'd2 : 5'd4) : 5'd0);
+  assign held_pixels = (available ? 5'(rest) : 5'd0) + queued;
+  assign skipped     = !read_skip ? 24'd0 : (level_half ? 24'd2 : 24'd4);
 
   always_ff @(posedge clk) begin
-    if (rst | !live) begin
+    if (clear) begin
       word_valid <= 2'b00;
       word_half  <= 2'b00;
       head       <= 1'b0;
@@ -213,25 +251,35 @@ module dcx_slot_reader
         tail             <= !tail;
       end
 
-      if (pop) begin
-        if (word_end) begin
-          word_valid[head] <= 1'b0;
-          head             <= !head;
-          index            <= 2'd0;
-        end else begin
-          index <= index + 2'd1;
-        end
+      if (drop_word | available & (advance == word_size)) begin
+        word_valid[head] <= 1'b0;
+        head             <= !head;
+        index            <= 2'd0;
+      end else if (available) begin
+        index <= advance[1:0];
       end
 
-      if (strobe & !available) begin
-        debt <= debt + 24'd1;
-      end else if (!strobe & owing & available) begin
-        debt <= debt - 24'd1;
+      // A skip needs more debt than the pixels held, so it never meets a hit
+      if (drop_word) begin
+        debt <= debt - 24'(rest) - skipped + 24'(strobe);
+      end else if (available) begin
+        debt <= 24'd0;
+      end else begin
+        debt <= debt - skipped + 24'(strobe);
       end
     end
   end
 
-  assign drained = (word_valid == 2'b00) & !fetch_wait & !fetch_land;
+  // The slot holds nothing beyond the pixels of the strobes still in its line
+  // and the pixels it owes.
+  always_comb begin
+    pending = 5'(take_next);
+    for (int stage = 0; stage <= DELAY; stage++) begin
+      pending = pending + 5'(take_line[stage]);
+    end
+  end
+
+  assign drained = ({20'd0, held_pixels} <= 25'(pending) + 25'(debt));
 
   // ==========================================================================
   // Effective alpha
@@ -301,7 +349,7 @@ module dcx_slot_reader
     end else begin
       pixel    <= shown ? head_pixel[29:0] : 30'd0;
       weight   <= shown ? head_weight : 9'd0;
-      underrun <= strobe & (owing | !available);
+      underrun <= strobe & !hit;
     end
   end
 

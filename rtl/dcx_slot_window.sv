@@ -29,6 +29,7 @@ module dcx_slot_window
   input  logic [24:0]           since_boundary,
   input  logic [24:0]           frame_last,
 
+  output logic                  take_next,
   output logic                  take,
   output logic [WAIT_W-1:0]     fl_wait
 );
@@ -98,6 +99,7 @@ module dcx_slot_window
   // Pixels are taken at every raster position inside the rectangle, blanking
   // included, so a plane clipped by the active area keeps its frame length.
   assign in_rectangle  = !empty & right_of_first & left_of_last & below_first & above_last;
+  assign take_next     = live & in_rectangle;
   assign between = !empty & below_first & (!on_first_line | right_of_first)
                  & above_last & (!on_last_line | left_of_last);
 
@@ -151,7 +153,7 @@ module dcx_slot_window
       in_plane  <= 1'b0;
       wait_near <= WAIT_MAX;
     end else begin
-      take      <= live & in_rectangle;
+      take      <= take_next;
       shown     <= live & !empty;
       in_plane  <= between;
       wait_near <= (engine_run | (|remaining[24:12])) ? WAIT_MAX : remaining[11:0];

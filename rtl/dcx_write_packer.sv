@@ -16,7 +16,7 @@ module dcx_write_packer
 
   // Slot state
   input  logic [PLANES_PER_HEAD-1:0]              slot_live,
-  input  logic [PLANES_PER_HEAD-1:0]              slot_active,
+  input  logic [PLANES_PER_HEAD-1:0]              slot_lone,
   input  logic [3*BANKS-1:0]                      bank_map,
   input  logic [SLOT_W*BANKS*PLANES_PER_HEAD-1:0] bank_order,
   input  logic [SIZE_W*PLANES_PER_HEAD-1:0]       bank_count,
@@ -29,6 +29,7 @@ module dcx_write_packer
 
   // Accounting
   output logic [PLANES_PER_HEAD-1:0]              slot_beat,
+  output logic [PLANES_PER_HEAD-1:0]              slot_flush,
   output logic [PLANES_PER_HEAD-1:0]              slot_commit
 );
 
@@ -62,13 +63,13 @@ module dcx_write_packer
   logic [1:0]        write_entry [S];
   logic [7:0]        write_word [S];
   logic [S-1:0]      half_held;
+  logic [S-1:0]      half_wait;
   logic [S-1:0]      store_half;
   logic [S-1:0]      word_done;
 
   for (genvar slot = 0; slot < S; slot++) begin : g_slot
     logic [L-1:0]      lane_hit;
     logic [SIZE_W-1:0] size;
-    logic              flush;
     logic              last_word;
     logic [1:0]        entry_next;
 
@@ -85,29 +86,37 @@ module dcx_write_packer
 
     assign write_bank[slot] = bank_order[SLOT_W*(BANKS*slot + 32'(write_entry[slot])) +: SLOT_W];
 
-    // Once the slot is no longer requested every beat has arrived, so a
-    // lone half word is written out padded. Its two pixels end the stream.
-    assign flush = half_held[slot] & !slot_beat[slot] & slot_live[slot] & !slot_active[slot];
+    // A first beat whose partner is two cycles late while the slot holds
+    // nothing else is written out as a padded half word, so the reader never
+    // waits on a beat that has arrived. The next beat starts a new word. The
+    // wait keeps a stream that arrives every other cycle in whole words.
+    assign slot_flush[slot] = half_held[slot] & half_wait[slot] & !slot_beat[slot] & slot_live[slot]
+                            & slot_lone[slot];
 
     assign store_half[slot] = !half_held[slot] & slot_beat[slot];
-    assign word_done[slot]  = half_held[slot] & slot_beat[slot] | flush;
+    assign word_done[slot]  = half_held[slot] & slot_beat[slot] | slot_flush[slot];
 
     assign last_word  = (write_word[slot] == 8'hFF);
     assign entry_next = (32'(write_entry[slot]) + 1 == 32'(size)) ? 2'd0 : (write_entry[slot] + 2'd1);
 
     always_ff @(posedge clk) begin
       if (rst | !slot_live[slot]) begin
+        half_wait[slot]   <= 1'b0;
         half_held[slot]   <= 1'b0;
         write_entry[slot] <= 2'd0;
         write_word[slot]  <= 8'd0;
       end else if (store_half[slot]) begin
+        half_wait[slot] <= 1'b0;
         half_held[slot] <= 1'b1;
       end else if (word_done[slot]) begin
+        half_wait[slot]  <= 1'b0;
         half_held[slot]  <= 1'b0;
         write_word[slot] <= write_word[slot] + 8'd1;
         if (last_word) begin
           write_entry[slot] <= entry_next;
         end
+      end else begin
+        half_wait[slot] <= half_held[slot];
       end
     end
   end
@@ -165,9 +174,10 @@ module dcx_write_packer
     end
 
     // A word that loses to a read keeps its first half in place and parks
-    // its second half here. Reads of one slot are four cycles apart, so the
-    // parked word is always written in the next cycle, before the next word
-    // of the slot can complete and before its next beat overwrites the half.
+    // its second half here. Reads of one slot are at least two cycles apart,
+    // so the parked word is always written in the next cycle, before the next
+    // word of the slot can complete and before its next beat overwrites the
+    // half.
     assign lose = word_new & !write_grant[bank];
 
     dcx_clock_gate u_half_gate (
