@@ -252,7 +252,9 @@ A packet is 7 consecutive valid bytes, and packets are separated by at least
 one idle cycle. The node addressed by the hop takes the packet, carries out
 the access and writes the result and a status byte into it. The packet format,
 the status codes and the delay of each node are given in the interface
-specification, section 8.1, and the registers in its sections 9 and 10.
+specification, section 8.1, and the registers in its sections 9 and 10. A write
+to a head is not ordered with a later write to the top, because the top's node
+can carry out the later one first.
 
 As an example, a read of the top's ``ID`` register goes in and comes back as
 shown below.
@@ -323,9 +325,10 @@ Software switches a head on in the order below.
    boundary at which the head starts. Horizontal blanking must be at least 8
    cycles and vertical blanking at least one line (the interface
    specification, section 5).
-2. Read ``HEAD_CTRL``, set bit h and write it back with the other bits
-   unchanged. A write that changes a head whose BIST runs, or that turns off a
-   head in use, is refused whole.
+2. Once the writes of step 1 have returned their answers, read
+   ``HEAD_CTRL``, set bit h and write it back with the other bits unchanged. A
+   write that changes a head whose BIST runs, or that turns off a head in use,
+   is refused whole.
 3. The head applies 4 cycles of local reset and starts from a frame boundary.
    Its ``STATUS[8]`` (hop 1 + h) then reads 1.
 
@@ -342,8 +345,8 @@ A plane is assigned to a free slot of a head that is on, as follows.
    ``PL_SIZE``, or the outcome is undefined (the interface specification,
    section 4.2). A rectangle must lie wholly above or wholly below the frame
    boundary line (section 6 there).
-2. Write ``PL_OWNER`` with bit 7 set, the head in bits 5:4 and the slot in
-   bits 1:0.
+2. Once the head's writes of step 1 have returned their answers, write
+   ``PL_OWNER`` with bit 7 set, the head in bits 5:4 and the slot in bits 1:0.
 3. Read ``PL_OWNER`` until bit 15 (pending) is 0. The slot goes live at the
    head's next frame boundary, and the plane's first credit carries
    ``fc_sof``.
@@ -360,9 +363,10 @@ A running plane moves to another slot as follows.
    neither owned, reserved nor live (``STATUS[3:0]`` of that head).
 2. Write the destination slot's ``SLOT_POS``, ``SLOT_SIZE`` and
    ``SLOT_ALPHA``.
-3. Write ``PL_OWNER`` with the new head and slot. The destination slot is
-   reserved at once, so it cannot be given to another plane, and its head can
-   neither be switched off nor tested until the move is done.
+3. Once the writes of step 2 have returned their answers, write ``PL_OWNER``
+   with the new head and slot. The destination slot is reserved at once, so it
+   cannot be given to another plane, and its head can neither be switched off
+   nor tested until the move is done.
 4. Read ``PL_OWNER`` until bit 15 is 0.
 
 The frame being fetched when the move is taken is the last one shown on the

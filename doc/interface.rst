@@ -188,13 +188,14 @@ Each head runs a timing generator with a horizontal counter ``x`` from 0 to
 counters start at a frame boundary when the head is switched on. Video is
 active when ``x < h_active`` and ``y < v_active``.
 
-Horizontal blanking (``h_total - h_active``) must be at least 8 cycles, and
-vertical blanking at least one line. With less, a slot can be released one
-frame late.
+``v_active`` must be at least 1. Horizontal blanking (``h_total - h_active``)
+must be at least 8 cycles, and vertical blanking at least one line. With less,
+a slot can be released one frame late.
 
 The frame boundary is the first cycle of vertical blanking (``y = v_active``,
 ``x = 0``). Registers marked "frame" in section 8.2 are applied there, and slots
-go live or are released there.
+go live or are released there. A boundary that applies a new ``V_TIMING`` sets
+``x`` to 0 and ``y`` to the new ``v_active``.
 
 The outputs of head h are listed below. They share one fixed latency from the
 counters.
@@ -254,8 +255,9 @@ bit 0 first:
        fb  = crc[0] xor data[i]
        crc = (crc >> 1) xor (fb ? 0xEDB88320 : 0)
 
-After the last active pixel of the frame the ``CRC`` register takes the
-inverse of the running value and holds it until the end of the next frame.
+The ``CRC`` register takes the inverse of the running value 2 cycles after the
+frame boundary reaches the pixel outputs, and holds it until 2 cycles after the
+next boundary does.
 
 8. Configuration ring
 =====================
@@ -361,6 +363,9 @@ A write to ``PL_OWNER`` requests a new owner. Bit 7 set assigns the plane to
 head [5:4], slot [1:0]. Bit 7 clear releases it. A read returns the current
 owner in [7] (owned), [5:4] and [1:0], and a pending request in [15] (pending),
 [13:12] and [9:8]. A pending release reads as pending with head and slot 0.
+During a move the owner fields of ``PL_OWNER`` and the plane's bit of
+``STATUS[15:8]`` show the old owner until step 3 of section 12, then no owner
+until the new slot is live.
 
 "Frames started" counts the credits with ``fc_sof`` given to the plane, and
 "beats dropped" counts dropped beats up to 0xFFFF. "Top pass" is set when a run
@@ -419,8 +424,9 @@ others.
 
 After reset bank b is given to slot ``b mod S``. A slot's banks form one
 circular buffer in bank order, so its capacity is 1,024 pixels per bank. A
-``BANK_MAP`` write is refused when it changes the banks of a live slot. ``FRAMES[15:0]`` counts the boundary
-at which the head starts after switch-on. A head's BIST has passed when it is
+``BANK_MAP`` write is refused when it changes the banks of a live slot. A bank
+given to slot S or above belongs to no slot. ``FRAMES[15:0]`` counts the
+boundary at which the head starts after switch-on. A head's BIST has passed when it is
 not busy and shows no fail.
 
 11. Resets of one domain alone
