@@ -253,8 +253,8 @@ one idle cycle. The node addressed by the hop takes the packet, carries out
 the access and writes the result and a status byte into it. The packet format,
 the status codes and the delay of each node are given in the interface
 specification, section 8.1, and the registers in its sections 9 and 10. A write
-to a head is not ordered with a later write to the top, because the top's node
-can carry out the later one first.
+to a head is not ordered with a later write to the top or to a head of lower
+number, because a node nearer ``ring_in`` can carry out the later one first.
 
 As an example, a read of the top's ``ID`` register goes in and comes back as
 shown below.

@@ -369,7 +369,10 @@ until the new slot is live.
 
 "Frames started" counts the credits with ``fc_sof`` given to the plane, and
 "beats dropped" counts dropped beats up to 0xFFFF. "Top pass" is set when a run
-of the top's BIST ends with no failure.
+of the top's BIST ends with no failure. A run's start clears its pass and fail
+bits and its failing buffers or banks. The top's pass bit and a head's fail
+bit are set at the run's end, and the top's fail bit and the failing buffers
+and banks as each failure is found.
 
 The write rules of the top are listed below. A refused write changes nothing.
 
