@@ -237,7 +237,10 @@ defined.
    out_c = (c * w + below_c * (256 - w)) >> 8       each 10-bit colour
 
 A slot whose next pixel has not arrived (an underrun) is transparent at that
-pixel, and the head counts the pixel in ``FRAMES``. The slot then discards the
+pixel, and the head counts the pixel in ``FRAMES``. A pixel has arrived at the
+latest 13 cycles after its beat is taken at the link, plus 2 cycles for each
+beat ahead of it in the plane's ingress buffer, counted to the cycle in which
+the raster reaches it. The slot then discards the
 same number of pixels when they arrive, so every frame of the plane still holds
 exactly ``w * h`` pixels and the next frame starts aligned.
 

@@ -26,10 +26,10 @@ package dcx_model_pkg;
   localparam int SWITCH_OFF_MAX  = 80;
   localparam int DISPLAY_LAG_MAX = 64;
 
-  // The delay from a beat taken at the link to its pixels being readable in
-  // the head is not stated. A pixel is required to show only when its beat
-  // was taken this many cycles before the raster reached it, and required to
-  // be transparent only when its beat was not yet taken at the output.
+  // A pixel arrives at the latest 13 cycles after its beat is taken, plus 2
+  // for each beat ahead of it in the ingress buffer, which the ports do not
+  // show. The margin covers 13 beats ahead. A pixel is required to be
+  // transparent only when its beat was not yet taken at the output.
   localparam int ARRIVAL_MARGIN  = 40;
 
   // Ring answer time of the core side, in ring cycles from the header
