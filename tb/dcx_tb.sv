@@ -1581,10 +1581,39 @@ module dcx_tb;
     model.opaque[2] = 0;
   endtask
 
+  // Plane 6 in slot 1 of head 3 shows its first line, then stops with an
+  // odd number of beats taken until the raster is halfway down the frame.
+  // The slot shows the lone beat as a half word, underruns and drops the
+  // pixels it owes.
+  task automatic stall_head3_slot1();
+    underrun_mark_t earlier;
+    underrun_mark_t later;
+    underrun_mark_t change;
+    int beats;
+    setup_head(3, 60, 80, 8, 14, background(3));
+    setup_slot(3, 1, 6, 0, 42, 8, 8'hFF);
+    setup_plane(6, 42, 8, 40);
+    model.opaque[6] = 1;
+    heads_on(4'hB);
+    wait_raster(3);
+    mark_underruns(3, earlier);
+    fetch[6].stop_credit = 3;
+    fetch[6].stop_length = 700;
+    one_frame(6, 3, 1);
+    mark_underruns(3, later);
+    beats = g_plane[6].u_engine.stalled_beats;
+    judge_underruns(3, earlier, later, $sformatf("stall_head3_slot1: stop after credit 3, %0d beats taken", beats),
+                    change);
+    require(beats % 2 == 1, "stall in slot 3.1 left an even number of beats");
+    require(change.least > 0 && change.recovered > 0, "stall in slot 3.1 left no underrun with a recovery");
+    model.opaque[6] = 0;
+  endtask
+
   task automatic underrun_steps();
     late_frames();
     lone_beats();
-    write_expect(0, A_HEAD_CTRL, 32'h0, STATUS_DONE, "switch-off of heads 0 and 1");
+    stall_head3_slot1();
+    write_expect(0, A_HEAD_CTRL, 32'h0, STATUS_DONE, "switch-off of heads 0, 1 and 3");
     pause(200);
   endtask
 
