@@ -48,8 +48,10 @@ function's flip-flops take their reset values from edge 4 after the pin falls,
 and run again from edge 4 after the pin rises. In scan shift (``test_mode`` =
 1) the synchronizers are bypassed, so a reset pin acts at the next edge and a
 ready output follows it there. Every clock gate is open in test mode, so a head that is
-off can drive its pixel outputs there. The pixel outputs are defined in
-functional mode only.
+off can drive its pixel outputs there, and a register behind a gate reloads in
+every cycle. The pixel outputs, and the data and outcome of a ring access, are
+defined in functional mode only. In test mode the ring takes a packet as in
+functional mode.
 
 A ready output is taken from the second stage of the synchronizer. It is low
 from edge 3 after the pin falls, one edge before the logic behind it is reset,

@@ -686,6 +686,15 @@ module dcx_tb;
   // the next edge of its clock and pl_ready follows the core reset there.
   // The clock gates are open in test mode, so a head that is off may run
   // its raster. The pixel outputs are not judged until a functional reset.
+  // Every clock gate is open in test mode, so a register behind one reloads
+  // in every cycle and an access returns no defined value. Only whether the
+  // node took the packet is judged.
+  function automatic bit taken_in_test_mode(int id);
+    logic [7:0] status;
+    status = u_ring.status_of(id);
+    return status[0] && !status[1] && !status[4];
+  endfunction
+
   task automatic test_mode_resets();
     int     id;
     longint base;
@@ -717,7 +726,7 @@ module dcx_tb;
     @(posedge ring_clk);
     #1;
     base = u_ring.ring_cycle;
-    id   = u_ring.send(1'b0, 0, A_ID, 32'h0, EXPECT_MODEL, base + 2);
+    id   = u_ring.send(1'b0, 0, A_ID, 32'h0, EXPECT_ANY, base + 2);
     @(posedge ring_clk);
     #4.5;
     rst_n = 1;
@@ -732,17 +741,16 @@ module dcx_tb;
     model.core_release(cycle);
     void'(read_reg(4, A_ID));
     ring_wait();
-    require(u_ring.status_of(id) == STATUS_DONE, "test mode: read at the second ring edge after rst_n rose not taken");
+    require(taken_in_test_mode(id), "test mode: read at the second ring edge after rst_n rose not taken");
 
     // Ring reset, with a read of the last node entering at the second edge
     ring_reset_enter();
     repeat (3) @(posedge ring_clk);
-    ring_reset_leave(2, 1'b0, 4, A_ID, 32'h0, EXPECT_MODEL, id);
+    ring_reset_leave(2, 1'b0, 4, A_ID, 32'h0, EXPECT_ANY, id);
     void'(read_reg(0, A_ID));
     void'(read_reg(2, A_ID));
     ring_wait();
-    require(u_ring.status_of(id) == STATUS_DONE,
-            "test mode: read at the second ring edge after ring_rst_n rose not taken");
+    require(taken_in_test_mode(id), "test mode: read at the second ring edge after ring_rst_n rose not taken");
 
     @(negedge clk);
     test_mode = 0;
