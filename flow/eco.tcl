@@ -173,6 +173,66 @@ proc repair_clock_wires {} {
   puts "eco: [llength $wires] clock wires given a buffer"
 }
 
+# A leaf net of the tree can reach flip-flops far from its buffer, since the
+# tree stage clusters sinks on placement estimates. Routed, a leaf of the
+# head drove four flip-flops 95 um away at 65.2 ps of clock slew against the
+# 60 ps limit at TT (run 11). Flip-flop clock pins whose slew is over
+# clock_pin_slew at the slow corner get a buffer of the driver's master at
+# their centroid, which then drives them. A level sets the limit, and the
+# slow corner reads about a tenth more slew than TT.
+proc repair_clock_pins {} {
+  global clock_pin_slew
+  if {![info exists clock_pin_slew]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set repairs {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] ||
+          [regexp {^(ICG|BUF|INV|HB)} [$master getName]]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $clock_pin_slew} {
+        lappend far $iterm
+      }
+    }
+    if {$driver ne "" && [llength $far] > 0 &&
+        [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend repairs [list $net $driver $far]
+    }
+  }
+  foreach repair $repairs {
+    lassign $repair net driver far
+    set x 0
+    set y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] px py
+      incr x $px
+      incr y $py
+    }
+    set count [llength $far]
+    set location [list [ord::dbu_to_microns [expr {$x / $count}]] \
+                       [ord::dbu_to_microns [expr {$y / $count}]]]
+    set master [[[$driver getInst] getMaster] getName]
+    buffer_ahead $net $far $location $master clock_pin
+    puts [format "eco: %s, %d clock pins over %.1f ps, %s at their centroid" [$net getName] \
+      $count $clock_pin_slew $master]
+  }
+  puts "eco: [llength $repairs] clock nets given a buffer for their far pins"
+}
+
 proc eco_round {round} {
   global build_dir eco_setup_margin eco_hold_margin eco_slew_margin
   set before [cell_snapshot]
@@ -193,6 +253,7 @@ proc eco_round {round} {
     eco_edits
   }
   repair_clock_wires
+  repair_clock_pins
   # A level may repair its test nets too (eco_test_nets). Scan enable and test
   # mode are held by case analysis in the functional constraints, so the
   # resizer leaves their nets alone, although sign-off reads their slew.

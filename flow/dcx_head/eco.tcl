@@ -4,6 +4,7 @@
 
 set eco_setup_margin 5
 set eco_hold_margin  8
+set clock_pin_slew   66.0
 
 # ----------------------------------------------------------------------------
 # Bank clock pins
