@@ -233,6 +233,46 @@ proc repair_clock_pins {} {
   puts "eco: [llength $repairs] clock nets given a buffer for their far pins"
 }
 
+# The tree stage can also leave a clock gate's output driving loads far away:
+# in run 11 an ingress gate's ICGx1 drove 28 fF over 140 um at 495 ps of slew
+# against 320 ps. A clock net driven by a gate whose worst load is over
+# clock_wire_slew gets a BUFx12 beside the gate, which then drives every load.
+proc repair_gate_outputs {} {
+  global clock_wire_slew
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]] &&
+        $worst > $clock_wire_slew} {
+      lappend nets [list $net $driver $loads $worst]
+    }
+  }
+  foreach entry $nets {
+    lassign $entry net driver loads worst
+    lassign [[$driver getInst] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    buffer_ahead $net $loads $location BUFx12_ASAP7_75t_L gate_output
+    puts [format "eco: %s, %.1f ps of slew behind %s, BUFx12 beside it" [$net getName] $worst \
+      [[$driver getInst] getName]]
+  }
+  puts "eco: [llength $nets] clock gate outputs given a buffer"
+}
+
 proc eco_round {round} {
   global build_dir eco_setup_margin eco_hold_margin eco_slew_margin
   set before [cell_snapshot]
@@ -253,6 +293,7 @@ proc eco_round {round} {
     eco_edits
   }
   repair_clock_wires
+  repair_gate_outputs
   repair_clock_pins
   # A level may repair its test nets too (eco_test_nets). Scan enable and test
   # mode are held by case analysis in the functional constraints, so the
