@@ -697,6 +697,8 @@ module dcx_tb;
 
   task automatic test_mode_resets();
     int     id;
+    int     follow;
+    int     second;
     longint base;
     ring_wait();
     @(negedge clk);
@@ -739,18 +741,21 @@ module dcx_tb;
       fail($sformatf("test mode: pl_ready %02h at the first edge after rst_n rose", pl_ready));
     drain_begin = cycle;
     model.core_release(cycle);
-    void'(read_reg(4, A_ID));
+    follow = u_ring.send(1'b0, 4, A_ID, 32'h0, EXPECT_ANY);
     ring_wait();
     require(taken_in_test_mode(id), "test mode: read at the second ring edge after rst_n rose not taken");
+    require(taken_in_test_mode(follow), "test mode: read of head 3 after the core reset not taken");
 
     // Ring reset, with a read of the last node entering at the second edge
     ring_reset_enter();
     repeat (3) @(posedge ring_clk);
     ring_reset_leave(2, 1'b0, 4, A_ID, 32'h0, EXPECT_ANY, id);
-    void'(read_reg(0, A_ID));
-    void'(read_reg(2, A_ID));
+    follow = u_ring.send(1'b0, 0, A_ID, 32'h0, EXPECT_ANY);
+    second = u_ring.send(1'b0, 2, A_ID, 32'h0, EXPECT_ANY);
     ring_wait();
     require(taken_in_test_mode(id), "test mode: read at the second ring edge after ring_rst_n rose not taken");
+    require(taken_in_test_mode(follow) && taken_in_test_mode(second),
+            "test mode: reads of the top and head 1 after the ring reset not taken");
 
     @(negedge clk);
     test_mode = 0;

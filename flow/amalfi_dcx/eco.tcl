@@ -7,6 +7,12 @@ set eco_hold_margin  5
 set eco_slew_margin  5
 set eco_rounds       4
 
+# Flip-flop clock pins over this slew at the slow corner get a buffer at
+# their centroid. A leaf of the top's tree drove the ring node's clk-side
+# flip-flops 35 um away at 60.9 ps against 60 ps at TT, 63.9 ps at the slow
+# corner (run 12), where the top reads about 5% more than at TT.
+set clock_pin_slew   62.0
+
 # The test enable reaches every clock gate's SE pin. With the arbiter's plane
 # gates its last net had 35 of them over about 160 um, and two read 327.6 ps
 # of slew against 320 ps at the slow corner (trial 08b), since the resizer
