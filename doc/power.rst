@@ -75,7 +75,10 @@ mW at partial load (34.90%), so both bars are met; its macro figures are the
 same as below (3.120 mW idle, 12.688 mW partial). The signed-off rebuild of
 run 10 (record 10, section 4) read 24.750 mW at full load, 2.435 mW idle
 (9.84%) and 8.606 mW at partial load (34.77%), with the same macro figures.
-The tables above and below are run 07e's.
+Run 12, the rebuild after the slot pixel path change (the Amalfi-DCX runs,
+record 11), read 25.029 mW at full load, 2.449 mW idle (9.78%) and 8.699 mW
+at partial load (34.75%), with the same macro figures, and the top's drop
+maps are run 12's. The tables above and below are run 07e's.
 
 The totals of each workload, both levels together, are given below. The
 macro figures come from the bench's activity on the typical-only views of

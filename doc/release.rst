@@ -129,3 +129,8 @@ Run 10, a rebuild from an empty folder at commit a3352b1, signed off both
 levels and passed every project script (``runs/10_rebuild.rst``, section
 4). No hand-off views have been written from it and no release has been made
 of it, so 1.0 remains the release.
+
+Runs 11 and 12 rebuilt both levels after the slot pixel path and ring node
+changes (``runs/11_slot_path.rst``). Run 12 signed off the head; the top
+failed its clock slew and a gate-level bench run, and flat timing failed in
+shift mode. They are not releases.

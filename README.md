@@ -17,60 +17,67 @@ one hardened head partition, `dcx_head`.
 
 ## Status
 
-Both levels are signed off at commit a3352b1 by run 10
-(`runs/10_rebuild.rst`): one `make signoff SIGNOFF_FLAGS=--record` from an
-empty build folder, in one go, with trials beside it at times (its record,
-section 4). It gave:
+The RTL changed after run 10 to mend four faults against the interface
+specification (the slot's catch-up after an underrun, a lone beat held in
+the packer, a release one frame late and a ring packet of 6 bytes), and both
+levels were built again. The latest build is run 12 (`runs/11_slot_path.rst`):
+one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at
+commit 2b45bbf. It gave:
 
     SIGNOFF PASS dcx_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS amalfi_dcx: 30 passed; not applicable: frozen, antenna, faults, record
+    SIGNOFF FAIL amalfi_dcx (not signed off): 28 passed; failed: gatesim, clocks; not applicable: frozen, antenna, faults, record
 
-and every project script passed: floorplan, SLVT, gated flip-flops, four-state
-reset, scan shift, BIST on the final netlists, power by workload and SRAM
-enables, flat timing and the summed IR. `signoff/pending` is empty, and
-`runs/signoff.csv` holds run 10's figures of both levels. The commits after
-a3352b1 change only documents, records and pictures.
+**The head is signed off; the top is not signed off.** The top's clock slew
+at TT is 60.9 ps against 60 ps, and the bench's core_reset run fails on the
+top's final netlist because it checked the data of a read sent in test mode,
+which the specification does not define. Of the project's scripts, flat
+timing fails in shift mode (hold -20.9 ps at the slow corner on an input
+port of plane 0); floorplan, SLVT, gated flip-flops, four-state reset, scan
+shift, BIST on the final netlists, power by workload and SRAM enables and the
+summed IR pass. The three misses stand in `signoff/pending`. Commit 87192a1
+answers the first two (a clock-pin buffer rule in the top's ECO, and the
+bench judging test-mode reads as taken) and has not been through a build.
+`runs/signoff.csv` holds run 12's figures.
 
-Release 1.0 is tagged `v1.0` (`doc/release.rst`) and rests on the earlier
-run 07e, whose partial-load power was over its bar. Run 10 is not a release:
-no hand-off views of it have been written or released.
+Release 1.0 is tagged `v1.0` (`doc/release.rst`) and rests on run 07e, built
+from the RTL before these changes. No later run is a release.
 
-The table below gives run 10's figures.
+The table below gives run 12's figures.
 
 | Target | Limit | Head | Top | Run |
 |---|---|---|---|---|
-| Setup slack, every mode and corner | not negative | met (sign-off; 0 ps at the lockup latch that borrows) | +8.5 ps (sign-off) | 10 |
-| Hold slack, every mode and corner | not negative | +6.7 ps (sign-off) | +5.5 ps (sign-off) | 10 |
-| Port register skew, slow corner | 50 ps | 35.1 ps on `clk` | 40.2 ps on `clk` (16.1 ps on `ring_clk` against 250 ps) | 10 |
-| Clock slew at register clock pins | 60 ps | 49.6 ps | 54.9 ps | 10 |
-| Slew at every pin | 320 ps | 306 ps, met | 302 ps, met | 10 |
+| Setup slack, every mode and corner | not negative | met (sign-off; 0 ps at the lockup latch that borrows) | +29.5 ps (sign-off) | 12 |
+| Hold slack, every mode and corner | not negative | +6.6 ps (sign-off) | +3.9 ps (sign-off) | 12 |
+| Port register skew, slow corner | 50 ps | 33.9 ps on `clk` | 45.0 ps on `clk` (23.4 ps on `ring_clk` against 250 ps) | 12 |
+| Clock slew at register clock pins | 60 ps | 59.96 ps, met | **60.9 ps, not met** | 12 |
+| Slew at every pin | 320 ps | 272 ps, met | 303 ps, met | 12 |
 | Throughput at full load | 1,000 pixels per 1,000 cycles | 1,000 | 1,000 | bench `test=full_load` |
-| Planned cells | 21,000 / 16,000 | 19,500 synthesized | 18,689 synthesized | 10 |
-| Partition utilization | 54% routed | 53.9% | n/a | 10 |
-| Outline | 17,000 to 17,650 / 113,500 to 120,700 um2 | 17,286 um2 | 115,904 um2 | sign-off goals |
-| Partition aspect | 1:1 to 1:1.5 | 1:1.498 (core) | 2:1 die | checks/floorplan.tcl |
-| Top channels | at most 12 um | n/a | 9.98 to 10.10 um | checks/floorplan.tcl |
-| SLVT share | at most 32% | 9.9% | 8.5% | checks/slvt_share.tcl |
+| Planned cells | 21,000 / 16,000 | 20,354 synthesized | 18,779 synthesized | 12 |
+| Partition utilization | 54% routed | 53.7% | n/a | 12 |
+| Outline | 17,000 to 17,650 / 113,500 to 120,700 um2 | 17,507 um2 | 117,051 um2 | sign-off goals |
+| Partition aspect | 1:1 to 1:1.5 | 1:1.499 (core) | 2:1 die | checks/floorplan.tcl |
+| Top channels | at most 12 um | n/a | 9.98 to 10.13 um | checks/floorplan.tcl |
+| SLVT share | at most 32% | 10.8% | 9.0% | checks/slvt_share.tcl |
 | Flip-flops behind clock gates | at least 90% | 94.4% | 94.1% | checks/gated_flops.tcl |
-| Uncertainty, derates, port budgets | the specification's | sign-off sdc passes | sign-off sdc passes | 10 |
-| Static IR drop, each level | 0.48% / 1.92% | VDD 0.210%, VSS 0.211% | VDD 1.800%, VSS 1.576% (estimate) | 10 |
-| Static IR drop at 1.25 x full load | 3% per rail, both levels | VDD 2.512%, VSS 2.234%, met (estimate) | (both levels summed) | 10, checks/ir_scaled.sh |
-| Idle cell power | at most 15% of full load | 9.84%, met | (both levels together) | 10, checks/power_modes.sh |
-| Partial-load cell power | at most 35% of full load | 34.77%, met | (both levels together) | 10, checks/power_modes.sh |
-| SRAMs of off heads and unowned planes | none enabled | none | none | 10, checks/power_modes.sh |
-| BIST on all 24 macros | passes on final netlists | passes (both levels together) | passes | 10, checks/bist_netlist.sh |
-| Scan shift through every chain | passes | passes | passes | 10, checks/scan_shift.sh |
-| Four-state reset, no unknown output | none | passes | passes | 10, checks/reset_x.sh |
-| Flat timing across the levels | not negative | setup +7.1 ps, hold +4.4 ps, met | (both levels together) | 10, checks/flat_timing.sh |
+| Uncertainty, derates, port budgets | the specification's | sign-off sdc passes | sign-off sdc passes | 12 |
+| Static IR drop, each level | 0.48% / 1.92% | VDD 0.191%, VSS 0.194% | VDD 1.613%, VSS 1.496% (estimate) | 12 |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | VDD 2.255%, VSS 2.113%, met (estimate) | (both levels summed) | 12, checks/ir_scaled.sh |
+| Idle cell power | at most 15% of full load | 9.78%, met | (both levels together) | 12, checks/power_modes.sh |
+| Partial-load cell power | at most 35% of full load | 34.75%, met | (both levels together) | 12, checks/power_modes.sh |
+| SRAMs of off heads and unowned planes | none enabled | none | none | 12, checks/power_modes.sh |
+| BIST on all 24 macros | passes on final netlists | passes (both levels together) | passes | 12, checks/bist_netlist.sh |
+| Scan shift through every chain | passes | passes | passes | 12, checks/scan_shift.sh |
+| Four-state reset, no unknown output | none | passes | passes | 12, checks/reset_x.sh |
+| Flat timing across the levels | not negative | **shift mode hold -20.9 ps (WC), -11.7 ps (BC), not met**; functional mode met | (both levels together) | 12, checks/flat_timing.sh |
 
 The power and IR figures rest on the typical-only SRAM views and the
 requirement's 4 mW a bank and 2 mW a register file, so they are estimates.
-The partial-load share passes by 0.23 percentage points (8.606 of 24.750 mW
-of cell power). The head alone reads 22.29 mW at full load at sign-off and
-the top 146.48 mW with each head counted at its own run's power.
+The partial-load share passes by 0.25 percentage points (8.699 of 25.029 mW
+of cell power). The head alone reads 22.34 mW at full load at sign-off and
+the top 146.72 mW with each head counted at its own run's power.
 `doc/power.rst` gives the power of both levels by workload and their IR drop,
 and `runs/amalfi_dcx_ir_vdd.png` and `runs/amalfi_dcx_ir_vss.png` the top's
-drop maps from run 10.
+drop maps from run 12.
 
 ## Using the repository
 
@@ -87,9 +94,8 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels, its early constraint check at both levels, the head's
 flow through global placement with the flow's own checks, the floorplan and
-scan check and the four-state reset simulation. It passed in 575 s in a clean
-clone with an empty home folder at commit 183d9ea, beside a trial of the
-top's tree stage.
+scan check and the four-state reset simulation. It passed in 416 s in a clean
+clone with an empty home folder at commit 2b45bbf, beside run 12.
 
 Other targets:
 
@@ -129,41 +135,45 @@ the SoC must provide.
 
 ## Open items
 
-`signoff/pending` is empty: both levels pass every sign-off item at commit
-a3352b1 (run 10). Open, with the run records that give the figures:
+`signoff/pending` holds run 12's three misses: the top's clock slew (60.9
+ps against 60 ps), the top's gate-level core_reset run and flat timing in
+shift mode. Open, with the run records that give the figures:
 
-- the heads' ring clock pins leave the top's tree stage up to 110 ps apart.
-  The balancing measures its delay buffers where it puts them, at the pin
-  inside the head's outline, and legalization then moves those of heads 0, 1
-  and 3 into the strip 71 um away (run 10 record, section 1). The ECO
-  balances the pins after routing, and flat timing of run 10 puts the heads'
-  `ring_clk` registers 5.1 to 35.4 ps after the top's at the slow corner. A
-  fix, which legalizes before each measure, is on branch `ring-feed` (commit
-  8d1e43b): on a copy of run 09k's placement it left the ring pins within
-  14.4 ps at the end of the stage and 28 ps at the routed ECO's start
-  (trial 10a), at 148 ps more ring clock insertion, and on run 10's own
-  placement within 13.7 ps against 110.8 ps (trial 10b, through global
-  route). No build from an empty folder has run it;
+- flat timing in shift mode: on the flat netlist of run 12 the input ports
+  of planes 0 and 7 read -20.9 ps (slow corner) and -11.7 ps (fast corner)
+  of hold, where the top's own sign-off reads none in shift mode, and run 11
+  read -11.7 ps at the fast corner. The cause has not been looked into (runs
+  11 and 12 record, section 3);
+- the heads' ring clock pins leave the top's tree stage up to 110 ps apart,
+  because the balancing measures its delay buffers at the pin inside the
+  head's outline before legalization moves them into the strip (run 10
+  record, section 1). The ECO balances the pins after routing. A fix that
+  legalizes before each measure was tried in trials 10a and 10b (run 10
+  record, section 2) and is not in the repository;
 - the flow's ECO and final stages read the constraints before the
   parasitics, so their port budgets count from a register picked without
-  parasitics. Sign-off reads them the other way round. On run 10 the final
-  stage read hold -2.0 ps on input ports where sign-off read +5.5 ps, and the
-  ECO's balancing of the head pins measured other offsets (run 10 record,
-  section 6). The fix is on branch `ring-feed` (commit 4d0ab80), not built;
+  parasitics, while sign-off reads them the other way round (run 10 record,
+  section 6). The change tried in trial 10b is not in the repository;
 - the top ECO's first round in run 10 ended its router's 64 iterations with
-  2,697 violations, which its second round cleared; sign-off found no
-  violation. The cause is not known, since the second round's report
-  replaced the first's; trial 10b met the same fault in its second round
-  (2,725 violations, same profile) and was stopped there. Branch `ring-feed` keeps each round's report and
-  runs another round while violations are left (commit efe1b74, not built);
-- detailed routing does not repeat at 8 threads: from the same placement the
-  head's route gave +11.5 / -6.4 ps in run 10 against +12.4 / -6.3 ps in run
-  09k, and the top's placement differs from there on (run 10 record,
-  section 3). A rebuild is therefore not the same layout as run 10's;
-- the top's port register skew on `clk` is 40.2 ps against 50 ps, and its
-  clock slew 54.9 ps against 60 ps;
-- the partial-load share passes by 0.23 points (34.77% against 35%), on
+  2,697 violations, which its second round cleared; the cause is not known.
+  Runs 11 and 12 met no such stall (run 12's four rounds ended with 0
+  violations);
+- the head's clock slew passes by 0.04 ps (59.96 ps against 60 ps at
+  `u_aon.u_bist.fail_map[0]`), and the top's port register skew is 45.0 ps
+  against 50 ps (run 12);
+- the partial-load share passes by 0.25 points (34.75% against 35%), on
   typical-only SRAM views;
+- at a fetch latency of 320 cycles the first frame of the bench's
+  late_frames step counts exactly one row of underrun (122 pixels), of which
+  115 were reached by the raster before their beat was taken at the link, so
+  no design can count fewer than 115. The other 7 arrived within the arrival
+  bound of the interface specification, section 6 (13 cycles plus 2 a beat
+  queued);
+- the ring's register values in test mode are not defined: every clock gate
+  is open there, including those the flow puts in front of enable
+  registers, so the ring node's access fields reload in every cycle
+  (interface specification, section 2). The bench checks only that test-mode
+  packets are taken;
 - the bench's model takes a register write when its packet enters the ring
   and allows no frame start of the plane before the top takes it. The
   design may start one in that window (interface specification, section
@@ -176,19 +186,22 @@ a3352b1 (run 10). Open, with the run records that give the figures:
   references into the design;
 - delay cells lose less delay from the slow to the fast corner than buffers,
   so branches behind many of them read up to 25 ps earlier against the mean
-  at the fast corner (design review row R38; sign-off's clock check and hold
-  pass in run 10);
+  at the fast corner (design review row R38);
+- the read engine's index condition in slot 1 of heads 1 and 2, stuck at 0,
+  is caught by no run (only heads 0 and 3 starve slot 1); it is not in the
+  sign-off's draw;
 - mutants that survive the bench, with the reasons in the table below.
 
-Survivors of the mutant runs (head 28 of 30 and 18 of 20, top 29 of 30 and
-20 of 20, all above the bars, run 10), with the reason that no bench run shows each:
+Survivors of the mutant runs (head 27 of 30 and 18 of 20, top 29 of 30 and
+20 of 20, all above the bars, run 12), with the reason that no bench run shows each:
 
 | Level | Mutant | Why no test catches it |
 |---|---|---|
 | dcx_head | 10, bank 3 write enable stuck at 1 | A read of bank 3 also writes the word it reads, with the bank's last write data in function and with the element's data in BIST. A slot reads a word only after it is written, and its read and write pointers restart together when it goes live, so every word is written again before its next read. In the March C- of the interface specification, section 14, each read is followed by a write of the same data to the same word, and the closing up(r0) writes the 0 it reads. No element reads a word twice without a write between. |
 | dcx_head | 17, reset value of one weight-table load flag | The flag is high only in reset and in the first cycle after it, so slot 1's weight table loads once more in that cycle. Reset forces a frame boundary in the same cycle, which loads the table again four cycles later with the same value in both designs, and no pixel of the slot reaches the table before then. |
-| dcx_head | 101, a high bit of a frame counter stuck at 0 | The counter is read only in the last step of the wait engine, which every boundary restarts, so it holds 13 whenever it is read. Bit 14 of its increment matters only once the count passes 16,383. |
-| dcx_head | 105, ring-node tag without reset | After a ring reset a head's node sees its first valid byte 17 ring cycles after it leaves reset at the earliest, because the byte must first cross the top's node, which the same reset clears. Every stale tag has left the 15-stage line by then. A tag with no packet behind it launches no access, writes only idle stages, which leave the node as zeros, and withdraws no request, since none is open after the reset. |
+| dcx_head | 24, bit 0 of a partial sum of slot 0's strobes in flight stuck at 1 | The count is read only at a frame boundary that can release the slot, where it is compared with the pixels the slot still holds. The mutant adds one when the partial sum is even, so a slot could be released holding one pixel more than its last strobes take. A released plane's stream ends with its frame, so at such a boundary the slot holds either no pixel beyond those strobes or a whole next frame, and only a plane of one pixel would put the next frame within one. No run has such a plane. |
+| dcx_head | 99, a high bit of a frame counter stuck at 0 | The counter is read only in the last step of the wait engine, which every boundary restarts, so it holds 13 whenever it is read. Bit 14 of its increment matters only once the count passes 16,383. |
+| dcx_head | 103, ring-node tag without reset | After a ring reset a head's node sees its first valid byte 17 ring cycles after it leaves reset at the earliest, because the byte must first cross the top's node, which the same reset clears. Every stale tag has left the 15-stage line by then. A tag with no packet behind it launches no access, writes only idle stages, which leave the node as zeros, and withdraws no request, since none is open after the reset. |
 | amalfi_dcx | 26, clock-gate test enable without `test_mode` | Only head 3's clock gates differ, and only while `test_mode` = 1 and `scan_en` = 0, where they follow their enables instead of staying open. In test mode the specification defines the reset bypass, seen at the top's `pl<p>_ready`, and no register or pixel value (interface specification, section 2). The RTL has no scan chain that could carry head 3's state out. |
 
 ## RTL freeze
