@@ -132,5 +132,6 @@ of it, so 1.0 remains the release.
 
 Runs 11 and 12 rebuilt both levels after the slot pixel path and ring node
 changes (``runs/11_slot_path.rst``). Run 12 signed off the head; the top
-failed its clock slew and a gate-level bench run, and flat timing failed in
-shift mode. They are not releases.
+failed its clock slew and a gate-level bench run. Run 13, the top's ECO and
+both sign-offs redone in run 12's folder, gave SIGNOFF PASS at both levels,
+but the project's flat timing fails in shift mode. They are not releases.

@@ -2,9 +2,9 @@
 .. 11_slot_path.rst : rebuild after the slot pixel path and ring node changes
 .. ============================================================================
 
-=======================================================================
-Runs 11 and 12: rebuild after the slot pixel path and ring node changes
-=======================================================================
+======================================================================
+Runs 11 to 13: rebuild after the slot pixel path and ring node changes
+======================================================================
 
 Four faults of the RTL against the interface specification were mended
 before run 11: the slot's catch-up after an underrun, a lone beat held in the
@@ -175,3 +175,30 @@ register 45 ps before the mean. The cause was not looked into.
 Not run or not checked: no hand-off views were written from runs 11 and 12,
 and the bench's gate-level core_reset with commit 87192a1's bench has run
 only on run 11's final head netlist.
+
+5. Run 13
+=========
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit 87192a1 in a copy of run
+12's build folder, 21:54 to 23:13, make exit 2. Stages are redone when the
+content of their inputs changes, so the whole head flow and the top through
+detailed route were reused; the top's ECO (its settings changed), final
+stage and views, and the sign-off of both levels and the project's scripts
+ran again. It is not a build from an empty folder.
+
+.. code-block:: text
+
+   eco: clknet_2_0__leaf_clk_regs, 10 clock pins over 62.0 ps, BUFx12_ASAP7_75t_L at their centroid
+   summary: final wns 28.1 ps tns 0.0 ps hold 5.3 ps cells 24591 ... cell_area 3704.2 um2 util 65.6%   (top)
+   SIGNOFF PASS dcx_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS amalfi_dcx: 30 passed; not applicable: frozen, antenna, faults, record
+   clocks slew/func/TT 40.978 ps (at most 60), u_bist.group_fail[31]_reg/CLK; 0 of 3998 pins over
+   clocks port_skew/func/SS/clk 0.048316 ns (at most 0.05), g_plane[6].u_ingress.pl_ready_reg/CLK at 0.6008, mean 0.6492
+   FLAT_TIMING FAIL: shift WC: hold -20.9 ps (top, g_plane[0].u_ingress.link_valid_reg/D)
+   FLAT_TIMING FAIL: shift BC: hold -11.3 ps (top, g_plane[7].u_ingress.link_data[32]_reg/D)
+
+The top's clock slew fell from 60.9 to 41.0 ps and the gate-level core_reset
+passes on both levels' final netlists. The ECO's four rounds ended with no
+slew violation (the third left 6, the fourth cleared them). Partial load
+reads 34.78% and idle 9.81%; every other project script passes. Flat timing
+in shift mode is the one open miss, on the same input ports as run 12.

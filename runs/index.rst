@@ -72,4 +72,5 @@ global-route overflow and DRC the router's violation count.
    11    amalfi_dcx  empty folder, failed   +38.4  0       +3.5   0         0    3,738.5     11_slot_path.rst
    12    dcx_head    empty folder, pass     pass   0       +6.6   0         0    3,411.5     11_slot_path.rst
    12    amalfi_dcx  empty folder, failed   +29.5  0       +3.9   0         0    3,703.9     11_slot_path.rst
+   13    amalfi_dcx  ECO on run 12, pass    +28.1  0       +5.1   0         0    3,704.2     11_slot_path.rst
    ====  ==========  =====================  =====  ======  =====  ========  ===  ==========  ===========================

@@ -1,18 +1,18 @@
 name,figure,value
 amalfi_dcx,bench_head_pixels_per_kcycle,1000
-amalfi_dcx,cell_area_um2,3703.87
+amalfi_dcx,cell_area_um2,3704.21
 amalfi_dcx,core_area_um2,115488
 amalfi_dcx,die_area_um2,117051
 amalfi_dcx,excepted_endpoints,2964
 amalfi_dcx,exceptions,16
-amalfi_dcx,hold_slack_ns,0.003946
+amalfi_dcx,hold_slack_ns,0.005119
 amalfi_dcx,max_delays_ns,1
 amalfi_dcx,period_ns,1
-amalfi_dcx,power_mw,146.715
-amalfi_dcx,setup_slack_ns,0.029531
+amalfi_dcx,power_mw,146.725
+amalfi_dcx,setup_slack_ns,0.028098
 amalfi_dcx,synth_cells,18779
 amalfi_dcx,timed_endpoints,18484
-amalfi_dcx,wire_length_um,314921
+amalfi_dcx,wire_length_um,314983
 dcx_head,bench_head_pixels_per_kcycle,1000
 dcx_head,cell_area_um2,3411.46
 dcx_head,core_area_um2,16929.1
