@@ -97,7 +97,9 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels, its early constraint check at both levels, the head's
 flow through global placement with the flow's own checks, the floorplan and
 scan check and the four-state reset simulation. It passed in 428 s in a clean
-clone with an empty home folder at commit 80dd498, beside a sign-off run.
+clone with an empty home folder at commit 80dd498, beside a sign-off run. The
+commits after it change only records, documents, pictures and
+`signoff/pending`.
 
 Other targets:
 
