@@ -109,9 +109,31 @@ proc top_register {pin} {
   expr {[owner $pin] eq "top" && [[[$pin instance] cell] name] ni $::srams}
 }
 
+# OpenSTA disables the rising arc of an ICG whose SE is held at 1, so in
+# shift every register behind a gate would go unclocked. SE is held at 0
+# there instead. The rising arc has no condition, so the clock is timed the
+# same, and the enable's gating check is timed as well. The port budgets
+# measure the tree, so this comes before their first arrival.
+proc release_gates {} {
+  suppress_msg 1521
+  set held {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    set enable [get_pins [get_full_name $cell]/SE]
+    if {[sta::pin_sim_logic_value $enable] eq "1"} {
+      lappend held $enable
+    }
+  }
+  if {[llength $held]} {
+    set_case_analysis 0 $held
+  }
+  incr ::gates_released [llength $held]
+}
+set gates_released 0
+
 # The mean of the top's registers, and the rising register nearest it at
 # every corner, as at_mean_arrival ranks them
 proc top_mean_arrival {clock} {
+  release_gates
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict size $means]} {
     return [list -clock $name]
@@ -193,22 +215,8 @@ record head_derates $derates
 
 set_propagated_clock [all_clocks]
 
-# OpenSTA disables the rising arc of an ICG whose SE is held at 1, so in
-# shift every register behind a gate would go unclocked. SE is held at 0
-# there instead. The rising arc has no condition, so the clock is timed the
-# same, and the enable's gating check is timed as well.
-suppress_msg 1521
-set held {}
-foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-  set enable [get_pins [get_full_name $cell]/SE]
-  if {[sta::pin_sim_logic_value $enable] eq "1"} {
-    lappend held $enable
-  }
-}
-if {[llength $held]} {
-  set_case_analysis 0 $held
-}
-record gates_released [llength $held]
+release_gates
+record gates_released $gates_released
 
 # The constraints set port loads, which are timed right only once the SPEF
 # is read again
