@@ -64,6 +64,7 @@ module dcx_fetch_engine
   int      credits_low;
   int      stall_left;
   int      stalled_beats;
+  int      pause_left;
   logic [31:0] lfsr;
 
   initial begin
@@ -83,6 +84,7 @@ module dcx_fetch_engine
     credits_low   = 0;
     stall_left    = 0;
     stalled_beats = 0;
+    pause_left    = 0;
     frame_credits = 0;
     frame_beats   = 0;
     lfsr          = 32'hACE1_0000 + PLANE * 32'h1357;
@@ -241,10 +243,23 @@ module dcx_fetch_engine
       take_credit(fc_sof);
     end
 
+    // One-off pause ahead of a beat of the frame
+    if (!holding && settings.pause_beat > 0 && bursts.size() > 0 && bursts[0].due <= ready_cycles &&
+        bursts[0].line * (bursts[0].width / 2) + bursts[0].beat + sent_in_burst == settings.pause_beat) begin
+      settings.pause_beat = 0;
+      pause_left          = settings.pause_length;
+    end
+
     // Next beat
     if (!holding) begin
-      if (bursts.size() > 0 && bursts[0].due <= ready_cycles &&
-          !(settings.gap_rate > 0 && random(256) < settings.gap_rate)) begin
+      if (pause_left > 0) begin
+        pause_left--;
+        next_valid = 0;
+        next_sof   = 0;
+        next_eol   = 0;
+      end
+      else if (bursts.size() > 0 && bursts[0].due <= ready_cycles &&
+               !(settings.gap_rate > 0 && random(256) < settings.gap_rate)) begin
         burst    = bursts[0];
         column   = 2 * (burst.beat + sent_in_burst);
         next_valid = 1;

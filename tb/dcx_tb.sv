@@ -1505,7 +1505,7 @@ module dcx_tb;
   endtask
 
   // ==========================================================================
-  // Underruns: late first frames, stalls mid-frame, lone beats
+  // Underruns: late first frames, stalls mid-frame, lone beats, link gaps
   // ==========================================================================
 
   // Plane p shows one frame in slot (h, s). It is released right after its
@@ -1594,6 +1594,50 @@ module dcx_tb;
     model.opaque[2] = 0;
   endtask
 
+  // Plane 2 alone on head 1 in a 24 x 8 rectangle, with every beat taken
+  // more than 1,700 cycles before the raster reaches it. The link pauses
+  // ahead of one beat early in the frame, and no pixel may underrun.
+  task automatic beat_gaps();
+    int slots [4]  = '{0, 0, 1, 1};
+    int beats [4]  = '{3, 5, 3, 5};
+    int pauses [4] = '{2, 3, 4, 6};
+    int frame;
+    longint ahead;
+    longint paused;
+    underrun_mark_t earlier;
+    underrun_mark_t later;
+    underrun_mark_t change;
+    string what;
+    setup_slot(1, 0, 0, 0, 24, 8, 8'hFF);
+    setup_slot(1, 1, 0, 0, 24, 8, 8'hFF);
+    setup_plane(2, 24, 8, 40);
+    model.opaque[2] = 1;
+    mark_underruns(1, earlier);
+    foreach (beats[i]) begin
+      fetch[2].pause_beat   = beats[i];
+      fetch[2].pause_length = pauses[i];
+
+      // fe_ready is held low from credit 14 until the release has been
+      // taken, because the top credits this small frame within a few dozen
+      // cycles and would otherwise start the next one first.
+      fetch[2].stop_credit = 14;
+      fetch[2].stop_length = 400;
+      one_frame(2, 1, slots[i]);
+      mark_underruns(1, later);
+
+      frame  = g_plane[2].u_engine.frame;
+      ahead  = model.pixel_taken(2, frame, 2 * beats[i] - 2);
+      paused = model.pixel_taken(2, frame, 2 * beats[i]);
+      what   = $sformatf("beat_gaps: slot 1.%0d, beat %0d taken %0d cycles after beat %0d", slots[i], beats[i],
+                         paused - ahead, beats[i] - 1);
+      judge_underruns(1, earlier, later, what, change);
+      require(paused - ahead == pauses[i] + 1, $sformatf("%s, not %0d", what, pauses[i] + 1));
+      require(change.most == 0, $sformatf("%s: a pixel arrived close to the raster", what));
+      earlier = later;
+    end
+    model.opaque[2] = 0;
+  endtask
+
   // Plane 6 in slot 1 of head 3 shows its first line, then stops with an
   // odd number of beats taken until the raster is halfway down the frame.
   // The slot shows the lone beat as a half word, underruns and drops the
@@ -1625,6 +1669,7 @@ module dcx_tb;
   task automatic underrun_steps();
     late_frames();
     lone_beats();
+    beat_gaps();
     stall_head3_slot1();
     write_expect(0, A_HEAD_CTRL, 32'h0, STATUS_DONE, "switch-off of heads 0, 1 and 3");
     pause(200);
@@ -1646,7 +1691,7 @@ module dcx_tb;
     longint shorts;
     int after_drop;
     int last_drop;
-    u_watchdog.set_limit(45000);
+    u_watchdog.set_limit(65000);
     underrun_steps();
     u_watchdog.set_limit(cycle + 30000);
     setup_head(0, WIDTH, H_TOTAL, LINES, V_TOTAL, background(0));
