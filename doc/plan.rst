@@ -241,6 +241,10 @@ pixels. A stream that arrives every other cycle stays in whole words.
 
 A slot's read engine fetches words into its two-word prefetch buffer and gives
 the blender one pixel a cycle while the raster is inside the slot's rectangle.
+A read can be used three cycles after it is issued, so the engine issues the
+next read in the cycle that pops the last pixel of the head word. The word
+behind the head then covers the read even when it is a half word of two
+pixels.
 A pixel that has not arrived when the raster reaches it is an underrun, and the
 slot owes it. The engine drops owed pixels as they arrive, the rest of a
 buffered word in one cycle and a word still in the bank without reading it, so

@@ -91,6 +91,7 @@ module dcx_slot_reader
   logic [1:0]        word_valid;
   logic [1:0]        held_words;
   logic              read_room;
+  logic              pop;
   logic [4:0]        held_pixels;
   logic [23:0]       debt;
   logic [24:0]       skip_limit;
@@ -98,9 +99,11 @@ module dcx_slot_reader
   // Reads are at least two cycles apart, so a write that loses to a read
   // goes in the next cycle. A word whose pixels are all owed is skipped
   // without a read, so a slot in debt catches up at the rate its pixels
-  // arrive.
+  // arrive. The head word's last pop frees its room in the same cycle,
+  // because a half word behind it covers only two of the three cycles that
+  // a read takes to land.
   assign held_words   = 2'(word_valid[0]) + 2'(word_valid[1]) + 2'(fetch_wait) + 2'(fetch_land);
-  assign read_room    = (held_words < 2'd2);
+  assign read_room    = ({1'b0, held_words} < 3'd2 + 3'(pop));
   assign skip_limit   = 25'(held_pixels) + (level_half ? 25'd2 : 25'd4);
   assign read_skip    = live & words_ready & ({1'b0, debt} >= skip_limit);
   assign read_request = live & words_ready & !read_skip & read_room & (gap == 2'd0);
@@ -225,6 +228,7 @@ module dcx_slot_reader
   assign hit       = strobe & available & !drop_word;
   assign pick      = index + debt[1:0];
   assign advance   = 3'(index) + 3'(debt[1:0]) + 3'(strobe);
+  assign pop       = drop_word | available & (advance == word_size);
   assign shown     = hit & visible;
 
   assign head_pixel = head ? word1_data[32*pick +: 32] : word0_data[32*pick +: 32];
@@ -251,7 +255,7 @@ module dcx_slot_reader
         tail             <= !tail;
       end
 
-      if (drop_word | available & (advance == word_size)) begin
+      if (pop) begin
         word_valid[head] <= 1'b0;
         head             <= !head;
         index            <= 2'd0;
