@@ -6,6 +6,11 @@ set eco_setup_margin 5
 set eco_hold_margin  8
 set clock_pin_slew   66.0
 
+# A second round repairs the slew of hold buffers whose wires came out long
+# once the first round's router had to route every net again (run 14: five
+# pins at up to 397 ps against 320 ps).
+set eco_rounds       2
+
 # ----------------------------------------------------------------------------
 # Bank clock pins
 # ----------------------------------------------------------------------------
