@@ -4,7 +4,12 @@
 
 set eco_setup_margin 5
 set eco_hold_margin  8
-set clock_pin_slew   66.0
+
+# Flip-flop clock pins over this slew at the slow corner get a buffer at
+# their centroid. A leaf behind slot 0's word1 gate drove flip-flops 48 um
+# away at 61.1 ps against 60 ps at TT and 64.2 ps at the slow corner (run
+# 15), so the slow corner reads only about 5% more than TT here too.
+set clock_pin_slew   62.0
 
 # A second round repairs the slew of hold buffers whose wires came out long
 # once the first round's router had to route every net again (run 14: five
