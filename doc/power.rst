@@ -77,9 +77,11 @@ run 10 (record 10, section 4) read 24.750 mW at full load, 2.435 mW idle
 (9.84%) and 8.606 mW at partial load (34.77%), with the same macro figures.
 Run 12, the rebuild after the slot pixel path change (the Amalfi-DCX runs,
 record 11), read 25.029 mW at full load, 2.449 mW idle (9.78%) and 8.699 mW
-at partial load (34.75%), with the same macro figures. Run 13, the top's ECO
-redone on run 12's route, read 34.78% and 9.81%, and the top's drop maps are
-run 13's. The tables above and below are run 07e's.
+at partial load (34.75%), with the same macro figures. Run 16, the signed-off
+rebuild after the read engine change (record 14), read 25.198 mW at full
+load, 2.527 mW idle (10.03%) and 8.782 mW at partial load (34.85%), with
+the same macro figures, and the top's drop maps are run 16's. The tables
+above and below are run 07e's.
 
 The totals of each workload, both levels together, are given below. The
 macro figures come from the bench's activity on the typical-only views of

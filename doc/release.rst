@@ -135,3 +135,8 @@ changes (``runs/11_slot_path.rst``). Run 12 signed off the head; the top
 failed its clock slew and a gate-level bench run. Run 13, the top's ECO and
 both sign-offs redone in run 12's folder, gave SIGNOFF PASS at both levels,
 but the project's flat timing fails in shift mode. They are not releases.
+
+Run 16 rebuilt both levels from an empty folder at commit 0a59f42 after the
+read engine change (``runs/14_read_issue.rst``). It signed off both levels
+and passed every project script. No hand-off views have been written from
+it and no release has been made of it.

@@ -73,4 +73,10 @@ global-route overflow and DRC the router's violation count.
    12    dcx_head    empty folder, pass     pass   0       +6.6   0         0    3,411.5     11_slot_path.rst
    12    amalfi_dcx  empty folder, failed   +29.5  0       +3.9   0         0    3,703.9     11_slot_path.rst
    13    amalfi_dcx  ECO on run 12, pass    +28.1  0       +5.1   0         0    3,704.2     11_slot_path.rst
+   14    dcx_head    empty folder, failed   +11.0  0       +4.8   0         0    3,436.9     14_read_issue.rst
+   14h   dcx_head    ECO, two rounds        +11.3  0       +8.1   0         n/a  3,438.0     14_read_issue.rst
+   15    dcx_head    empty folder, failed   +11.8  0       +7.9   0         0    3,437.9     14_read_issue.rst
+   15    amalfi_dcx  empty folder, levels   +21.5  0       +5.1   0         0    3,717.1     14_read_issue.rst
+   16    dcx_head    empty folder, pass     pass   0       +8.1   0         0    3,437.5     14_read_issue.rst
+   16    amalfi_dcx  empty folder, pass     +9.2   0       +5.0   0         0    3,727.6     14_read_issue.rst
    ====  ==========  =====================  =====  ======  =====  ========  ===  ==========  ===========================

@@ -17,69 +17,68 @@ one hardened head partition, `dcx_head`.
 
 ## Status
 
-The RTL changed after run 10 to mend four faults against the interface
-specification (the slot's catch-up after an underrun, a lone beat held in
-the packer, a release one frame late and a ring packet of 6 bytes), and both
-levels were built again (`runs/11_slot_path.rst`). Run 12, one
-`make signoff SIGNOFF_FLAGS=--record` from an empty build folder at commit
-2b45bbf, signed off the head and failed two items at the top. Run 13 is
-`make signoff SIGNOFF_FLAGS=--record` at commit 87192a1 in a copy of run
-12's build folder: the flow reused every stage whose inputs had not
-changed (the whole head flow and the top through detailed route), and
-redid the top's ECO and final stage and the sign-off of both levels and the
-project's scripts. It gave:
+The design is signed off. Run 16, one `make signoff SIGNOFF_FLAGS=--record`
+from an empty build folder at commit 0a59f42, built both levels to GDS and
+gave:
 
     SIGNOFF PASS dcx_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS amalfi_dcx: 30 passed; not applicable: frozen, antenna, faults, record
 
-**The design is not signed off:** the project's flat timing script fails in
-shift mode (hold -20.9 ps at the slow corner on `pl0_valid` into plane 0's
-ingress, -11.3 ps at the fast corner on plane 7), and it stands in
-`signoff/pending`. Every other project script passes: floorplan, SLVT, gated
+Every project script passed in the same run: floorplan, SLVT, gated
 flip-flops, four-state reset, scan shift, BIST on the final netlists, power
-by workload and SRAM enables, and the summed IR. Run 13 is not a build from
-an empty folder; no such build of commit 87192a1 has run.
-`runs/signoff.csv` holds run 13's figures.
+by workload and SRAM enables, flat timing and the summed IR.
+`signoff/pending` is empty, and `runs/signoff.csv` holds run 16's figures.
+The commits after 0a59f42 change only run records, documents, pictures,
+`runs/signoff.csv` and `signoff/pending`.
+
+Run 16 follows an RTL change to the slot read engine, which now issues its
+next read in the cycle that pops the head word's last pixel, so that a pixel
+behind a padded half word is no longer shown as an underrun
+(`runs/14_read_issue.rst`). The same record gives the mend of the flat
+timing script, whose shift-mode miss of runs 11 to 13 came from the script
+picking its port budgets' reference register before it released the clock
+gates.
 
 Release 1.0 is tagged `v1.0` (`doc/release.rst`) and rests on run 07e, built
-from the RTL before these changes. No later run is a release.
+from the RTL before these changes. No later run is a release, and no
+hand-off views have been written from run 16.
 
-The table below gives run 13's figures (the head's are run 12's layout, signed off again).
+The table below gives run 16's figures.
 
 | Target | Limit | Head | Top | Run |
 |---|---|---|---|---|
-| Setup slack, every mode and corner | not negative | met (sign-off; 0 ps at the lockup latch that borrows) | +28.1 ps (sign-off) | 13 |
-| Hold slack, every mode and corner | not negative | +6.6 ps (sign-off) | +5.1 ps (sign-off) | 13 |
-| Port register skew, slow corner | 50 ps | 33.9 ps on `clk` | 48.3 ps on `clk` (23.7 ps on `ring_clk` against 250 ps) | 13 |
-| Clock slew at register clock pins | 60 ps | 59.96 ps, met | 41.0 ps, met | 13 |
-| Slew at every pin | 320 ps | 272 ps, met | 297 ps, met | 13 |
+| Setup slack, every mode and corner | not negative | met (sign-off; 0 ps at the lockup latch that borrows) | +9.2 ps (sign-off) | 16 |
+| Hold slack, every mode and corner | not negative | +8.1 ps (sign-off) | +5.0 ps (sign-off) | 16 |
+| Port register skew, slow corner | 50 ps | 46.1 ps on `clk` | 33.3 ps on `clk` (12.4 ps on `ring_clk` against 250 ps) | 16 |
+| Clock slew at register clock pins | 60 ps | 55.2 ps, met | 43.7 ps, met | 16 |
+| Slew at every pin | 320 ps | 265 ps, met | 311.5 ps, met | 16 |
 | Throughput at full load | 1,000 pixels per 1,000 cycles | 1,000 | 1,000 | bench `test=full_load` |
-| Planned cells | 21,000 / 16,000 | 20,354 synthesized | 18,779 synthesized | 12 |
-| Partition utilization | 54% routed | 53.7% | n/a | 12 |
+| Planned cells | 21,000 / 16,000 | 20,534 synthesized | 18,779 synthesized | 16 |
+| Partition utilization | 54% routed | 53.9% | n/a | 16 |
 | Outline | 17,000 to 17,650 / 113,500 to 120,700 um2 | 17,507 um2 | 117,051 um2 | sign-off goals |
 | Partition aspect | 1:1 to 1:1.5 | 1:1.499 (core) | 2:1 die | checks/floorplan.tcl |
 | Top channels | at most 12 um | n/a | 9.98 to 10.13 um | checks/floorplan.tcl |
-| SLVT share | at most 32% | 10.8% | 9.0% | checks/slvt_share.tcl |
+| SLVT share | at most 32% | 9.5% | 8.8% | checks/slvt_share.tcl |
 | Flip-flops behind clock gates | at least 90% | 94.4% | 94.1% | checks/gated_flops.tcl |
-| Uncertainty, derates, port budgets | the specification's | sign-off sdc passes | sign-off sdc passes | 12 |
-| Static IR drop, each level | 0.48% / 1.92% | VDD 0.191%, VSS 0.194% | VDD 1.613%, VSS 1.496% (estimate) | 12 |
-| Static IR drop at 1.25 x full load | 3% per rail, both levels | VDD 2.255%, VSS 2.113%, met (estimate) | (both levels summed) | 12, checks/ir_scaled.sh |
-| Idle cell power | at most 15% of full load | 9.81%, met | (both levels together) | 13, checks/power_modes.sh |
-| Partial-load cell power | at most 35% of full load | 34.78%, met | (both levels together) | 13, checks/power_modes.sh |
-| SRAMs of off heads and unowned planes | none enabled | none | none | 12, checks/power_modes.sh |
-| BIST on all 24 macros | passes on final netlists | passes (both levels together) | passes | 12, checks/bist_netlist.sh |
-| Scan shift through every chain | passes | passes | passes | 12, checks/scan_shift.sh |
-| Four-state reset, no unknown output | none | passes | passes | 12, checks/reset_x.sh |
-| Flat timing across the levels | not negative | **shift mode hold -20.9 ps (WC), -11.3 ps (BC), not met**; functional mode met | (both levels together) | 13, checks/flat_timing.sh |
+| Uncertainty, derates, port budgets | the specification's | sign-off sdc passes | sign-off sdc passes | 16 |
+| Static IR drop, each level | 0.48% / 1.92% | VDD 0.252%, VSS 0.256% | VDD 1.612%, VSS 1.498% (estimate) | 16 |
+| Static IR drop at 1.25 x full load | 3% per rail, both levels | VDD 2.330%, VSS 2.193%, met (estimate) | (both levels summed) | 16, checks/ir_scaled.sh |
+| Idle cell power | at most 15% of full load | 10.03%, met | (both levels together) | 16, checks/power_modes.sh |
+| Partial-load cell power | at most 35% of full load | 34.85%, met | (both levels together) | 16, checks/power_modes.sh |
+| SRAMs of off heads and unowned planes | none enabled | none | none | 16, checks/power_modes.sh |
+| BIST on all 24 macros | passes on final netlists | passes (both levels together) | passes | 16, checks/bist_netlist.sh |
+| Scan shift through every chain | passes | passes | passes | 16, checks/scan_shift.sh |
+| Four-state reset, no unknown output | none | passes | passes | 16, checks/reset_x.sh |
+| Flat timing across the levels | not negative | setup 0.0 ps (the lockup latch that borrows), hold +4.3 ps, met in both modes | (both levels together) | 16, checks/flat_timing.sh |
 
 The power and IR figures rest on the typical-only SRAM views and the
 requirement's 4 mW a bank and 2 mW a register file, so they are estimates.
-The partial-load share passes by 0.22 percentage points (8.708 of 25.039 mW
-of cell power). The head alone reads 22.34 mW at full load at sign-off and
-the top 146.73 mW with each head counted at its own run's power.
+The partial-load share passes by 0.15 percentage points (8.782 of 25.198 mW
+of cell power). The head alone reads 22.36 mW at full load at sign-off and
+the top 146.91 mW with each head counted at its own run's power.
 `doc/power.rst` gives the power of both levels by workload and their IR drop,
 and `runs/amalfi_dcx_ir_vdd.png` and `runs/amalfi_dcx_ir_vss.png` the top's
-drop maps from run 13.
+drop maps from run 16.
 
 ## Using the repository
 
@@ -139,14 +138,9 @@ the SoC must provide.
 
 ## Open items
 
-`signoff/pending` holds run 13's one miss, flat timing in shift mode. Open,
-with the run records that give the figures:
+`signoff/pending` is empty. Open, with the run records that give the
+figures:
 
-- flat timing in shift mode: on the flat netlists of runs 12 and 13 the input ports
-  of planes 0 and 7 read -20.9 ps (slow corner) and -11.7 ps (fast corner)
-  of hold, where the top's own sign-off reads none in shift mode; runs 11
-  and 13 read the same. The cause has not been looked into (runs
-  11 and 12 record, section 3);
 - the heads' ring clock pins leave the top's tree stage up to 110 ps apart,
   because the balancing measures its delay buffers at the pin inside the
   head's outline before legalization moves them into the strip (run 10
@@ -161,11 +155,20 @@ with the run records that give the figures:
   2,697 violations, which its second round cleared; the cause is not known.
   Runs 11 and 12 met no such stall (run 12's four rounds ended with 0
   violations);
-- the head's clock slew passes by 0.04 ps (59.96 ps against 60 ps at
-  `u_aon.u_bist.fail_map[0]`), and the top's port register skew is 45.0 ps
-  against 50 ps (run 13);
-- the partial-load share passes by 0.22 points (34.78% against 35%), on
+- the head's port register skew is 46.1 ps against 50 ps, and the top's
+  worst pin slew 311.5 ps against 320 ps (run 16);
+- the partial-load share passes by 0.15 points (34.85% against 35%), on
   typical-only SRAM views;
+- the head's detailed route gave +12.6 ps of setup in run 14 and +12.0 ps
+  in run 15 from the same inputs, so detailed routing does not repeat
+  exactly when two runs share the machine (runs 14 to 16 record,
+  section 5);
+- the bench step beat_gaps ran at PLANES_PER_HEAD = 2 only. Before the read
+  engine change it failed with beat 3 late by 3 cycles, but with beat 5 only
+  from 4 cycles late, so it checks beat 5 at 4 and 7 cycles. It holds the
+  plane's `fe_ready` low from credit 14 until the release is taken, because
+  the top credits a 24 x 8 frame within a few dozen cycles and the model's
+  release window, described below, would otherwise report the next frame;
 - at a fetch latency of 320 cycles the first frame of the bench's
   late_frames step counts exactly one row of underrun (122 pixels), of which
   115 were reached by the raster before their beat was taken at the link, so
@@ -196,7 +199,7 @@ with the run records that give the figures:
 - mutants that survive the bench, with the reasons in the table below.
 
 Survivors of the mutant runs (head 27 of 30 and 18 of 20, top 29 of 30 and
-20 of 20, all above the bars, run 12), with the reason that no bench run shows each:
+20 of 20, all above the bars, run 16), with the reason that no bench run shows each:
 
 | Level | Mutant | Why no test catches it |
 |---|---|---|
@@ -204,7 +207,7 @@ Survivors of the mutant runs (head 27 of 30 and 18 of 20, top 29 of 30 and
 | dcx_head | 17, reset value of one weight-table load flag | The flag is high only in reset and in the first cycle after it, so slot 1's weight table loads once more in that cycle. Reset forces a frame boundary in the same cycle, which loads the table again four cycles later with the same value in both designs, and no pixel of the slot reaches the table before then. |
 | dcx_head | 24, bit 0 of a partial sum of slot 0's strobes in flight stuck at 1 | The count is read only at a frame boundary that can release the slot, where it is compared with the pixels the slot still holds. The mutant adds one when the partial sum is even, so a slot could be released holding one pixel more than its last strobes take. A released plane's stream ends with its frame, so at such a boundary the slot holds either no pixel beyond those strobes or a whole next frame, and only a plane of one pixel would put the next frame within one. No run has such a plane. |
 | dcx_head | 99, a high bit of a frame counter stuck at 0 | The counter is read only in the last step of the wait engine, which every boundary restarts, so it holds 13 whenever it is read. Bit 14 of its increment matters only once the count passes 16,383. |
-| dcx_head | 103, ring-node tag without reset | After a ring reset a head's node sees its first valid byte 17 ring cycles after it leaves reset at the earliest, because the byte must first cross the top's node, which the same reset clears. Every stale tag has left the 15-stage line by then. A tag with no packet behind it launches no access, writes only idle stages, which leave the node as zeros, and withdraws no request, since none is open after the reset. |
+| dcx_head | 102, ring-node tag without reset | After a ring reset a head's node sees its first valid byte 17 ring cycles after it leaves reset at the earliest, because the byte must first cross the top's node, which the same reset clears. Every stale tag has left the 15-stage line by then. A tag with no packet behind it launches no access, writes only idle stages, which leave the node as zeros, and withdraws no request, since none is open after the reset. |
 | amalfi_dcx | 26, clock-gate test enable without `test_mode` | Only head 3's clock gates differ, and only while `test_mode` = 1 and `scan_en` = 0, where they follow their enables instead of staying open. In test mode the specification defines the reset bypass, seen at the top's `pl<p>_ready`, and no register or pixel value (interface specification, section 2). The RTL has no scan chain that could carry head 3's state out. |
 
 ## RTL freeze
