@@ -95,8 +95,8 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels, its early constraint check at both levels, the head's
 flow through global placement with the flow's own checks, the floorplan and
-scan check and the four-state reset simulation. It passed in 428 s in a clean
-clone with an empty home folder at commit 80dd498, beside a sign-off run. The
+scan check and the four-state reset simulation. It passed in 528 s in a clean
+clone with an empty home folder at commit 0a59f42, the commit of run 16. The
 commits after it change only records, documents, pictures and
 `signoff/pending`.
 
