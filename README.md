@@ -31,13 +31,9 @@ by workload and SRAM enables, flat timing and the summed IR.
 The commits after 0a59f42 change only run records, documents, pictures,
 `runs/signoff.csv` and `signoff/pending`.
 
-Run 16 follows an RTL change to the slot read engine, which now issues its
-next read in the cycle that pops the head word's last pixel, so that a pixel
-behind a padded half word is no longer shown as an underrun
-(`runs/14_read_issue.rst`). The same record gives the mend of the flat
-timing script, whose shift-mode miss of runs 11 to 13 came from the script
-picking its port budgets' reference register before it released the clock
-gates.
+Run 16 is the first build of the RTL in which the slot read engine issues
+its next read in the cycle that pops the head word's last pixel.
+`runs/14_read_issue.rst` records runs 14 to 16.
 
 Release 1.0 is tagged `v1.0` (`doc/release.rst`) and rests on run 07e, built
 from the RTL before these changes. No later run is a release, and no
