@@ -68,7 +68,12 @@ so the budgets' reference register was picked among the ungated registers,
 which are clocked earlier. The release now comes before the first arrival
 is measured. On run 13's netlists the script then read +8.3 ps (slow corner)
 and +2.3 ps (fast corner) of shift hold, and the two ports above +10.4 and
-+7.4 ps, within 0.1 ps of the top's sign-off reports.
++7.4 ps, within 0.1 ps of the top's sign-off reports. On run 16's
+netlists the script's bad input still fails as it must:
+
+.. code-block:: text
+
+   case flat_head_clock_late: fails as it must: FLAT_TIMING FAIL: func WC: hold -191.9 ps across the boundary (u_head2/scan_lockup_6/D)
 
 3. Run 14 and trial 14h
 =======================
